@@ -6,13 +6,10 @@ source [file dirname [flow_setting GRADE1_TCL build/grade1/grade1.tcl]]/trunk_nd
 set block [ord::get_db_block]
 
 # PORT BUFFERS
-# Sign-off wants a buffer at every port that switches. The top has no rows
-# under the partitions, where its south ports stand, so only a level without
-# hardened blocks gets them here.
-if {[array size block_lefs] == 0} {
-    buffer_ports -inputs -outputs
-    detailed_placement
-}
+# Sign-off wants a buffer at every port that switches. At the top, the south
+# ports' buffers land in the row under their partition.
+buffer_ports -inputs -outputs
+detailed_placement
 
 # TRUNK NODES
 # flow/LEVEL/clock.tcl gives each clock's nodes as {name parent kind cell x y}.

@@ -48,6 +48,18 @@ foreach row [$block getRows] {
     }
 }
 
+# SOUTH PORT BUFFER ROW
+# One row along the south edge takes the buffers of the rfft ports. It runs the
+# whole die width, so its rails meet the TopMetal1 pairs in the channels, and
+# its VDD rail lies one row below the partitions.
+set row_site [[lindex [$block getRows] 0] getSite]
+foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == 0} {
+        odb::dbRow_destroy $row
+    }
+}
+odb::dbRow_create $block ROW_SOUTH $row_site 0 0 R0 HORIZONTAL $die_sites [dbu $site_width]
+
 foreach inst $srams {
     set box [$inst getBBox]
     odb::dbBlockage_create $block \
