@@ -138,11 +138,18 @@ proc report_clock_latencies {file clock node_nets} {
     close $out
 }
 
-# SRAM HOLD MARGIN
+# SRAM AND PARTITION HOLD MARGIN
 # Hold into the SRAMs is repaired to 0.1 ns beyond the constraints' 0.05 ns
-# hold uncertainty, which the kit's hold tables need at the fast corner.
+# hold uncertainty, which the kit's hold tables need at the fast corner. Paths
+# into a partition get the same, because flat timing read them up to 0.07 ns
+# worse than the partition's fast view did.
 proc sram_hold_margin {} {
     set pins [get_pins -quiet -hierarchical */A_CLK]
+    foreach master [array names ::block_lefs] {
+        foreach inst [get_cells -quiet -filter "ref_name == $master" *] {
+            lappend pins {*}[get_pins -quiet [get_full_name $inst]/core_clk]
+        }
+    }
     if {[llength $pins] > 0} {
         set_clock_uncertainty -hold 0.15 $pins
     }
