@@ -2,4 +2,4 @@
 PNR_THREADS ?= 6
 
 # $(call pnr_run,LEVEL,SCRIPT,LOG)
-pnr_run = LEVEL=$(1) laypnr -threads $(PNR_THREADS) -no_splash -exit -log $(3) $(2) >/dev/null
+pnr_run = LEVEL=$(1) PNR_HOOKS=tools/pnr_hooks.tcl laypnr -threads $(PNR_THREADS) -no_splash -exit -log $(3) $(2) >/dev/null
