@@ -1,3 +1,10 @@
+# TOOL HOOKS
+# Commands that only the router has stand behind procs in the file that
+# PNR_HOOKS names, so that a run without it stops at the first such call.
+if {[info exists ::env(PNR_HOOKS)]} {
+    source $::env(PNR_HOOKS)
+}
+
 proc flow_setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
         return $::env($name)

@@ -121,7 +121,7 @@ detailed_placement
 foreach name $trunk_nets {
     assign_ndr -ndr $grade1_trunk_rule -net $name
 }
-set_net_routing -layers [join $grade1_trunk_layers -] [get_nets $trunk_nets]
+route_nets_on_layers [join $grade1_trunk_layers -] [get_nets $trunk_nets]
 
 # LEAF TREES
 # Gated clocks get a tree only when their nets are listed with the taps.

@@ -30,7 +30,7 @@ foreach net [$block getNets] {
         lappend trunk_nets [$net getName]
     }
 }
-set_net_routing -layers $clock_layers [get_nets $trunk_nets]
+route_nets_on_layers $clock_layers [get_nets $trunk_nets]
 
 # BLOCK PIN ANTENNAS
 # A hardened block's abstract may come without antenna values, and nets that
@@ -194,4 +194,4 @@ foreach role [lmap corner $flow_corners {corner_role $corner}] {
 report_clock_skew -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/route_electrical.rpt
 detailed_route -check_only -output_drc $build_dir/reports/route_drc_check.rpt
-check_wiring
+check_routed_wiring

@@ -2,10 +2,10 @@
 # Extracted wires can break timing and slew limits that the global route's
 # estimate met (long reset nets did), so the routed block is repaired again.
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-repair_routed_timing -rounds 2 -skip_hold -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+repair_after_route 2 setup
 read_constraints free
 if {[worst_slack -min] < 0} {
-    repair_routed_timing -rounds 2 -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+    repair_after_route 2 both
 }
 read_constraints held
 
@@ -13,5 +13,5 @@ read_constraints held
 # gives its tree no slew, so the repairs above can leave it weak, while
 # sign-off checks that tree in both modes.
 read_constraints free
-repair_routed_timing -rounds 2 -skip_hold -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+repair_after_route 2 setup
 read_constraints held

@@ -3,9 +3,16 @@
 # out of detailed routing a little worse than their global route, so the top
 # gets more rounds than the partition.
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-repair_routed_timing -rounds 4 -more_rounds -skip_hold -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+repair_after_route 4 setup more
 read_constraints free
 if {[worst_slack -min] < 0} {
-    repair_routed_timing -rounds 2 -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+    repair_after_route 2 both
 }
+read_constraints held
+
+# Slew and load once more with the test pins free, as in the partition. The
+# repairs above rebuffer the scan-enable tree for timing, and the record SRAMs'
+# outputs can end up over their 64 fF limit.
+read_constraints free
+repair_after_route 2 setup
 read_constraints held
