@@ -125,7 +125,9 @@ def main():
     if empty:
         sys.exit(f"no layout for {len(empty)} cells: {' '.join(sorted(empty)[:20])}")
 
+    # No time stamps, so that the same layout always streams to the same file.
     options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
     options.select_cell(top.cell_index())
     layout.write(args.out, options)
     print(f"{args.out}: {top.name}, {len(list(top.called_cells()))} cells, {len(filled)} from GDS")
