@@ -574,4 +574,5 @@ Once ``rfft_ready`` rises, cells are discarded until the first chirp-0 broadcast
 A register access whose ``reg_req`` rises in the first host cycle after the core reset ends waits until the host domain sees the core out of reset, then runs once on the reset values.
 
 After ``host_rst_n`` rises, the host side leaves reset two ``host_clk`` edges later.
+Its synchronizers of the core's reset state and of the acknowledge restart from reset with it, so a request that is waiting at the rise is taken at the fifth ``host_clk`` edge after the rise, and ``reg_ack`` rises at the eighth edge at the earliest.
 A ``reg_req`` that is 1 in the first cycle after the rise is taken as a level once the host side is out of reset, runs once and is acknowledged normally.
