@@ -82,3 +82,77 @@ equiv-slowtime: $(SYNTH_ROOT)/slowtime/synth.v
 	$(call equiv_job,slowtime,$(RTL_SHARED) $(RTL_RX_CHANNEL) $(RTL_SLOWTIME),$(SRAM_256X32_SLOW_LIB),--blackbox rx_channel,core_clk$(comma) host_clk,core_rst_n: 0$(comma) host_rst_n: 0,"control_rule: off")
 
 comma := ,
+
+# EQUIVALENCE OF THE ROUTED NETLISTS
+# The flow's last netlist against the RTL, with scan flops, tie cells, clock
+# tree, hold buffers and antenna diodes in. scan_en and test_mode are held low,
+# so the claim is the functional one. The RTL ties scan_out low and the chains
+# drive it, so that port is taken off the reference and off a copy of the
+# netlist; chain order is left to the scan shift check. A missing netlist fails
+# the job, which never builds one.
+.PHONY: equiv-final-rx_channel equiv-final-slowtime equiv-final-mutant-rx_channel equiv-final-mutant-slowtime
+EQUIV_FINAL_RX_CHANNEL ?= build/rx_channel/final.v
+EQUIV_FINAL_SLOWTIME ?= build/slowtime/final.v
+EQUIV_FINAL_WALL_S ?= 3600
+
+# No hints: with the synthesis stages as hints the top's search found no relation
+# between the registers in 1600 s, and without them it ends in seconds.
+# folder, level, netlist, sources, macro Liberty, extra ref options, clocks, resets, extra job lines, expected exit
+define equiv_final_job
+	test -s $(3) || { echo "$(3): no netlist"; false; }
+	rm -rf $(EQUIV_ROOT)/$(1)
+	mkdir -p $(EQUIV_ROOT)/$(1)/in
+	gatesyn ref --top $(2) --lib $(STDCELL_SLOW_LIB) --lib $(5) $(6) --remove-port scan_out --threads $(TOOL_THREADS) \
+	    --findings $(EQUIV_ROOT)/$(1)/in/findings.txt -o $(EQUIV_ROOT)/$(1)/in/ref.v $(4)
+	sed -e '/^module /,/;$$/{/^ *scan_out,$$/d}' -e 's/^ output \(\[[0-9]*:0\] \)\{0,1\}scan_out;$$/ wire \1scan_out;/' \
+	    $(3) > $(EQUIV_ROOT)/$(1)/in/final.v
+	! grep -q -e '^ output .*scan_out;' -e '^ *scan_out);' $(EQUIV_ROOT)/$(1)/in/final.v
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	    "  - ['in/final.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: $(2)" \
+	    "verilog_design2_top: $(2)" \
+	    "liberty_files: ['$(STDCELL_SLOW_LIB)', '$(5)']" \
+	    "mode: replace" \
+	    "coarse_cells: true" \
+	    "clock: [$(7)]" \
+	    "reset: {$(8)}" \
+	    "reset_cycles: 8" \
+	    "constants: {scan_en: 0, test_mode: 0}" \
+	    $(9) \
+	    "threads: $(TOOL_THREADS)" \
+	    "budget_wall_s: $(EQUIV_FINAL_WALL_S)" \
+	    "report_json: report.json" \
+	    "log_file: eqcheck.log" > $(EQUIV_ROOT)/$(1)/job.yaml
+	cd $(EQUIV_ROOT)/$(1) && start=$$(date +%s) && { eqcheck --config job.yaml; status=$$?; } && \
+	    echo "eqcheck exit $$status after $$(( $$(date +%s) - start )) s, expected $(10)" && test $$status -eq $(10)
+endef
+
+equiv_final_rx_channel = $(call equiv_final_job,$(1),rx_channel,$(2),$(RTL_SHARED) $(RTL_RX_CHANNEL),$(SRAM_512X64_SLOW_LIB),,core_clk,core_rst_n: 0,"golden_x: free",$(3))
+# The top's reference reads past the end of the three-entry skid buffers, an x that
+# the read pointer never reaches, so there an x of the reference may take any value.
+# Held free instead, the run had not ended after 900 s.
+equiv_final_slowtime = $(call equiv_final_job,$(1),slowtime,$(2),$(RTL_SHARED) $(RTL_RX_CHANNEL) $(RTL_SLOWTIME),$(SRAM_256X32_SLOW_LIB),--blackbox rx_channel,core_clk$(comma) host_clk,core_rst_n: 0$(comma) host_rst_n: 0,"golden_x: dont_care" "control_rule: off",$(3))
+
+equiv-final-rx_channel:
+	$(call equiv_final_rx_channel,final-rx_channel,$(EQUIV_FINAL_RX_CHANNEL),0)
+
+equiv-final-slowtime:
+	$(call equiv_final_slowtime,final-slowtime,$(EQUIV_FINAL_SLOWTIME),0)
+
+# BAD INPUT
+# A copy of the netlist with the buffer that drives one output port turned into an
+# inverter. These targets pass only when eqcheck finds the difference (exit 1); a
+# proof, no answer or a refusal fails them.
+EQUIV_MUTANT_PORT_rx_channel ?= stat_busy
+EQUIV_MUTANT_PORT_slowtime ?= reg_ack
+
+equiv-final-mutant-%: EQUIV_MUTANT = $(EQUIV_ROOT)/mutant-$*/final.v
+equiv-final-mutant-rx_channel equiv-final-mutant-slowtime: equiv-final-mutant-%:
+	test -s build/$*/final.v || { echo "build/$*/final.v: no netlist"; false; }
+	mkdir -p $(dir $(EQUIV_MUTANT))
+	perl -0pe 's/sg13g2_(?:buf|dlygate)\w*(\s+\S+\s+\(\.A\([^()]*\),\s+)\.X\($(EQUIV_MUTANT_PORT_$*)\)/sg13g2_inv_1$$1.Y($(EQUIV_MUTANT_PORT_$*))/' \
+	    build/$*/final.v > $(EQUIV_MUTANT)
+	diff build/$*/final.v $(EQUIV_MUTANT) | grep '^>'
+	$(call equiv_final_$*,final-mutant-$*,$(EQUIV_MUTANT),1)
