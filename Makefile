@@ -17,7 +17,7 @@ build/grade1/grade1.tcl build/grade1/trunk_ndr.tcl &: scripts/grade1_setup.py
 # STAGE INPUTS
 # A stage reruns when the content of its inputs changes, not their dates. Each
 # stage has a hash file that is rewritten only when the sum differs.
-FLOW_LIB := flow/lib/common.tcl flow/lib/read_design.tcl flow/lib/scan.tcl flow/lib/tracks.tcl
+FLOW_LIB := flow/lib/common.tcl flow/lib/read_design.tcl flow/lib/scan.tcl flow/lib/tracks.tcl tools/pnr_hooks.tcl
 GRADE1 := $(wildcard build/grade1/*.tcl)
 
 inputs_rx_channel_floorplan = build/rx_channel/synth.v $(wildcard constraints/rx_channel_*.sdc) $(GRADE1) \
@@ -27,12 +27,12 @@ inputs_slowtime_floorplan = build/slowtime/synth.v $(wildcard constraints/slowti
     $(FLOW_LIB) flow/lib/floorplan.tcl flow/slowtime/setup.tcl flow/slowtime/floorplan.tcl flow/slowtime/pdn.tcl \
     build/rx_channel/rx_channel.lef build/rx_channel/rx_channel_slow.lib
 inputs_slowtime_place = build/slowtime/floorplan.odb $(FLOW_LIB) flow/lib/place.tcl flow/slowtime/setup.tcl
-inputs_rx_channel_cts = build/rx_channel/placed.odb flow/lib/common.tcl flow/lib/cts.tcl flow/rx_channel/setup.tcl flow/rx_channel/clock.tcl
-inputs_slowtime_cts = build/slowtime/placed.odb flow/lib/common.tcl flow/lib/cts.tcl flow/slowtime/setup.tcl flow/slowtime/clock.tcl
-inputs_rx_channel_route = build/rx_channel/cts.odb flow/lib/common.tcl flow/lib/route.tcl flow/rx_channel/setup.tcl flow/rx_channel/eco.tcl
-inputs_slowtime_route = build/slowtime/cts.odb flow/lib/common.tcl flow/lib/route.tcl flow/slowtime/setup.tcl flow/slowtime/eco.tcl
-inputs_rx_channel_finish = build/rx_channel/route.odb flow/lib/common.tcl flow/lib/finish.tcl flow/rx_channel/setup.tcl
-inputs_slowtime_finish = build/slowtime/route.odb flow/lib/common.tcl flow/lib/finish.tcl flow/slowtime/setup.tcl
+inputs_rx_channel_cts = build/rx_channel/placed.odb flow/lib/common.tcl tools/pnr_hooks.tcl flow/lib/cts.tcl flow/rx_channel/setup.tcl flow/rx_channel/clock.tcl
+inputs_slowtime_cts = build/slowtime/placed.odb flow/lib/common.tcl tools/pnr_hooks.tcl flow/lib/cts.tcl flow/slowtime/setup.tcl flow/slowtime/clock.tcl
+inputs_rx_channel_route = build/rx_channel/cts.odb flow/lib/common.tcl tools/pnr_hooks.tcl flow/lib/route.tcl flow/rx_channel/setup.tcl flow/rx_channel/eco.tcl
+inputs_slowtime_route = build/slowtime/cts.odb flow/lib/common.tcl tools/pnr_hooks.tcl flow/lib/route.tcl flow/slowtime/setup.tcl flow/slowtime/eco.tcl
+inputs_rx_channel_finish = build/rx_channel/route.odb flow/lib/common.tcl tools/pnr_hooks.tcl flow/lib/finish.tcl flow/rx_channel/setup.tcl
+inputs_slowtime_finish = build/slowtime/route.odb flow/lib/common.tcl tools/pnr_hooks.tcl flow/lib/finish.tcl flow/slowtime/setup.tcl
 
 build/%.hash: FORCE
 	@mkdir -p $(@D)
@@ -138,3 +138,20 @@ check-fourstate:
 .PHONY: ci
 ci: build/grade1/grade1.tcl
 	scripts/ci_checks.sh
+
+# SIGN-OFF
+# Both levels to GDS, the sign-off command on each in turn (the partition first,
+# because the top's run needs the partition's), then every project check. Each
+# step runs even when one before it fails, and the target fails if any did.
+SIGNOFF_JOBS ?= 8
+.PHONY: signoff
+signoff: build/grade1/grade1.tcl
+	$(MAKE) rx_channel-gds rx_channel-views
+	$(MAKE) slowtime-gds
+	status=0; \
+	signoff run signoff/rx_channel.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/slowtime.toml -j $(SIGNOFF_JOBS) || status=1; \
+	for check in check-floorplan check-scan check-fourstate trunk-report check-flat equiv-final-rx_channel equiv-final-slowtime; do \
+	    $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status

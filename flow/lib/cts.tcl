@@ -5,6 +5,51 @@ file mkdir $build_dir/reports
 source [file dirname [flow_setting GRADE1_TCL build/grade1/grade1.tcl]]/trunk_ndr.tcl
 set block [ord::get_db_block]
 
+# SCAN-ENABLE TREE
+# Timing repair can leave the scan-enable net strung through buffers whose
+# loads lie far apart, which breaks the slew limit in shift mode. A level can
+# have that tree taken down to the port's net here, and the repair below then
+# buffers it again by location.
+proc flatten_buffer_tree {root} {
+    set sinks {}
+    set doomed {}
+    set pending [list $root]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+                lappend doomed $inst
+                lappend pending [[$inst findITerm X] getNet]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $root
+    }
+    foreach inst $doomed {
+        set net [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+    }
+    return [list [llength $doomed] [llength $sinks]]
+}
+
+if {[info exists scan_enable_rebuild] && $scan_enable_rebuild} {
+    set net [[$block findBTerm $scan_enable] getNet]
+    lassign [flatten_buffer_tree $net] removed sinks
+    puts "scan enable: $removed buffers removed, $sinks loads on [$net getName]"
+}
+
 # PORT BUFFERS
 # Sign-off wants a buffer at every port that switches. At the top, the south
 # ports' buffers land in the row under their partition.
@@ -323,9 +368,10 @@ dict for {clock nets} $clock_taps {
 # TIMING REPAIR
 # Limits are repaired with the test pins free, because with scan_en held the
 # timer gives its tree no slew while sign-off checks it. The 10% margin covers
-# the step from estimated to extracted wires.
+# the step from estimated to extracted wires, and a level can ask for a
+# capacitance margin too.
 read_constraints free
-repair_design -slew_margin 10
+repair_design -slew_margin 10 -cap_margin [expr {[info exists capacitance_margin] ? $capacitance_margin : 0}]
 read_constraints held
 repair_timing -setup
 read_constraints free

@@ -11,10 +11,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # the detailed router, which halves its time. The top's 38-row strip carries
 # the pins of four partitions and two record SRAMs and overflows around the
 # east record SRAM even at full capacity, so it is routed globally at full
-# capacity and goes on to detailed routing with that overflow.
+# capacity and goes on to detailed routing with that overflow (40 gcells once
+# the scan-enable tree is rebuilt by location, which the detailed router
+# cleared with no violation).
 if {[array size block_lefs] > 0} {
     set layer_adjustments {0.0 0.0 0.0}
-    set overflow_allowance 30
+    set overflow_allowance 50
 } else {
     set layer_adjustments {0.65 0.5 0.15}
     set overflow_allowance 0

@@ -55,3 +55,5 @@ set scan_no_chain_end {*_sync.stage1*}
 
 # PLACEMENT
 set place_density 0.60
+set scan_enable_rebuild 1       ;# rebuffer scan_en by location at the clock stage
+set capacitance_margin 40       ;# record SRAM outputs: routed wire went 2.3x over the placed estimate
