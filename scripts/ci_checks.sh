@@ -35,6 +35,30 @@ signoff_only() {
     signoff run "signoff/$level.toml" --only "$checks" -j "$jobs" --out "$out" "$@"
 }
 
+# A check whose misses stand in signoff/pending under KEY passes only while it
+# still misses, and only if it ran to its summary (a crash is never a listed
+# miss). With no row it must pass outright.
+listed() {
+    local key=$1
+    shift
+    local output
+    output=$("$@" 2>&1)
+    local status=$?
+    echo "$output"
+    if ! grep -q "^$key " signoff/pending; then
+        return $status
+    fi
+    if [ $status -eq 0 ]; then
+        echo "listed in signoff/pending as $key but nothing misses: remove the row"
+        return 1
+    fi
+    if ! echo "$output" | grep -q "^mode   corner" || echo "$output" | grep -q "no run"; then
+        echo "the check did not run to its summary"
+        return 1
+    fi
+    echo "misses listed in signoff/pending as $key"
+}
+
 # MODEL AND GENERATED FILES
 step model_selftest python3 -m model.selftest
 step model_checks_fail python3 -m model.selftest --verify-injections
@@ -42,8 +66,8 @@ step roms_current python3 model/gen_roms.py --check
 step cases_current python3 tests/gen_cases.py --check
 
 # FUNCTION
-step slowtime_function signoff_only slowtime lock,design,bench,mutants build/ci/signoff_slowtime_function
-step rx_channel_function signoff_only rx_channel lock,design,bench,mutants build/ci/signoff_rx_channel_function
+step slowtime_function signoff_only slowtime lock,design,bench,coverage,mutants build/ci/signoff_slowtime_function
+step rx_channel_function signoff_only rx_channel lock,design,bench,coverage,mutants build/ci/signoff_rx_channel_function
 
 # FLOW AT FULL SIZE
 step rx_channel_flow make rx_channel-route
@@ -54,8 +78,19 @@ step flow_reports python3 scripts/check_flow_reports.py rx_channel slowtime
 step rx_channel_early signoff run signoff/rx_channel.toml --early build/rx_channel/placed.def -j "$jobs" --out build/ci/signoff_rx_channel_early
 step slowtime_early signoff run signoff/slowtime.toml --early build/slowtime/placed.def -j "$jobs" --out build/ci/signoff_slowtime_early
 
-# EQUIVALENCE OF THE LAST NETLIST
+# FLAT TIMING
+# The sign-off command extracts both routed levels, and the flat check links them.
+step slowtime_finish make build/slowtime/final.odb
+step rx_channel_parasitics signoff_only rx_channel parasitics build/ci/flat_inputs/rx_channel
+step slowtime_parasitics signoff_only slowtime parasitics build/ci/flat_inputs/slowtime
+step flat_timing listed flat_timing env FLAT_SIGNOFF=build/ci/flat_inputs make check-flat FLAT_ROOT=build/ci/flat_timing
+
+# EQUIVALENCE
+# The synthesized partition, then the routed netlists of both levels, each
+# with a broken copy that must fail.
 step rx_channel_equivalence make equiv-rx_channel
+step final_equivalence make equiv-final-rx_channel equiv-final-slowtime
+step final_equivalence_fails make equiv-final-mutant-rx_channel equiv-final-mutant-slowtime
 
 # PROJECT CHECKS
 step floorplan make check-floorplan
