@@ -19,7 +19,10 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 77.88 -offset 19.4
 # TopMetal1 pair in each channel.
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -spacing 2.00 -pitch 1246.08 -offset 1237.90 \
     -number_of_straps 3 -extend_to_boundary
-add_pdn_stripe -grid core -layer TopMetal2 -width 14.00 -pitch 75.60 -offset 15.12 -extend_to_boundary
+# The grid repair joins the TopMetal1 stubs under the partitions with TopMetal2
+# pieces 0.25 to 3.75 um above the die edge, and the first strap keeps the 5.0
+# um from them that TM2.bR wants (at an offset of 15.12 it was 4.37 um).
+add_pdn_stripe -grid core -layer TopMetal2 -width 14.00 -pitch 75.60 -offset 16.38 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
