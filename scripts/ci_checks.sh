@@ -36,11 +36,13 @@ signoff_only() {
 }
 
 # A check whose misses stand in signoff/pending under KEY passes only while it
-# still misses, and only if it ran to its summary (a crash is never a listed
-# miss). With no row it must pass outright.
+# still misses, and only if it printed the line that ends a complete run
+# (SUMMARY, a pattern), since a crash is never a listed miss. With no row it
+# must pass outright.
 listed() {
     local key=$1
-    shift
+    local summary=$2
+    shift 2
     local output
     output=$("$@" 2>&1)
     local status=$?
@@ -52,7 +54,7 @@ listed() {
         echo "listed in signoff/pending as $key but nothing misses: remove the row"
         return 1
     fi
-    if ! echo "$output" | grep -q "^mode   corner" || echo "$output" | grep -q "no run"; then
+    if ! echo "$output" | grep -q "$summary" || echo "$output" | grep -q "no run"; then
         echo "the check did not run to its summary"
         return 1
     fi
@@ -83,7 +85,7 @@ step slowtime_early signoff run signoff/slowtime.toml --early build/slowtime/pla
 step slowtime_finish make build/slowtime/final.odb
 step rx_channel_parasitics signoff_only rx_channel parasitics build/ci/flat_inputs/rx_channel
 step slowtime_parasitics signoff_only slowtime parasitics build/ci/flat_inputs/slowtime
-step flat_timing listed flat_timing env FLAT_SIGNOFF=build/ci/flat_inputs make check-flat FLAT_ROOT=build/ci/flat_timing
+step flat_timing listed flat_timing '^mode   corner' env FLAT_SIGNOFF=build/ci/flat_inputs make check-flat FLAT_ROOT=build/ci/flat_timing
 
 # EQUIVALENCE
 # The synthesized partition, then the routed netlists of both levels, each
@@ -96,7 +98,7 @@ step final_equivalence_fails make equiv-final-mutant-rx_channel equiv-final-muta
 step floorplan make check-floorplan
 step scan_shift make check-scan
 step four_state make check-fourstate
-step trunk_report make trunk-report
+step trunk_report listed trunk_report '^trunk report: FAIL' make trunk-report
 
 echo
 if [ "$failed" -gt 0 ]; then
