@@ -118,7 +118,10 @@ slowtime-place: build/slowtime/placed.odb
 build/%/placed.png: build/%/placed.odb scripts/layout_picture
 	scripts/layout_picture build/$*/placed.def $@ $(if $(filter slowtime,$*),build/rx_channel/rx_channel.lef)
 
-pictures: build/rx_channel/placed.png build/slowtime/placed.png
+build/%/routed.png: build/%/final.odb scripts/layout_picture
+	scripts/layout_picture build/$*/final.def $@ $(if $(filter slowtime,$*),build/rx_channel/rx_channel.lef)
+
+pictures: build/rx_channel/placed.png build/slowtime/placed.png build/rx_channel/routed.png build/slowtime/routed.png
 
 # CHECKS
 check-floorplan: build/rx_channel/placed.odb build/slowtime/placed.odb

@@ -191,8 +191,5 @@ It fails (exit 1) on a trunk net that
 Open points
 -----------
 
-* Sign-off finds slews of up to 1.9 ns (partition) and 3.1 ns (top) on reset and scan enable pins, against the limit of 1.0 ns, where the router's own timer reports about 0.1 ns. No repair of the flow sees them yet.
-* The top buffers none of its ports. Its south ports have no rows near them, and the north ports need a buffer each.
-* The routed partition takes 67.2% of its core against the specification's 66%.
-* The top's global route overflows about a dozen gcells at the edges of the east record SRAM even at full capacity.
-* The partition views' ``max_clock_tree_path`` (1.85 ns) stands for the latency inside the partition, while the partition's own registers arrive at 1.78 ns on average at the slow corner. Flat timing across the hierarchy has not been run to show the difference.
+* Seven short trunk nets (delay nets of taps and two drops at the top, one SRAM bank net in the partition) land on their pins through more Metal1 to Metal3 than the report allows, by up to 1.44 um (``runs/trunk_report_2.rst``).
+* Flat timing across the hierarchy reads the top's port paths against a mean clock arrival that takes in the partitions' registers, so its hold misses at top ports do not match the top's sign-off (``runs/flat_timing_3.rst``).

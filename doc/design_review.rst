@@ -22,12 +22,12 @@ Testbench tests are named by their plusarg, model checks by their name in ``pyth
      - At a realistic 17 to 20 um2 per cell (63.5 um2 scan flops, no full adder) the first outline grows to 7.4 to 7.9 mm2, over the 7 mm2 limit, and four lanes of multipliers take half a partition.
      - high
      - Partition budgeted by area (0.355 mm2 synthesized in a 1236 um square), LANES chosen among the values that fit, flop-heavy structures avoided.
-     - trial synthesis at P = 2 and P = 4 (passing, P = 2 chosen), die 6.938 mm2 at placement (passing); the die_area_um2 goal waits for the top's whole sign-off run
+     - trial synthesis at P = 2 and P = 4 (passing, P = 2 chosen), die_area_um2 goal of the top's sign-off runs 2 and 3 (passing, 6.938 mm2)
    * - DR-2
      - A 33-row strip leaves about 6 um beside the record SRAMs for halos and pins, and an SRAM sat over a partition's clock drop.
      - high
      - 38-row strip, record SRAMs in R0 against the north edge with pins south, each over a partition's SRAM column and clear of the clock, channels narrowed to 10.08 um.
-     - placed floorplan check (passing); top global route still has 11 gcells over full capacity at the east record SRAM, cleared by the detailed router (open)
+     - placed floorplan check (passing); top global route still has 40 gcells over full capacity around the east record SRAM, cleared by the detailed router with no violation (open)
    * - DR-3
      - The SRAM read (7.1 ns with derates) fails by 0.2 ns through a bank mux, SRAM input hold needs about 550 delay cells per partition, and the record SRAM cannot drive ``det_data`` in its budget.
      - medium
@@ -120,4 +120,4 @@ The first synthesis changed one part of the architecture, and the change was che
      - At P = 2 the partition synthesized to 345,959 um2 without scan flops, and with scan flops it would need a 1253 um side, which puts the die at 7.12 mm2.
      - high
      - The Doppler FFT shares one complex rotation (three multipliers) per store port, so it runs one radix-4 butterfly each 8/P cycles. The worst frame (16 peaks in every range bin) then takes 62,597 cycles at P = 2 against the bound of 72,000, and the bank schedule was checked again for every pass.
-     - schedule checker and ``+test=workload`` frame_cycles (passing); the project's synthesis gives 339,662 um2 before scan (sizing run 292,029 um2 without the register keep settings), so the routed partition takes 66.7% of its core against 66% (open)
+     - schedule checker and ``+test=workload`` frame_cycles (passing); the project's synthesis gives 339,662 um2 before scan (sizing run 292,029 um2 without the register keep settings), so the routed partition takes 66.6% of its core against 66% in sign-off run 4, and the outline is frozen at the 1236 um side because 66% would put the die at 7.013 mm2 (open)

@@ -32,10 +32,29 @@ with four SRAMs of 784.48 x 191.34 um, so A_SRAM = 600,410 um2.
 We keep the die on the grids, 2575 sites by 327 rows, which is 1236.00 x 1236.06 um (1,527,770 um2).
 That side holds 354,700 um2 of synthesized cells, scan flops counted.
 
-The current synthesis with scan flops swapped in gives 379,591 um2 (24,565 cells and 2,742 flops before the swap, 339,662 um2).
-That is 7% over the budget, and the forecast at routing is 67.9%.
-A square side of 1253.4 um would hold it, but the top would then grow to 5043.8 x 1412.2 um (7.12 mm2), over the specification's 7 mm2.
-We therefore keep the 1236 um side and the cell area has to come down before RTL freeze (see `Open points`_).
+The synthesis at RTL freeze gives 24,497 cells and 337,537 um2 before the scan swap.
+At the routed stage the partition holds 417,595 um2 of cells and 600,410 um2 of SRAM, which is 66.6% of the core (runs/rx_channel_signoff_4.rst).
+The cells grew 24% from synthesis to routing (scan flops, tie cells, clock tree, repair and hold buffers), against the 15% that the plan allowed.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+At exactly 66% the same cells would need a core of 1,542,432 um2, a square side of 1241.9 um, or 2588 sites by 329 rows (1242.24 x 1243.62 um) on the grids.
+The top would then be 4 x 1242.24 + 3 x 10.08 = 5000.40 um wide and 7.56 + 1243.62 + 151.26 = 1402.44 um high, 7.013 mm2, which is over the specification's 7 mm2.
+We therefore freeze the outline at the 1236 um side, with 66.6% routed utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline at 66%
+     - Frozen outline
+   * - partition
+     - 1242.24 x 1243.62 um, 1.545 mm2
+     - 1236.00 x 1236.06 um, 1.528 mm2 (66.6%)
+   * - top
+     - 5000.40 x 1402.44 um, 7.013 mm2
+     - 4974.24 x 1394.82 um, 6.938 mm2
 
 SRAM column
 ~~~~~~~~~~~
@@ -154,8 +173,9 @@ With two rows the rails meet on VSS, and the die is 3.78 um lower (0.9% under th
 
 Partitions are placed at x = k x 1246.08 um and y = 7.56 um.
 
-The row right under and the row right over each partition are removed, because the grid trims their rails along the partition edge, and so are the row pieces in the channels.
-That leaves one row of port buffers under the partitions and one row between the partitions and the strip.
+The row right over each partition and the rows that touch it are removed, because the grid trims their rails along the partition edge, and so are the row pieces in the channels.
+One row runs the whole die width along the south edge.
+It holds the buffers of the ``rfft*`` ports under their partition pins, and its rails reach the grid through the TopMetal1 pairs in the channels.
 The top then has 628,200 um2 of rows for cells once the record SRAMs and their keep-outs are cut out.
 The first placed top fills 59% of it (371,700 um2 after repair, from 11,959 synthesized cells), so the 38 rows are enough.
 
@@ -226,5 +246,4 @@ The reset synchronizer stages (``u_core_reset``, ``u_host_reset`` and each ``u_s
 Open points
 -----------
 
-* The partition's cells are 7% over the area budget, and the routed utilization forecast is 67.9%.
-* The SRAM clock pins are not yet on their early branch, since there is no clock tree.
+* The partition's routed utilization is 66.6%, over the specification's 66%, for the reason given in `Outline at RTL freeze`_.

@@ -439,7 +439,10 @@ Floorplan
 ---------
 
 The figures below are the plan's.
-The floorplan document will replace them with figures from the first synthesis, and the outline is fixed at RTL freeze.
+The RTL is frozen at commit f030d2a, and with it the outline, which :doc:`floorplan` derives (section Outline at RTL freeze).
+The partition stays at 1236.00 x 1236.06 um, where it is 66.6% full at the routed stage, because at 66% the die would grow to 7.013 mm2.
+The die is 4974.24 x 1394.82 um (6.938 mm2).
+Later RTL changes need a reason from a report, a review or a failing test.
 
 Data flows from south to north.
 The four partitions stand in one row along the south edge, ``u_channel0`` at the west, all in R0, and the top's own logic lies in a strip along the north edge.

@@ -221,7 +221,7 @@ Mutants
 -------
 
 The sign-off command draws 30 mutants over all modules and 20 more in control logic, with the default seed.
-The bench catches 25 of the 30 (83%, bar 85%) and 19 of the 20 (95%, bar 70%).
+The bench catches 27 of the 30 (90%, bar 85%) and 19 of the 20 (95%, bar 70%) in the top's sign-off run 2.
 Line coverage is 96.8% and branch coverage 93.6%.
 
 .. list-table::
@@ -232,15 +232,16 @@ Line coverage is 96.8% and branch coverage 93.6%.
      - Caught now
      - Bar
    * - all
-     - 24 of 30
      - 25 of 30
+     - 27 of 30
      - 26 of 30
    * - control
-     - 18 of 20
+     - 19 of 20
      - 19 of 20
      - 14 of 20
 
-Two checks were added for the mutants that survived.
+Four checks were added for mutants that survived earlier draws.
+The last two, on the frame tail and on the host side's exit from reset, took the full draw from 25 to 27.
 
 * The synchronizer that carries the core's reset state into the host domain, with its first stage stuck at 1, lets an access leave the host side while the core is still in reset.
   The ``reset_sweep`` run now writes FLOOR_RANK in the first host cycle after a core reset and asserts a second core reset 8 core cycles after the first one ends.
@@ -248,8 +249,16 @@ Two checks were added for the mutants that survived.
   With the fault the write lands between the two resets and is cleared, which three of the five phases show.
 * A code broadcast valid inverted at one partition's strip ends that partition's waiting state right after reset.
   The ``tags`` run now sends the tags (0,0) to (0,3) in order to channels 0, 1 and 2 before the first broadcast, and TAG_ERRORS must count them.
+* A combiner whose scan flag is not held restarts the scan for every Doppler bin and takes 3 cycles per bin instead of 1.
+  Every run now measures the tail of each frame whose words find the DMA idle, from the cycle in which the last partition raises ``rfft_ready`` again at the end of its process phase to the frame's first ``det_valid``.
+  The Cycle budget section of :doc:`specification` gives about 100 cycles from the end of the partitions' processing to the trailer write, most of it the sweep of 64 Doppler bins at one a cycle, and :doc:`top_units` gives 5 more to the first ``det_valid``.
+  We allow 128 cycles.
+  The RTL takes 75 to 92 and the slow scan 201 to 220, which nine of the ten runs show.
+* A host reset synchronizer whose first stage misses its reset lets the host side out one ``host_clk`` edge early.
+  :doc:`interface` (First cycle after a reset) states that a request waiting at the rise of ``host_rst_n`` is taken at the fifth host edge and acknowledged at the eighth at the earliest, and a monitor now fails an earlier ``reg_ack``.
+  The ``reset_sweep`` run catches the fault.
 
-The five survivors of the full draw change nothing that :doc:`interface` lets a testbench see at the ports.
+The three survivors of the full draw change nothing that :doc:`interface` and :doc:`top_units` let a testbench see at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -260,20 +269,17 @@ The five survivors of the full draw change nothing that :doc:`interface` lets a 
      - The floor passes then write each word back three cycles after its read, and with no subtraction the data is the word read.
        The sweep order puts the write in another bank than the read, so no read is displaced.
        The workload run gives the same words in the same cycles.
-   * - ``combiner`` scan flag not held between Doppler bins
-     - The scan restarts for every bin and takes 3 cycles per bin instead of 1, with the same sums in the same order.
-       The partitions need at least 369 cycles per range bin, so only the last range bin adds time, 126 cycles per frame in the workload run (62,887 against 62,761), which is well inside 144,000 cycle-lanes.
    * - ``record_skid`` entry valid of slot 1 in channel 3 cleared after one cycle
      - It only shortens the time for which a held end record keeps ``peak_ready`` low.
-       A partition sends no record within 64/P cycles after an end record, and a record that arrived early would wait behind the end record anyway.
+       Peak records leave the buffers one a cycle, so an end record is taken within about 64 cycles of its arrival.
+       The partition's next record comes only after the three FFT passes and five floor passes of its next range bin, and a record that arrived early would wait behind the end record anyway.
        The workload run gives the same words in the same cycles.
    * - ``channel_strip`` code broadcast valid of channel 1 without reset
-     - The flop loads the sequencer's valid, which is 0 in reset, at the first core edge, while the partition's own reset stage is still held by the raw pin.
-   * - ``reset_sync`` first stage of the host reset without reset
-     - The host side leaves reset one ``host_clk`` edge early.
-       The latency of an access is not fixed, and the access is still taken once and acknowledged once.
+     - The flop loads the sequencer's valid, which is 0 in reset, at every core edge, and a core reset lasts at least 8 of them.
+       The partition's own reset stage is held by the raw pin for that time, so the partition never sees the old value.
 
-In the control draw, the detector's record-dropped pulse without reset survives for the same reason as the strip's valid: it reloads 0 at the first core edge in reset, and DROPPED is held in reset longer than that.
+In the control draw, the detector's record-dropped pulse without reset survives for the same reason as the strip's valid.
+It loads 0 at every core edge in reset, and DROPPED is held in reset for all of them.
 
 Limits
 ------
@@ -284,4 +290,6 @@ Limits
 * The reset sweep uses one register (CODE_SEED) as the target of the access, and the trials with two core resets use FLOOR_RANK.
   Every other setting is checked after each trial.
 * The host clock runs at exactly 2.5 core periods, so the sweep sees only two phase relations between the clocks.
+* The frame tail is checked against a bound of 128 cycles, because the documents give its length only as about 100 cycles plus 5.
+  A fault that slows the tail by less than about 36 cycles passes.
 * Gate-level runs from a random start state are made by the sign-off command, not by the bench itself.

@@ -16,3 +16,11 @@ slowtime_route_2,2026-12-22,slowtime,final,0.000,0.000,0.036,11,0,399922,17332,s
 rx_channel_signoff_1,2026-12-22,rx_channel,signoff,0.437,0.000,0.034,,4892,418615,28962,whole sign-off run; failed rtl drc lvs electrical record
 slowtime_signoff_1,2026-12-22,slowtime,signoff,0.355,0.000,0.020,,226220,399921,17332,whole sign-off run; failed rtl drc lvs electrical record; mutants and levels open
 rx_channel_fix_1,2026-12-22,rx_channel,final,0.000,0.000,0.063,0,0,421650,28913,stream script copies the SRAM child cells; tie trees retied at most eight to a tie cell; scan_en repaired with test pins free at the clock stage and the ECO; sign-off slack 0.346/0.073 and worst slew 0.767 ns; drc and lvs pass
+rx_channel_signoff_2,2026-12-23,rx_channel,signoff,0.346,0.000,0.073,,0,421650,28913,whole run on the rebuilt partition; drc lvs electrical pass; rtl open on 32 FFT write-data registers (35-bit negation read differently); stale pending rows fail
+rx_channel_signoff_3,2026-12-23,rx_channel,signoff,0.532,0.000,0.071,,0,417595,28872,whole run; SIGNOFF PASS; FFT sums formed at 37 bits
+rx_channel_signoff_4,2026-12-23,rx_channel,signoff,0.532,0.000,0.071,,0,417595,28872,whole run of record on the same layout; SIGNOFF PASS; GDS without time stamps; figures recorded
+slowtime_signoff_2,2026-12-23,slowtime,signoff,0.306,0.000,0.009,,26,403737,17742,whole run; 29 pass; DRC fails on 26 TM2.bR markers between the south grid repair pieces and the first TopMetal2 strap
+slowtime_signoff_3,2026-12-23,slowtime,signoff,0.306,0.000,0.009,,0,403737,17742,whole run of record; SIGNOFF PASS; TopMetal2 straps at offset 16.38 um; figures recorded
+flat_timing_2,2026-12-23,slowtime,flat,0.149,0.000,-0.024,,,,,partition run 2 and the top before its port buffers; hold misses only from rfft0_q into u_channel0
+flat_timing_3,2026-12-23,slowtime,flat,0.008,0.000,-0.106,,,,,partition run 4 and top of efe9d78; hold misses all at top input ports (mean arrival taken over all registers)
+trunk_report_2,2026-12-23,slowtime,trunk,,,,,,,,7 trunk nets over the pin-access allowance by up to 1.44 um

@@ -6,54 +6,57 @@ The top (`slowtime`) sequences frames, generates the random chirp codes, normali
 
 ![Placed top level: four partitions in a row along the south edge, the strip with the two record SRAMs along the north edge](doc/slowtime_placed.png)
 
-The design is **not signed off**.
-Both levels have reached GDS and one whole sign-off run each. Both runs pass timing in both modes at all corners, IR drop, gate simulation, equivalence to the synthesized netlist, routing and antennas, and both fail DRC, LVS, slew and port buffers and the RTL comparison (see Status below).
+Both levels are **signed off** by the sign-off command: `rx_channel` in its run 4 (SIGNOFF PASS, 29 checks) and `slowtime` in its run 3 (SIGNOFF PASS, 30 checks, levels included), both on the layouts of commit efe9d78 from the RTL frozen at commit f030d2a.
+The project's own flat timing and trunk checks still show misses, listed under Open.
+
+![Routed partition: the four corner-turn SRAMs in a column on the west side, logic on the east](doc/rx_channel_routed.png)
+
+![Routed top: the power grid over the four partitions and the strip](doc/slowtime_routed.png)
 
 ## Targets and measured results
 
-Figures come from the runs named in the last column. Records of the runs are in `runs/`, and `runs/runs.csv` holds one row per run.
-The partition figures come from the layout built from the RTL of commit f221d93, which is older than the current FFT write-select fix (see Status).
+Figures come from the runs named in the last column; `runs/` holds their records and `runs/runs.csv` one row per run.
+The partition figures are from its sign-off run 4 and the top figures from its sign-off run 3, both on the layouts of commit efe9d78 built from the RTL frozen at commit f030d2a.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV, 4% aging and 240 ps setup uncertainty | 8.0 ns | partition setup slack +0.437 ns, hold +0.034 ns (fast), both modes, all corners | partition sign-off run 1 |
-| Top timing, partitions by their views | 8.0 ns | setup slack +0.355 ns, hold +0.020 ns | top sign-off run 1 |
-| Flat timing across both levels | 8.0 ns | setup -0.251 ns, hold -0.057 ns (partition parasitics from an older layout) | runs/flat_timing_1.rst |
+| Core clock, slow corner with 5% OCV, 4% aging and 240 ps setup uncertainty | 8.0 ns | partition setup +0.532 ns, hold +0.071 ns; top setup +0.306 ns, hold +0.009 ns; both modes, all corners | partition run 4, top run 3 |
+| Flat timing across both levels | 8.0 ns | setup +0.008 ns, hold -0.106 ns (all hold misses at top input ports, see Open) | runs/flat_timing_3.rst |
 | Frame time x lanes | at most 144,000 | 62,761 x 2 = 125,522 | bench `+test=workload` |
 | Lanes P | 2 to 4 | 2 (P = 4 is 48% over the partition's area budget) | runs/trial_synthesis.rst |
-| Partition utilization | 66% | 66.7% routed | partition sign-off run 1 |
-| Die area | at most 7 mm2 | 4974.24 x 1394.82 um = 6.938 mm2 | top sign-off run 1 |
+| Partition utilization | 66% | 66.6% routed (1236.00 x 1236.06 um, frozen, see below) | partition run 4 |
+| Die area | at most 7 mm2 | 4974.24 x 1394.82 um = 6.938 mm2 | top run 3 |
 | Channels between partitions | at most 30 um | 10.08 um | floorplan check |
-| Partition IR drop | 2% per rail | 0.076% VDD, 0.089% VSS | partition sign-off run 1 |
-| Top IR drop | 1% per rail | 0.077% | top sign-off run 1 |
-| Maximum transition | 1.0 ns data, 0.5 ns clock | 34 partition pins over (worst 2.05 ns) and 140 top pins over (worst 3.06 ns), all on reset and scan-enable nets | sign-off runs 1 |
-| Clock trunks on Metal4/Metal5 at double width and spacing | every trunk net | every trunk net on the rule, Metal1 to Metal3 only at pin landings | trunk report in the CI rehearsal |
-| Power (workload, typical) | | 16.7 mW each partition, 15.2 mW top | sign-off runs 1 |
-| Coverage, lines and branches | 90% | 95.2% and 90.9% (partition), 96.8% and 93.6% (top) | sign-off runs 1 |
-| Mutants, all and control | 85% and 70% | partition 93.3% and 95%; top 83.3% (25 of 30) and 95% | partition sign-off run 1, top `--only mutants` |
+| Partition IR drop | 2% per rail | 0.072% | partition run 4 |
+| Top IR drop | 1% per rail | 0.097% | top run 3 |
+| Maximum transition | 1.0 ns data, 0.5 ns clock | no pin over at either level | partition run 4, top run 3 |
+| DRC and LVS | clean | 0 markers and LVS passing at both levels | partition run 4, top run 3 |
+| RTL to final netlist | equal | sign-off's comparison passes at both levels; the routed netlists are also proved equal to the RTL (`make equiv-final-rx_channel equiv-final-slowtime`) | partition run 4, top run 3 |
+| Clock trunks on Metal4/Metal5 at double width and spacing | every trunk net | all on the rule; 7 short nets over the pin-landing allowance by up to 1.44 um (Open) | runs/trunk_report_2.rst |
+| Power (workload, typical) | | 17.2 mW each partition, 83.6 mW in all | partition run 4, top run 3 |
+| Coverage, lines and branches | 90% | 95.2% and 90.9% (partition), 96.8% and 93.6% (top) | partition run 4, top run 3 |
+| Mutants, all and control | 85% and 70% | partition 28 of 30 and 19 of 20; top 27 of 30 and 19 of 20 | partition run 4, top run 3 |
 
 ## Status
 
-The sign-off runs are `runs/rx_channel_signoff_1.rst` and `runs/slowtime_signoff_1.rst`. The partition run was made on the layout built from the RTL of commit f221d93, the top run on the layout of commit 5357e3a.
+RTL freeze: the RTL is frozen at commit f030d2a. At exactly 66% routed utilization the partition would need a side of 1242.24 x 1243.62 um and the die 5000.40 x 1402.44 um (7.013 mm2, over the 7 mm2 limit), so the outline stays at 1236.00 x 1236.06 um for the partition and 4974.24 x 1394.82 um for the die (`doc/floorplan.rst`, Outline at RTL freeze, from partition run 4). Later RTL changes need a reason from a report, a review or a failing test.
 
 Closed:
 
-- Specification, interface, bit-exact model, RTL of both levels and the self-checking testbench (ten runs, all passing at both levels and on both netlists from random starts).
-- Synthesis, floorplan, power grid, scan (four chains per partition, four in the strip, all shifted through by the scan check), clock trees, routing and GDS at both levels.
-- At both levels in sign-off: placement, grid, routing, antenna, crossings, structure, equivalence to the synthesized netlist, gate simulation, slack in both modes at three corners, clocks, SDC, constraints, exceptions, power, IR drop and coverage. The die-area goal passes (6.938 mm2).
-- The floorplan, scan shift, four-state and trunk checks pass.
+- Specification, interface, bit-exact model, RTL of both levels and the self-checking testbench (ten runs, passing at both levels and on both netlists from random starts).
+- Synthesis, floorplan, power grid, scan (four chains per partition, four in the strip), clock trees, routing and GDS at both levels.
+- Partition sign-off run 4 (`runs/rx_channel_signoff_4.rst`): every check passes, DRC and LVS on the streamed GDS, slew, port buffers, RTL comparison and IR drop included.
+- Top sign-off run 3 (`runs/slowtime_signoff_3.rst`): every check passes, with the partition judged by its own run (levels), after run 2 failed only TM2.bR spacing in the grid (`runs/slowtime_signoff_2.rst`).
+- The floorplan, scan shift and four-state checks, and equivalence of the routed netlists of both levels to the RTL (each with a broken copy that must fail).
 
-Open (every miss of the sign-off command and of the project's own checks stands in `signoff/pending` with its figure):
+Open (each stands in `signoff/pending` with its figure):
 
-- DRC and LVS at both levels in the runs above. The cause was the GDS merge, which dropped the child cells of the SRAMs and of the partition. With the fixed merge a rerouted copy of the partition passes drc and lvs (`runs/rx_channel_fix_1.rst`), and new whole runs are due.
-- Slew over 1.0 ns on tie-cell buffer trees and scan-enable nets at both levels, which the flow's timer does not see, and unbuffered ports (23 on the partition, 252 on the top). The flow now repairs both trees, and a rerouted copy of the partition passes the electrical check. The top's south port buffers still need rows.
-- The RTL comparison: 16 FFT registers in the partition (the layout predates the FFT write-select fix) and 18 combiner registers at the top (cause open).
-- Flat timing across both levels: setup -0.251 ns and hold -0.057 ns at partition ports.
-- Mutants at the top: 25 of 30 (five survivors that are not visible at the ports, see `doc/verification.rst`).
-- Partition utilization 66.7% against the specification's 66%.
-- Global routing still leaves gcells over capacity (about 1380 against reduced capacity in the partition, about 24 at full capacity in the top), which the detailed router clears.
-- Equivalence in CI proves the synthesized partition netlist against the RTL. The top's proof did not finish, and the routed netlists are compared only by the sign-off command's own checks.
-- The RTL is not frozen yet.
+- Flat timing across both levels (`runs/flat_timing_3.rst`): every hold miss starts at a top input port, because the flat run counts the port budgets from the mean clock arrival of all registers, the partitions' included, while the top's sign-off counts from the top's own. The worst flat setup path (+0.008 ns, inside the top) reads +0.306 ns in the top's sign-off, and the cause of that gap is not found.
+- The trunk report (`runs/trunk_report_2.rst`): seven short trunk nets land on their pins through more Metal1 to Metal3 than the 1.0 um per pin that it allows, by up to 1.44 um.
+- Global routing leaves gcells over capacity (about 1360 against reduced capacity in the partition, each with free tracks, and 40 at full capacity in the top around the east record SRAM), which the detailed router clears with no violation.
+- The flow's own route report reads hold -0.008 ns at the fast corner on the top after its last slew ECO, where the top's sign-off run 3 reads +0.009 ns on the same layout. The flow extracts with the kit's nominal rules, and sign-off with 1.12 and 0.88 times their capacitance.
+- Partition utilization 66.6% against the specification's 66% (see RTL freeze above).
+- The locked planned sizes (56,000 and 36,000 cells) are twice the requirements' 28,000 and 18,000; the size check is judged against the lock.
 
 ## Building and testing
 
@@ -63,9 +66,9 @@ Test command (CI runs it through `.ci/run`):
 
     make ci
 
-It runs the model's self-checks, the case check, `signoff run --only lock,design,bench,mutants` at both levels, the flow at full size through detailed routing at both levels, the flow report check against `signoff/pending`, `signoff run --early` on both placed designs, equivalence of the synthesized partition, and the floorplan, scan shift, four-state and trunk checks, and ends with one line of passes and failures.
+It runs the model's self-checks, the case check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the flow at full size through detailed routing at both levels, the flow report check against `signoff/pending`, `signoff run --early` on both placed designs, the flat timing check on both routed levels, equivalence of the synthesized partition and of both routed netlists, and the floorplan, scan shift, four-state and trunk checks, and ends with one line of passes and failures.
 
-Other targets: `make rx_channel-gds slowtime-gds` (layout to GDS), `make pictures`, `make check-floorplan`, `make check-scan`, `make check-fourstate`, `make trunk-report`, and `signoff run signoff/rx_channel.toml` then `signoff run signoff/slowtime.toml` for the whole sign-off.
+Other targets: `make signoff` (both levels to GDS, the sign-off command on the partition and then on the top, and every project check), `make rx_channel-gds slowtime-gds` (layout to GDS), `make pictures`, `make check-floorplan`, `make check-scan`, `make check-fourstate`, `make trunk-report`, `make check-flat`, `make equiv-final-rx_channel equiv-final-slowtime`.
 
 ## Layout of the repository
 
