@@ -64,6 +64,23 @@ if {$side eq "block"} {
             puts $channel [join [list $clock [get_full_name $pin] $early $late [format %.6f [mean_clock_arrival $clock]]] ,]
         }
         close $channel
+
+        # Early and late arrival at the partitions' clock pins, for the integration notes.
+        set channel [open [string map {.offsets.csv .partition_clocks.csv} $::env(PORT_OFFSETS)] w]
+        puts $channel "clock,pin,early_ns,late_ns"
+        foreach clock {core_clk host_clk} {
+            foreach cell [get_cells -quiet * -filter "ref_name == $partition_master"] {
+                set pin [get_pins -quiet [get_full_name $cell]/$clock]
+                if {$pin eq ""} {
+                    continue
+                }
+                with_output_to_variable text [list report_arrival -digits 6 $pin]
+                if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+                    puts $channel [join [list $clock [get_full_name $pin] $early $late] ,]
+                }
+            }
+        }
+        close $channel
     }
 } else {
     # TIMING MODEL
