@@ -71,13 +71,17 @@ Sign-off runs
      - SIGNOFF PASS, release bars
      - +0.190 / +0.075
      - 0.30% / 0.29%
-     - 0 markers, passing
+     - 0 markers, passing, with ``rx_channel`` as a black box
 
 Known limits
 ------------
 
 * The partition's utilization is over the specification's 66% (table above).
-* The top's DRC and LVS take each partition as a black box that the partition's own run has checked. The top's signal wiring stays outside the partition outlines on Metal1 to Metal5, which the floorplan check holds.
+* The top's DRC and LVS take ``rx_channel`` as a black box that passed in the partition's own run, as the top's sign-off report says in both checks::
+
+      note: black boxes, not checked inside: rx_channel (passed in /var/cache/alstonite-pcd/release/build/signoff/rx_channel/report.json)
+
+  The kit's rules have therefore never checked the top's shapes and a partition's shapes together, and neither run checked metal density. The router's check against the partition's abstract, the routed floorplan check and the top's LVS at the partition's edge stand in for part of this (see the Integration notes, DRC and LVS).
 * The top's IR run draws each partition's current at the middle of its pins, and the chip's grid up to the block's TopMetal2 strap ends is outside the figures (runs/ir_hierarchy_1.rst).
 * Synthesis reads the kit's cell Liberty (revision 0.1.4), the router and sign-off the platform's (0.1.3); flat timing on the kit's revision leaves 7 ps of setup (runs/liberty_revision_1.rst).
 * The fast-corner SRAM models are at -55 C while the cells are at -40 C, and figures that rest on the partition's abstract or timing views are estimates at the top.

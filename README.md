@@ -29,7 +29,7 @@ All figures come from the whole sign-off run of commit 48b34e8 (partition and to
 | Static IR drop per rail, top, fed at the TopMetal2 strap ends | 1% | VDD 0.30%, VSS 0.29% | whole sign-off 2 |
 | Static IR drop per rail, both levels added | 3% | VDD 0.38%, VSS 0.36% | runs/ir_hierarchy_1.rst |
 | Maximum transition | 1.0 ns data, 0.5 ns clock | no pin over at either level | whole sign-off 2 |
-| DRC and LVS | clean | 0 markers and LVS passing at both levels, on the merged GDS at the top | whole sign-off 2 |
+| DRC and LVS | clean | 0 markers and LVS passing at each level in its own run; the top's DRC and LVS take `rx_channel` as a black box that passed in the partition's own run, so the kit's rules across a partition's edge and metal density are unchecked (Integration notes, DRC and LVS) | whole sign-off 2 |
 | Top wiring over the partitions | none on Metal1 to Metal5 | 0 top nets inside a partition outline; the partition's abstract blocks Metal1 to Metal5 | floorplan check |
 | Global route | no gcell over capacity | 0 at both levels | flow route stage |
 | RTL to final netlist | equal | sign-off's comparison passes at both levels; the routed netlists are also proved equal to the RTL (`make equiv-final-rx_channel equiv-final-slowtime`) | whole sign-off 2 |
