@@ -296,7 +296,7 @@ Mutants
 -------
 
 The sign-off command draws 30 mutants over all modules and 20 more in control logic, with the default seed.
-The bench catches 27 of the 30 (90%, bar 85%) and 19 of the 20 (95%, bar 70%) in the top's sign-off run 2.
+The bench catches 27 of the 30 (90%, bar 85%) and 19 of the 20 (95%, bar 70%) in the top's sign-off run 2, and the top's run of whole sign-off 2 gives the same figures and survivors.
 Line coverage is 96.8% and branch coverage 93.6%.
 
 .. list-table::
@@ -355,6 +355,48 @@ The three survivors of the full draw change nothing that :doc:`interface` and :d
 In the control draw, the detector's record-dropped pulse without reset survives for the same reason as the strip's valid.
 It loads 0 at every core edge in reset, and DROPPED is held in reset for all of them.
 
+Partition mutants
+~~~~~~~~~~~~~~~~~
+
+The partition's draw runs the same testbench, with the four partitions inside the top.
+In whole sign-off 2 it caught 28 of 30 in the full draw (one more was proved equivalent) and 19 of 20 in control logic, and its report names three survivors::
+
+    survivor 6 (all): rtl/rx_channel/channel_control.sv:148: 'state == FFT_START' stuck at 0 in '(state == FFT_START) || (state == FFT_RUN)', in the logic of u_control.owner_fft
+    survivor 29 (all): rtl/rx_channel/channel_control.sv:73: 'floor_min_pin == 17'd0' stuck at 0, in the logic of u_clean.u_noise_floor.floor_min
+    survivor 97 (control): rtl/rx_channel/channel_control.sv:160: u_ingress.wr_en stuck at 1 in 'owner_ingress && ingress_wr_en', in the logic of u_control.store_wr_en
+
+The sign-off's proof left mutants 6 and 29 undecided at its depth limit, and found mutant 97 different from the original at once.
+The bench passed with each of the three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What the ports can show
+     - Verdict
+   * - 6, the FFT loses the store ports in the ``FFT_START`` cycle
+     - The FFT is idle in that cycle. Its read and write enables are registered from its running flag, which has been low since its previous range bin, and it starts only on the ``fft_start`` pulse that this state raises.
+       The mutant therefore only forces to 0 an address and data that no enable uses.
+       The store registers the bank of the read address in every cycle, but only to select read data two cycles later, and no read is issued in this cycle.
+     - equivalent at the partition's ports and at the SRAM pins, so no test can catch it
+   * - 29, the floor minimum without its clamp from 0 to 1
+     - With ``cfg_floor_min`` at 0, a range bin whose k-th smallest magnitude is 0 (a noiseless bin) would get a floor of 0 instead of 1, which ``peak_floor`` shows.
+       Inside the block the pin never carries 0, because the frame sequencer clamps FLOOR_MIN from 0 to 1 when it takes the frame's snapshot, and the strip resets the pin to 1.
+     - equivalent at the block's ports, observable at the partition's own ports, which no bench drives directly
+   * - 97, the store's write enable held at 1 in the ingest phase
+     - Port 0 of the store then writes in every ingest cycle whatever the ingress's write registers hold.
+       Those registers move on every tick of the ingress datapath clock, which runs for three cycles after each accepted cell, so besides the real writes they carry the pins' samples of the two beats after an accepted cell.
+       In an idle beat the bench holds the last cell on the pins, and the same word goes to the same place again.
+       A rejected cell in one of those beats is written at the address that its tag names. In the ``tags`` run this happens to a repeated tag, such as the cell tagged (46,55) that follows the real cell (46,55) in channel 1, and the run still matches, so the word it replaces leaves that range bin's detections as they were.
+     - observable at the ports but not observed, a gap in the tests
+
+We read the path of mutant 97 from the RTL and the bench, and did not trace it in a simulation.
+The testbench is locked in this release, so both gaps are left for the next one, with these cases:
+
+* For mutant 97, a frame with a target in whose range bin one cell is sent again right behind itself, with large values and at a chirp where the window is near its peak (chirps 24 to 40). The original discards the copy as a tag error, and the mutant stores it, which changes the target's detection.
+* For mutant 29, a bench of the partition alone that drives ``cfg_floor_min`` to 0 with a noiseless range bin and expects a floor of 1 in its records.
+  The Interface note (Partition ports) says that the ``cfg_*`` ports carry the register values as written and that the partition clamps them, but the frame sequencer clamps FLOOR_RANK, FLOOR_MIN and CLEAN_ITER before they reach the partition. The partition's own clamps can be reached only from its own ports.
+
 Limits
 ------
 
@@ -367,3 +409,4 @@ Limits
 * The bench's frames reach a tail of 92 cycles at most, so a fault that slows the tail of those frames by up to 5 cycles passes.
   The worst case of 97 cycles needs all four channels' last peaks in one cycle and a wait for ``peak_ready``, which only the frame tail sweep reaches.
 * Gate-level runs from a random start state are made by the sign-off command, not by the bench itself.
+* The partition is tested only through the top, so its behaviour at inputs that the top never drives (such as ``cfg_floor_min`` at 0) is not tested.
