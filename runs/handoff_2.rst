@@ -29,3 +29,21 @@ In hand-off 1, on the layouts of commit efe9d78, the same inputs agreed within 2
 The budget reference of ``host_clk`` in the check (``u_register_port.hold_write_data[28]``, early 0.674 ns and late 0.763 ns at slow) spreads by 0.089 ns, about twice the gap, but the cause was not found in this session.
 The tolerance was not changed, and the miss stands in ``signoff/pending`` as ``handoff_model_host_inputs``.
 These inputs have over 8.6 ns of setup slack against the 20 ns host clock, so the chip's timing of them is not at risk, but the model's host inputs must not be trusted to better than 0.06 ns until the cause is found.
+
+Check rerun for the integration tables
+--------------------------------------
+
+The clock arrival at the partitions' clock pins was in no output of the build, so the port timing session of the routed block now writes it (``func_ROLE.partition_clocks.csv`` beside the budget offsets).
+We ran ``make check-handoff`` again at commit 00cd795 in a build folder that holds copies of this run's hand-off folder, equivalence jobs, Grade 1 files, the top's routed database and the partition's views, in 22 s at two threads.
+It fails as above, with 192 lines of faults, and every port timing file that it writes is byte for byte the file of this run.
+The new file gives, at the slow corner::
+
+    core_clk,u_channel0/core_clk,0.945810,1.076772
+    core_clk,u_channel3/core_clk,0.866022,0.986954
+
+``scripts/handoff/figures.py`` then wrote the tables of the Integration notes from that folder and from copies of both sign-off reports and the top's IR outputs of Whole sign-off 2.
+Its feed currents must add up to the current that the IR step draws, and with the top's VDD currents cut to their first 100,000 segments it stopped::
+
+    VDD: the feeds give 0.00 mA, the run draws 70.75 mA
+
+With one model session's file removed it stopped at that file (``shift_typ.model.csv: missing``), and with a section marker of the notes misspelt it wrote nothing (``no section for scan``).
