@@ -35,7 +35,7 @@ Check rerun for the integration tables
 
 The clock arrival at the partitions' clock pins was in no output of the build, so the port timing session of the routed block now writes it (``func_ROLE.partition_clocks.csv`` beside the budget offsets).
 We ran ``make check-handoff`` again at commit 00cd795 in a build folder that holds copies of this run's hand-off folder, equivalence jobs, Grade 1 files, the top's routed database and the partition's views, in 22 s at two threads.
-It fails as above, with 192 lines of faults, and every port timing file that it writes is byte for byte the file of this run.
+It fails as above at the ``host_clk`` inputs, and every port timing file that it writes is byte for byte the file of this run.
 The new file gives, at the slow corner::
 
     core_clk,u_channel0/core_clk,0.945810,1.076772
