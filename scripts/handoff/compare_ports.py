@@ -30,7 +30,8 @@ def liberty_pins(path, cell):
         block = body[head.end():end]
         direction = re.search(r"^\s*direction\s*:\s*(\w+)\s*;", block, re.M)
         clock = re.search(r"^\s*clock\s*:\s*true\s*;", block, re.M)
-        pins[head.group(1)] = (direction.group(1) if direction else None, clock is not None)
+        loads = [float(value) for value in re.findall(r"^\s*(?:rise_|fall_)?capacitance\s*:\s*([-0-9.eE+]+)\s*;", block, re.M)]
+        pins[head.group(1)] = (direction.group(1) if direction else None, clock is not None, max(loads) if loads else None)
     return pins
 
 
@@ -57,6 +58,8 @@ def main():
     parser.add_argument("--cell")
     parser.add_argument("--clocks", nargs="+", default=[])
     parser.add_argument("--bounded", nargs="*", default=[], help="ports timed by a bound, not against a clock")
+    parser.add_argument("--drives", help="the routed block's driver delay, slew and load at each input port")
+    parser.add_argument("--pin-load", type=float, help="most that a model's input pin capacitance may differ from the routed port's load, pF")
     parser.add_argument("--optimism", type=float, required=True, help="most the model may read better, ns")
     parser.add_argument("--pessimism", type=float, required=True, help="most the model may read worse, ns")
     parser.add_argument("--label", default="")
@@ -81,6 +84,32 @@ def main():
         for clock in args.clocks:
             if clock not in pins or not pins[clock][1]:
                 faults.append(f"{clock}: not a clock pin of the model")
+
+    # PIN LOADS
+    # The model's pins are timed with the routed block's waveforms in place of
+    # the driver, so the load that the chip's drivers will see is checked here.
+    if args.drives:
+        if not args.lib or args.pin_load is None:
+            sys.exit("--drives needs --lib and --pin-load")
+        with open(args.drives) as handle:
+            loads = {row["port"]: float(row["capacitance_pf"]) for row in csv.DictReader(handle)}
+        if not loads:
+            faults.append(f"{args.drives}: no ports")
+        compared_loads = []
+        for name, direction in sorted(ports.items()):
+            if direction != "input" or name not in pins:
+                continue
+            if name not in loads:
+                faults.append(f"{name}: no load of the routed port")
+            elif pins[name][2] is None:
+                faults.append(f"{name}: no capacitance in the model")
+            else:
+                compared_loads.append((abs(pins[name][2] - loads[name]), name))
+                if compared_loads[-1][0] > args.pin_load:
+                    faults.append(f"{name}: pin capacitance {pins[name][2]:.6f} pF in the model, {loads[name]:.6f} pF on the routed port")
+        if compared_loads:
+            gap, name = max(compared_loads)
+            print(f"{args.label + ': ' if args.label else ''}{len(compared_loads)} input pin loads, largest difference {gap:.6f} pF at {name}, allowed {args.pin_load:.6f}")
 
     # PORT SLACK
     # Both files must cover the same ports, and with a netlist every port that

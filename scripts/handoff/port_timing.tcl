@@ -31,6 +31,35 @@ proc port_slacks {file} {
     close $channel
 }
 
+# The driver's delay at a data port: the arrival behind the driver less the
+# input delay. Empty where no path starts at the port.
+proc data_port_delay {port edge delay} {
+    set path [lindex [find_timing_paths -${edge}_from $port -path_delay $delay] 0]
+    if {$path eq ""} {
+        return ""
+    }
+    set first [lindex [get_property $path points] 0]
+    return [format %.6f [expr {[get_property $first arrival] - [get_property $port arrival_${delay}_$edge]}]]
+}
+
+# A clock port has no path of its own, so its driver's delay is read off the
+# expanded clock paths of the clock's group: the smallest is the early delay,
+# the largest the late one.
+proc clock_port_delays {clock port} {
+    set found {}
+    foreach delay {max min} {
+        with_output_to_variable text [list report_checks -path_group $clock -path_delay $delay \
+            -group_path_count 20 -format full_clock_expanded -digits 6]
+        foreach {line value} [regexp -all -inline -line "^ *(\[-0-9.\]+) +\[-0-9.\]+ \\^ $port \\(in\\)\$" $text] {
+            lappend found $value
+        }
+    }
+    if {![llength $found]} {
+        error "no expanded path of $clock shows the driver at $port"
+    }
+    return [list [tcl::mathfunc::min {*}$found] [tcl::mathfunc::max {*}$found]]
+}
+
 if {$side eq "block"} {
     # ROUTED BLOCK
     read_liberty $platform_dir/lib/sg13g2_stdcell_${corner}.lib
@@ -64,6 +93,38 @@ if {$side eq "block"} {
             puts $channel [join [list $clock [get_full_name $pin] $early $late [format %.6f [mean_clock_arrival $clock]]] ,]
         }
         close $channel
+
+        # Delay and slew of the sign-off driver at each input port, on the
+        # routed wire behind it, and the port's load.
+        set clock_ports {}
+        foreach clock [all_clocks] {
+            foreach source [get_property $clock sources] {
+                dict set clock_ports [get_full_name $source] [get_name $clock]
+            }
+        }
+        set channel [open $::env(PORT_DRIVES) w]
+        puts $channel "port,capacitance_pf,delay_rise_max_ns,delay_rise_min_ns,delay_fall_max_ns,delay_fall_min_ns,slew_rise_max_ns,slew_rise_min_ns,slew_fall_max_ns,slew_fall_min_ns"
+        foreach port [all_inputs] {
+            set name [get_full_name $port]
+            set row [list $name [format %.6f [get_property [get_nets -of_objects $port] capacitance]]]
+            if {[dict exists $clock_ports $name]} {
+                lassign [clock_port_delays [dict get $clock_ports $name] $name] early late
+                lappend row $late $early "" ""
+            } else {
+                foreach edge {rise fall} {
+                    foreach delay {max min} {
+                        lappend row [data_port_delay $port $edge $delay]
+                    }
+                }
+            }
+            foreach edge {rise fall} {
+                foreach delay {max min} {
+                    lappend row [format %.6f [get_property $port slew_${delay}_$edge]]
+                }
+            }
+            puts $channel [join $row ,]
+        }
+        close $channel
     }
 } else {
     # TIMING MODEL
@@ -87,6 +148,31 @@ if {$side eq "block"} {
         dict set offsets $clock out -min [expr {-$late}]
     }
     close $channel
+
+    # A Liberty pin is one capacitance, so the driver's delay into it is longer
+    # than into a long routed wire behind the port. Each pin of the model
+    # therefore takes the routed block's delay and slew behind the driver in
+    # place of the driver: data ports as part of their input delay, clock
+    # ports as source latency. The budgets already hold that latency, since
+    # the reference register's arrival does.
+    set drives [dict create]
+    set channel [open $::env(PORT_DRIVES)]
+    gets $channel
+    while {[gets $channel line] >= 0} {
+        set fields [split $line ,]
+        set name [lindex $fields 0]
+        set column 2
+        foreach kind {delay slew} {
+            foreach edge {rise fall} {
+                foreach delay {max min} {
+                    dict set drives $name $kind $edge -$delay [lindex $fields $column]
+                    incr column
+                }
+            }
+        }
+    }
+    close $channel
+    set ::env(SDC_NO_DRIVERS) 1
 
     namespace eval ::budget {}
     rename set_input_delay ::budget::set_input_delay
@@ -120,7 +206,25 @@ if {$side eq "block"} {
             }
             lset kept $position [expr {[lindex $kept $position] + [dict get $::offsets $clock $direction $edge]}]
         }
-        ::budget::$command {*}$kept
+        if {$direction eq "out" || $position < 0} {
+            ::budget::$command -source_latency_included {*}$kept
+            return
+        }
+
+        # One delay for each port and edge, behind the driver
+        if {"-rise" in $kept || "-fall" in $kept} {
+            error "$command: the driver's delay is set for each edge here, so give the budget for both"
+        }
+        foreach port [lindex $kept end] {
+            foreach rise_fall {rise fall} {
+                set words [lrange $kept 0 end-1]
+                set driver [dict get $::drives [get_full_name $port] delay $rise_fall $edge]
+                if {$driver ne ""} {
+                    lset words $position [expr {[lindex $words $position] + $driver}]
+                }
+                ::budget::$command -source_latency_included -$rise_fall {*}$words $port
+            }
+        }
     }
     proc set_input_delay {args} {
         shifted_delay set_input_delay in $args
@@ -130,6 +234,23 @@ if {$side eq "block"} {
     }
 
     read_sdc constraints/${design}_$mode.sdc
+
+    # PIN WAVEFORMS
+    dict for {name values} $drives {
+        foreach edge {rise fall} {
+            foreach delay {max min} {
+                set_input_transition -$edge -$delay [dict get $values slew $edge -$delay] [get_ports $name]
+            }
+        }
+    }
+
+    # No arc of the model starts at a falling clock edge, so both edges take
+    # the rising edge's delay.
+    foreach clock [all_clocks] {
+        set name [get_full_name [lindex [get_property $clock sources] 0]]
+        set_clock_latency -source -early [dict get $drives $name delay rise -min] $clock
+        set_clock_latency -source -late [dict get $drives $name delay rise -max] $clock
+    }
 
     # With ideal clocks the timer takes the block's own clock tree out of
     # the model's arcs.
