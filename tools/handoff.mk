@@ -11,6 +11,8 @@ HANDOFF_CHECK_CORNERS := $(HANDOFF_CORNERS)
 # Most that a model's port slack may read better, and worse, than the routed block's (ns).
 HANDOFF_OPTIMISM ?= 0.025
 HANDOFF_PESSIMISM ?= 0.40
+# Most that a model's input pin capacitance may differ from the routed port's load (pF).
+HANDOFF_PIN_LOAD ?= 0.001
 # The written SDC must time every port as the committed files do (ns).
 HANDOFF_SDC_GAP ?= 0.001
 
@@ -40,13 +42,13 @@ check-handoff:
 	for mode in func shift; do for corner in $(HANDOFF_CHECK_CORNERS); do \
 	    role=$${corner%%_*}; run=$(HANDOFF_WORK)/check/$${mode}_$$role; \
 	    bounded=""; if [ $$mode = func ]; then bounded="core_rst_n host_rst_n"; fi; \
-	    settings="MODE=$$mode CORNER=$$corner GRADE1_TCL=$(HANDOFF_DIR)/grade1/grade1.tcl PORT_OFFSETS=$$run.offsets.csv"; \
+	    settings="MODE=$$mode CORNER=$$corner GRADE1_TCL=$(HANDOFF_DIR)/grade1/grade1.tcl PORT_OFFSETS=$$run.offsets.csv PORT_DRIVES=$$run.drives.csv"; \
 	    $(call handoff_session,$$settings PORT_SIDE=block SPEF=$(HANDOFF_DIR)/spef/slowtime_$$corner.spef PORT_TIMING_OUT=$$run.block.csv,$$run.block.log,scripts/handoff/port_timing.tcl) \
 	    && $(call handoff_session,$$settings PORT_SIDE=model MODEL_LIB=$(HANDOFF_DIR)/lib/slowtime_$${mode}_$$role.lib HARNESS=$(HANDOFF_WORK)/check/harness.v PORT_TIMING_OUT=$$run.model.csv,$$run.model.log,scripts/handoff/port_timing.tcl) \
 	    && python3 scripts/handoff/compare_ports.py --block $$run.block.csv --model $$run.model.csv \
 	        --lib $(HANDOFF_DIR)/lib/slowtime_$${mode}_$$role.lib --netlist $(HANDOFF_DIR)/verilog/slowtime.v --cell slowtime \
 	        --clocks core_clk host_clk --bounded $$bounded --optimism $(HANDOFF_OPTIMISM) --pessimism $(HANDOFF_PESSIMISM) \
-	        --label "$$mode $$role" \
+	        --drives $$run.drives.csv --pin-load $(HANDOFF_PIN_LOAD) --label "$$mode $$role" \
 	    || { echo "FAIL port timing, $$mode $$role (sessions in $(HANDOFF_WORK)/check)"; status=1; }; \
 	    $(call handoff_session,$$settings PORT_SIDE=block SPEF=$(HANDOFF_DIR)/spef/slowtime_$$corner.spef WRITTEN_SDC=$(HANDOFF_DIR)/sdc/slowtime_$${mode}_$$role.sdc PORT_TIMING_OUT=$$run.written.csv,$$run.written.log,scripts/handoff/port_timing.tcl) \
 	    && python3 scripts/handoff/compare_ports.py --block $$run.block.csv --model $$run.written.csv --name "written SDC" \
