@@ -54,13 +54,23 @@ if {[info exists scan_enable_rebuild] && $scan_enable_rebuild} {
 # Sign-off wants a buffer at every port that switches. At the top, the south
 # ports' buffers land in the row under their partition.
 buffer_ports -inputs -outputs
+
+# An input's buffer stays at its pin, where timing repair would otherwise swap
+# it for cells far inside. The wire behind a pin then stays short, so the
+# lumped pin load of a timing view agrees with the routed port.
+foreach inst [$block getInsts] {
+    if {[regexp {^input\d+$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 detailed_placement
 
 # TRUNK NODES
 # flow/LEVEL/clock.tcl gives each clock's nodes as {name parent kind cell x y}.
 # A trunk node drives a trunk net, a tap node the root of a leaf tree, and an
 # sram node the clock pins of its SRAMs directly. x and y may be "sinks", for
-# the centroid of the sinks that the level's sink_node picks for the node.
+# the centroid of the sinks that the level's sink_node picks for the node, or
+# "pin", for the clock's port pin, in the nearest row inside the core.
 source flow/$::env(LEVEL)/clock.tcl
 
 proc place_cell {inst x y} {
@@ -114,7 +124,14 @@ foreach {clock nodes} $clock_trunks {
         if {![dict exists $used $name]} {
             continue
         }
-        if {$x eq "sinks"} {
+        if {$x eq "pin"} {
+            set pin_box [[$block findBTerm $clock] getBBox]
+            set core [$block getCoreArea]
+            set x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+            set y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+            set x [expr {min(max($x, [microns [$core xMin]]), [microns [$core xMax]] - 10.0)}]
+            set y [expr {min(max($y, [microns [$core yMin]]), [microns [$core yMax]] - 3.78)}]
+        } elseif {$x eq "sinks"} {
             set sum_x 0.0
             set sum_y 0.0
             set members [dict get $sinks $name]

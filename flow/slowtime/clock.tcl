@@ -30,8 +30,14 @@ for {set segment 0} {$segment < $strip_segments} {incr segment} {
         sg13g2_buf_8 sinks sinks]
 }
 
-# host_clk has one tap at the register port.
-set clock_trunks [list core_clk $core_nodes host_clk {{host_port "" tap sg13g2_buf_8 sinks sinks}}]
+# host_clk enters through a buffer at its pin and runs as trunk to one tap at
+# the register port. Without the buffer, the pin carried 790 um of wire, which
+# a timing view's lumped pin load can't show.
+set host_nodes {
+    {host_root "" trunk sg13g2_buf_8 pin pin}
+    {host_port host_root tap sg13g2_buf_8 sinks sinks}
+}
+set clock_trunks [list core_clk $core_nodes host_clk $host_nodes]
 
 proc sink_node {clock iterm x y} {
     global segment_width strip_segments
