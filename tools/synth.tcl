@@ -53,10 +53,20 @@ if {[info exists option(lanes)]} {
 }
 
 # REGISTERS
-# Registers keep their names, polarity and copies for the equivalence and sign-off checks.
+# Registers keep their names and polarity for the equivalence and sign-off checks. The partition
+# lets constant and equal registers go, which both checks follow, and the top keeps them all.
 set_design_rules -same_polarity
-set_register_policy keep
-set_keep_registers
+if {$level eq "rx_channel"} {
+    # peak_mag[16] always holds 0. Without its register the port would be tied, a constant output.
+    set keep_list $out/keep_registers.txt
+    set channel [open $keep_list w]
+    puts $channel {u_output.peak_mag[16]}
+    close $channel
+    set_register_policy keep -also $keep_list
+} else {
+    set_register_policy keep
+    set_keep_registers
+}
 
 # CONSTRAINTS
 set grade1 [file normalize build/grade1]

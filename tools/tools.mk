@@ -1,6 +1,7 @@
 # SETTINGS
 TOOL_THREADS ?= 4
 SYNTH_EFFORT ?= medium
+SYNTH_EFFORT_RX_CHANNEL ?= high
 SYNTH_ROOT ?= build
 GRADE1_TCL ?= build/grade1/grade1.tcl
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -21,7 +22,7 @@ synth-slowtime: $(SYNTH_ROOT)/slowtime/synth.v
 
 $(SYNTH_ROOT)/rx_channel/synth.v: $(RTL_SHARED) $(RTL_RX_CHANNEL) constraints/rx_channel_func.sdc constraints/rx_channel_common.sdc tools/synth.tcl $(GRADE1_TCL)
 	mkdir -p $(@D)
-	gatesyn tools/synth.tcl level=rx_channel out=$(@D) threads=$(TOOL_THREADS) effort=$(SYNTH_EFFORT) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
+	gatesyn tools/synth.tcl level=rx_channel out=$(@D) threads=$(TOOL_THREADS) effort=$(SYNTH_EFFORT_RX_CHANNEL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
 	cat $(@D)/synth_figures.txt
 
 # The partition stays a black box until its placed timing view exists.
@@ -34,7 +35,7 @@ $(SYNTH_ROOT)/slowtime/synth.v: $(RTL_SHARED) $(RTL_RX_CHANNEL) $(RTL_SLOWTIME) 
 synth-trial: $(GRADE1_TCL)
 	for lanes in 2 4; do \
 	    mkdir -p build/synth/rx_channel_lanes$$lanes; \
-	    gatesyn tools/synth.tcl level=rx_channel out=build/synth/rx_channel_lanes$$lanes lanes=$$lanes threads=$(TOOL_THREADS) effort=$(SYNTH_EFFORT) > build/synth/rx_channel_lanes$$lanes/synth.log 2>&1 || exit 1; \
+	    gatesyn tools/synth.tcl level=rx_channel out=build/synth/rx_channel_lanes$$lanes lanes=$$lanes threads=$(TOOL_THREADS) effort=$(SYNTH_EFFORT_RX_CHANNEL) > build/synth/rx_channel_lanes$$lanes/synth.log 2>&1 || exit 1; \
 	    cat build/synth/rx_channel_lanes$$lanes/synth_figures.txt; \
 	done
 
