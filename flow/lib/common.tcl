@@ -313,10 +313,10 @@ proc block_clock_latency {role} {
 # TIE TREES
 # Buffers and inverters behind a tie cell carry a constant, so the flow's timer
 # gives them no slew and repair leaves them weak, while sign-off times their
-# edges. Each such tree is taken apart and its loads are tied again, at most
-# eight to a tie cell (the kit's fanout limit), in groups 40 um square. The new
-# tie cells and nets are set dont_touch, because later repairs would otherwise
-# buffer them again.
+# edges. Each such tree is taken apart and its loads are tied again, eight to a
+# tie cell (the kit's fanout limit), in groups cut from the loads by location.
+# The new tie cells and nets are set dont_touch, because later repairs would
+# otherwise buffer them again.
 proc retie_constant_trees {} {
     set block [ord::get_db_block]
     set masters [dict create 1 [[ord::get_db] findMaster sg13g2_tiehi] 0 [[ord::get_db] findMaster sg13g2_tielo]]
@@ -382,36 +382,58 @@ proc retie_constant_trees {} {
 
     set count 0
     foreach value {0 1} {
-        set groups [dict create]
-        foreach iterm [dict get $loads $value] {
+        set members [lmap iterm [dict get $loads $value] {
             lassign [$iterm getAvgXY] found x y
-            dict lappend groups "[expr {int([microns $x] / 40.0)}] [expr {int([microns $y] / 40.0)}]" [list [microns $x] $iterm]
-        }
-        dict for {key members} $groups {
-            set members [lsort -real -index 0 $members]
-            for {set first 0} {$first < [llength $members]} {incr first 8} {
-                set group [lrange $members $first [expr {$first + 7}]]
-                set sum_x 0.0
-                set sum_y 0.0
-                foreach member $group {
-                    lassign [[lindex $member 1] getAvgXY] found x y
-                    set sum_x [expr {$sum_x + [microns $x]}]
-                    set sum_y [expr {$sum_y + [microns $y]}]
-                }
-                incr count
-                set tie [odb::dbInst_create $block [dict get $masters $value] "tie_const_$count"]
-                $tie setLocation [dbu [snap_down [expr {$sum_x / [llength $group]}] 0.48]] \
-                    [dbu [snap_down [expr {$sum_y / [llength $group]}] 3.78]]
-                $tie setPlacementStatus PLACED
-                set net [odb::dbNet_create $block "tie_const_net_$count"]
-                [$tie findITerm [expr {$value ? "L_HI" : "L_LO"}]] connect $net
-                foreach member $group {
-                    [lindex $member 1] connect $net
-                }
-                $tie setDoNotTouch 1
-                $net setDoNotTouch 1
+            list [microns $x] [microns $y] $iterm
+        }]
+        foreach group [tie_groups $members] {
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach member $group {
+                set sum_x [expr {$sum_x + [lindex $member 0]}]
+                set sum_y [expr {$sum_y + [lindex $member 1]}]
             }
+            incr count
+            set tie [odb::dbInst_create $block [dict get $masters $value] "tie_const_$count"]
+            $tie setLocation [dbu [snap_down [expr {$sum_x / [llength $group]}] 0.48]] \
+                [dbu [snap_down [expr {$sum_y / [llength $group]}] 3.78]]
+            $tie setPlacementStatus PLACED
+            set net [odb::dbNet_create $block "tie_const_net_$count"]
+            [$tie findITerm [expr {$value ? "L_HI" : "L_LO"}]] connect $net
+            foreach member $group {
+                [lindex $member 2] connect $net
+            }
+            $tie setDoNotTouch 1
+            $net setDoNotTouch 1
         }
     }
     puts "tie trees: [llength $doomed] cells removed, [llength [dict get $loads 1]] high and [llength [dict get $loads 0]] low loads on $count tie cells"
+}
+
+# Loads {x y iterm} are halved across their longer side until each part holds
+# at most eight and spans at most tie_group_span um (width plus height). Each
+# cut leaves a multiple of eight on one side, so that the count of tie cells
+# stays at the least that the fanout limit allows wherever the span permits.
+set tie_group_span 100.0
+
+proc tie_groups {members} {
+    set count [llength $members]
+    if {$count == 0} {
+        return {}
+    }
+    set xs [lmap member $members {lindex $member 0}]
+    set ys [lmap member $members {lindex $member 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$count == 1 || ($count <= 8 && $width + $height <= $::tie_group_span)} {
+        return [list $members]
+    }
+    set members [lsort -real -index [expr {$width >= $height ? 0 : 1}] $members]
+    if {$count <= 8} {
+        set split [expr {$count / 2}]
+    } else {
+        set split [expr {8 * max(1, round($count / 16.0))}]
+    }
+    return [concat [tie_groups [lrange $members 0 [expr {$split - 1}]]] \
+        [tie_groups [lrange $members $split end]]]
 }
