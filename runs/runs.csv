@@ -51,3 +51,4 @@ trunk_report_3,2026-12-23,slowtime,trunk,,,,,,,,seven landings of trunk report 2
 slowtime_floorplan_2_run1,2026-12-23,slowtime,groute,0.602,,0.050,67,,,,partition abstract blocked over Metal1 to Metal5 on the floorplan of efe9d78; stopped at global route; all 67 gcells at the east record SRAM
 slowtime_floorplan_2_run2,2026-12-23,slowtime,final,0.765,0.000,0.089,0,0,393447,17332,record SRAMs at the west end; no top wire inside a partition; sign-off slack and electrical pass (build/so_top_2); router markers 0
 flat_timing_5,2026-12-23,slowtime,flat,0.179,0.000,0.015,,,,,partition run 4 and the top of slowtime floorplan 2 run 2; passes; worst paths inside the partitions
+rx_channel_area_4,2026-12-23,rx_channel,final,0.461,0.000,0.066,0,0,366739,23883,synthesis lets constant and equal registers go (93 bits; peak_mag[16] kept by name) at high effort; tie loads eight to a cell within 100 um; 63.30%; sign-off --only (so_slack) setup 0.461 hold 0.079; both equivalence jobs and the RTL check pass
