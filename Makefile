@@ -133,9 +133,10 @@ pictures: build/rx_channel/placed.png build/slowtime/placed.png build/rx_channel
 
 # CHECKS
 # Every step runs, and the target fails if any did.
-check-floorplan: build/rx_channel/placed.odb build/slowtime/placed.odb build/slowtime/final.odb
+check-floorplan: build/rx_channel/placed.odb build/rx_channel/final.odb build/slowtime/placed.odb build/slowtime/final.odb
 	status=0; \
 	python3 scripts/check_floorplan.py rx_channel build/rx_channel/placed.def || status=1; \
+	python3 scripts/check_floorplan.py --routed rx_channel build/rx_channel/final.def || status=1; \
 	python3 scripts/check_floorplan.py slowtime build/slowtime/placed.def || status=1; \
 	python3 scripts/check_floorplan.py --routed slowtime build/slowtime/final.def || status=1; \
 	exit $$status

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Hold a placed DEF and the flow's settings to the floorplan and scan targets,
-and a routed top DEF to the partitions' own signal layers."""
+and the routed DEFs to the partition's utilization and the partitions' own
+signal layers."""
 import fnmatch
 import re
 import sys
@@ -138,7 +139,9 @@ def stdcell_sizes():
     path = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                         "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef")
     sizes = {}
-    for macro, width, height in re.findall(r"MACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", open(path).read(), re.S):
+    # Each MACRO block from its first line, since the header names MACRO too.
+    for macro, width, height in re.findall(r"^MACRO (\S+)\n(?:(?!^END).*\n)*?\s*SIZE ([\d.]+) BY ([\d.]+)",
+                                           open(path).read(), re.M):
         sizes[macro] = float(width) * float(height)
     return sizes
 
@@ -164,8 +167,8 @@ def check_utilization(design, sizes, limit):
     cells = sum(cell_area(c["master"], areas) for c in design.components.values()
                 if not c["master"].startswith(("sg13g2_fill", "sg13g2_decap")))
     utilization = 100.0 * (macros + cells) / core
-    print(f"utilization {utilization:.1f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, core {core:.0f} um2)")
-    check(utilization <= limit, f"utilization {utilization:.1f}% over {limit}%")
+    print(f"utilization {utilization:.2f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, core {core:.0f} um2)")
+    check(utilization <= limit, f"utilization {utilization:.2f}% over {limit}%")
     unplaced = [name for name, c in design.components.items() if c["status"] == "UNPLACED"]
     check(not unplaced, f"{len(unplaced)} instances unplaced, such as {unplaced[:3]}")
 
@@ -617,6 +620,15 @@ def check_wires_off_partitions(design, routes, boxes, pin_rects):
     check(not inside, f"{len(inside)} top nets have wires inside a partition outline")
 
 
+def check_rx_channel_routed(path):
+    setup = settings("rx_channel")
+    design = Def(path)
+    master = setup["sram_master"]
+    sizes = {master: lef_size(kit_macro_lef(master), master)}
+    check_utilization(design, sizes, float(setup["utilization_limit"]))
+    check_routing_layers(design, setup)
+
+
 def check_slowtime_routed(path):
     setup = settings("slowtime")
     design = Def(path)
@@ -637,11 +649,14 @@ def main():
     routed = arguments[:1] == ["--routed"]
     if routed:
         arguments = arguments[1:]
-    if len(arguments) != 2 or arguments[0] not in ("rx_channel", "slowtime") or (routed and arguments[0] != "slowtime"):
+    if len(arguments) != 2 or arguments[0] not in ("rx_channel", "slowtime"):
         sys.exit("usage: check_floorplan.py rx_channel|slowtime PLACED.def\n"
-                 "       check_floorplan.py --routed slowtime FINAL.def")
+                 "       check_floorplan.py --routed rx_channel|slowtime ROUTED.def")
     level, path = arguments
-    checks = {"rx_channel": check_rx_channel, "slowtime": check_slowtime_routed if routed else check_slowtime}
+    if routed:
+        checks = {"rx_channel": check_rx_channel_routed, "slowtime": check_slowtime_routed}
+    else:
+        checks = {"rx_channel": check_rx_channel, "slowtime": check_slowtime}
     checks[level](path)
     level += " routed" if routed else ""
     for message in failures:
