@@ -282,8 +282,8 @@ The partition's own budgets are 5.0 ns outside delay on the north edge and 3.6 n
      - 5.0
      - high during the process phase
 
-The ``cfg_*`` ports carry the register values as written.
-The partition clamps them where it uses them (rank to 1..64, floor_min from 0 to 1, iterations to 1..16).
+The frame sequencer clamps the ``cfg_*`` values when it takes the snapshot (rank to 1..64, floor_min from 0 to 1, iterations to 1..16), so the partition ports never carry a value outside those ranges.
+The partition clamps them once more where it uses them, which the top's ports can't exercise.
 All partition ports are in the ``core_clk`` domain.
 
 Handshakes
