@@ -50,6 +50,25 @@ if {[info exists scan_enable_rebuild] && $scan_enable_rebuild} {
     puts "scan enable: $removed buffers removed, $sinks loads on [$net getName]"
 }
 
+# Centre of a port's pin, pulled into the core by a cell's width and a row.
+proc pin_site {bterm} {
+    set block [$bterm getBlock]
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set x [expr {min(max($x, [microns [$core xMin]]), [microns [$core xMax]] - 10.0)}]
+    set y [expr {min(max($y, [microns [$core yMin]]), [microns [$core yMax]] - 3.78)}]
+    return [list $x $y]
+}
+
+proc place_cell {inst x y} {
+    set row [expr {round($y / 3.78)}]
+    $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
+    $inst setLocation [dbu [snap_down $x 0.48]] [dbu [expr {$row * 3.78}]]
+    $inst setPlacementStatus PLACED
+}
+
 # PORT BUFFERS
 # Sign-off wants a buffer at every port that switches. At the top, the south
 # ports' buffers land in the row under their partition.
@@ -63,6 +82,56 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch 1
     }
 }
+
+# Placement's repair may have buffered an input before the port buffers went
+# in, far from the pin, and inputs under case analysis get no port buffer. A
+# level with input_buffers_at_pins gives each input one buffer, moves it to
+# the pin and keeps it there.
+if {[info exists input_buffers_at_pins] && $input_buffers_at_pins} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set added 0
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        set first [[lindex $loads 0] getInst]
+        if {[llength $loads] > 1 || [[$first getMaster] isBlock]} {
+            incr added
+            set first [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] input_pin_$added]
+            set behind [odb::dbNet_create $block input_pin_${added}_net]
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $behind
+            }
+            [$first findITerm A] connect $net
+            [$first findITerm X] connect $behind
+        }
+
+        lassign [pin_site $bterm] x y
+        lassign [$first getLocation] old_x old_y
+        if {[$first getPlacementStatus] eq "NONE" || abs([microns $old_x] - $x) + abs([microns $old_y] - $y) > 20.0} {
+            place_cell $first $x $y
+            incr moved
+        }
+        $first setDoNotTouch 1
+        $net setDoNotTouch 1
+    }
+    global_connect
+    puts "input buffers: $added added, $moved moved to their pins"
+}
 detailed_placement
 
 # TRUNK NODES
@@ -73,12 +142,6 @@ detailed_placement
 # "pin", for the clock's port pin, in the nearest row inside the core.
 source flow/$::env(LEVEL)/clock.tcl
 
-proc place_cell {inst x y} {
-    set row [expr {round($y / 3.78)}]
-    $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
-    $inst setLocation [dbu [snap_down $x 0.48]] [dbu [expr {$row * 3.78}]]
-    $inst setPlacementStatus PLACED
-}
 
 set trunk_nets {}
 set tap_nets {}
@@ -125,12 +188,7 @@ foreach {clock nodes} $clock_trunks {
             continue
         }
         if {$x eq "pin"} {
-            set pin_box [[$block findBTerm $clock] getBBox]
-            set core [$block getCoreArea]
-            set x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-            set y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-            set x [expr {min(max($x, [microns [$core xMin]]), [microns [$core xMax]] - 10.0)}]
-            set y [expr {min(max($y, [microns [$core yMin]]), [microns [$core yMax]] - 3.78)}]
+            lassign [pin_site [$block findBTerm $clock]] x y
         } elseif {$x eq "sinks"} {
             set sum_x 0.0
             set sum_y 0.0

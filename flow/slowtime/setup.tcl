@@ -40,6 +40,7 @@ set det_pin_start 857.28        ;# det_* east of the record SRAMs' keep-outs
 set det_pin_pitch 4.80
 set west_pin_start 1253.70      ;# tx_* under the keep-out of SRAM 0
 set west_pin_pitch 3.78
+set input_buffers_at_pins 1     ;# the hand-off model lumps each input's net
 
 # ROUTING
 set signal_layers Metal1-Metal5
