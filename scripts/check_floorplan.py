@@ -16,6 +16,10 @@ PLAIN_FLOP = "sg13g2_dfrbp*"
 PARTITION_MASTER = "rx_channel"
 PARTITION_CHANNEL = 10.08
 PARTITION_SCAN_WIDTH = 4
+# A Liberty pin lumps the net behind it. 790 um of routed wire there read
+# 0.055 ns late through a model at the slow corner, and the error grows with
+# the square of the length, so 200 um keeps it near 0.004 ns.
+INPUT_WIRE_LIMIT = 200.0        # um, input pin to each cell on its net
 VIA_HALF_SIZE = 0.15            # um, cut and enclosure of Via1 to Via4 and TopVia1
 
 failures = []
@@ -73,6 +77,7 @@ class Def:
             name = body.split()[1]
             pin = {"net": re.search(r"\+ NET (\S+)", body).group(1),
                    "use": (re.search(r"\+ USE (\S+)", body) or [None, "SIGNAL"])[1],
+                   "direction": (re.search(r"\+ DIRECTION (\S+)", body) or [None, "INPUT"])[1],
                    "shapes": []}
             for port in re.split(r"\+ PORT", body):
                 place = re.search(r"\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \)", port)
@@ -629,6 +634,32 @@ def check_rx_channel_routed(path):
     check_routing_layers(design, setup)
 
 
+def check_input_wires(design, limit):
+    """A timing view lumps an input's net into one pin capacitance, which holds
+    only while the cells on the net stand next to the pin."""
+    worst = (0.0, None, None)
+    far = []
+    for name, pins in design.pins.items():
+        pin = pins[0]
+        if pin["direction"] != "INPUT" or pin["use"] in ("POWER", "GROUND") or not pin["shapes"]:
+            continue
+        layer, x, y = pin["shapes"][0]
+        for inst, _ in design.nets.get(unescape(pin["net"]), []):
+            component = design.components.get(inst)
+            if inst == "PIN" or component is None or component["status"] == "UNPLACED":
+                continue
+            if component["master"] == PARTITION_MASTER:
+                far.append(f"{name} -> {inst} with no buffer")
+                continue
+            distance = abs(component["x"] - x) + abs(component["y"] - y)
+            if distance > worst[0]:
+                worst = (distance, name, inst)
+            if distance > limit:
+                far.append(f"{name} -> {inst} {distance:.0f} um")
+    print(f"input nets: farthest cell {worst[0]:.1f} um from its pin ({worst[1]} -> {worst[2]}), allowed {limit:.0f} um")
+    check(not far, f"{len(far)} input pins drive cells over {limit:.0f} um away: {far[:4]}")
+
+
 def check_slowtime_routed(path):
     setup = settings("slowtime")
     design = Def(path)
@@ -642,6 +673,7 @@ def check_slowtime_routed(path):
     boxes = {name: macro_box(design, name, sizes) for name in partitions}
     check_wires_off_partitions(design, routes, boxes, lef_pin_rects(setup["partition_lef"], PARTITION_MASTER))
     check_routing_layers(design, setup)
+    check_input_wires(design, INPUT_WIRE_LIMIT)
 
 
 def main():
