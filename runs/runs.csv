@@ -53,3 +53,4 @@ slowtime_floorplan_2_run2,2026-12-23,slowtime,final,0.765,0.000,0.089,0,0,393447
 flat_timing_5,2026-12-23,slowtime,flat,0.179,0.000,0.015,,,,,partition run 4 and the top of slowtime floorplan 2 run 2; passes; worst paths inside the partitions
 handoff_3,2026-12-23,slowtime,handoff,,,,,,,,views of the release-1.0 top (48b34e8) as in hand-off 2; model check times the model pins with the routed ports' driver delay and slew and checks pin loads; every check passes; through a lumped pin the sign-off driver puts host_clk 0.055/0.061 ns late at slow
 rx_channel_area_4,2026-12-23,rx_channel,final,0.461,0.000,0.066,0,0,366739,23883,synthesis lets constant and equal registers go (93 bits; peak_mag[16] kept by name) at high effort; tie loads eight to a cell within 100 um; 63.30%; sign-off --only (so_slack) setup 0.461 hold 0.079; both equivalence jobs and the RTL check pass
+rx_channel_area_5,2026-12-23,rx_channel,route,0.602,0.000,0.088,0,,351899,23030,trial RTL register reductions (eight changes) with the synthesis and flow of release 1.0; 2552 flops; 62.33%; not taken into release 1.1
