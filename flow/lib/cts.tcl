@@ -630,7 +630,7 @@ while {[llength $pending] > 0} {
             set rows [list $here_y]
         } else {
             set rows {}
-            foreach step {1 -1 2 -2 3 -3} {
+            foreach step {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
                 lappend rows [expr {$load_y + $step * $row_height}]
             }
         }
