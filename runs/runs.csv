@@ -54,3 +54,6 @@ flat_timing_5,2026-12-23,slowtime,flat,0.179,0.000,0.015,,,,,partition run 4 and
 handoff_3,2026-12-23,slowtime,handoff,,,,,,,,views of the release-1.0 top (48b34e8) as in hand-off 2; model check times the model pins with the routed ports' driver delay and slew and checks pin loads; every check passes; through a lumped pin the sign-off driver puts host_clk 0.055/0.061 ns late at slow
 rx_channel_area_4,2026-12-23,rx_channel,final,0.461,0.000,0.066,0,0,366739,23883,synthesis lets constant and equal registers go (93 bits; peak_mag[16] kept by name) at high effort; tie loads eight to a cell within 100 um; 63.30%; sign-off --only (so_slack) setup 0.461 hold 0.079; both equivalence jobs and the RTL check pass
 rx_channel_area_5,2026-12-23,rx_channel,route,0.602,0.000,0.088,0,,351899,23030,trial RTL register reductions (eight changes) with the synthesis and flow of release 1.0; 2552 flops; 62.33%; not taken into release 1.1
+whole_signoff_3_rx_channel,2026-12-23,rx_channel,signoff,0.628,0.000,0.090,0,0,369916,24330,release 1.1 (commit 2b0e9b1) clean checkout with release bars; SIGNOFF PASS; utilization 63.51%
+whole_signoff_3_slowtime,2026-12-23,slowtime,signoff,0.691,0.000,0.080,0,0,404579,18135,release 1.1 (commit 2b0e9b1) clean checkout with release bars; SIGNOFF PASS; every project check passes
+handoff_4,2026-12-23,slowtime,handoff,,,,,,,,views of release 1.1; every check passes; inputs within 0.003 ns of the block with the sign-off driver on the model pins
