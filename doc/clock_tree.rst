@@ -42,6 +42,7 @@ A new partition view makes the top start again from synthesis.
 
 Before the trunk is built, each level puts a buffer on each of its input and output ports that switches, as sign-off asks.
 The top's ``rfft*`` port buffers stand in the row along the south edge under the partitions (``ROW_SOUTH``), each under the partition pin that it feeds, and its north and west port buffers stand in the strip.
+At the top, each input's buffer is moved next to its pin and kept there (``input_buffers_at_pins``), including the buffers that placement's repair put in before the port buffers and one for each input under case analysis, which the port buffering skips.
 Hold into a partition is repaired with the same 0.15 ns hold uncertainty on the partitions' ``core_clk`` pins as on the SRAMs' clock pins.
 
 The clock and routing stages load the slow and the fast corner together.
@@ -145,7 +146,8 @@ Its centre lies midway between the four partition clock pins, and each of its ar
 The strip's registers hang on eight taps, one for each eighth of the die's width.
 The taps are balanced as in the partition, but their target is at least the mean arrival at the partition clock pins plus the latency inside the partition.
 That latency is the partition view's ``max_clock_tree_path`` at its sharpest input edge.
-``host_clk`` has one tap at the centroid of the register port's host registers, fed straight from its pin on a trunk net with the trunk rule.
+``host_clk`` enters an sg13g2_buf_8 (``host_root``) in the row next to its pin, which drives one tap at the centroid of the register port's host registers on a trunk net with the trunk rule.
+The root buffer keeps the 790 um run to the tap out of the pin's net, which a timing model can only show as one lumped capacitance.
 
 Pin landings
 ------------

@@ -121,7 +121,7 @@ Later, the move of the record SRAMs to the west end of the strip, with the parti
      - At P = 2 the partition synthesized to 345,959 um2 without scan flops, and with scan flops it would need a 1253 um side, which puts the die at 7.12 mm2.
      - high
      - The Doppler FFT shares one complex rotation (three multipliers) per store port, so it runs one radix-4 butterfly each 8/P cycles. The worst frame (16 peaks in every range bin) then takes 62,597 cycles at P = 2 against the bound of 72,000, and the bank schedule was checked again for every pass.
-     - schedule checker and ``+test=workload`` frame_cycles (passing); the project's synthesis gives 339,662 um2 before scan (sizing run 292,029 um2 without the register keep settings), so the routed partition takes 66.6% of its core against 66% in sign-off run 4, and the outline is frozen at the 1236 um side because 66% would put the die at 7.013 mm2 (open)
+     - schedule checker and ``+test=workload`` frame_cycles (passing); the project's synthesis gives 339,662 um2 before scan (sizing run 292,029 um2 without the register keep settings), so the routed partition took 66.6% of its core against 66% in sign-off run 4, and the outline is frozen at the 1236 um side because 66% would put the die at 7.013 mm2; since release 1.1 synthesis lets constant and equal registers go and the partition routes at 63.51% (whole sign-off 3, closed)
    * - DR-18
      - With Metal1 to Metal5 blocked over a partition and only the pins cut out, no Via4 can land on a pin, and a flat Metal4 wire on a 0.24 um pin with blockage against both sides keeps 0.02 um where 0.21 um is needed (0.42 um for the trunk rule on ``core_clk``). On the top of commit efe9d78, 352 of the 436 north and 116 of the 184 south pin connections land through a Via4 centred on the pin, all four clock drops among them.
      - high

@@ -92,15 +92,41 @@ The cells grew 23.6% from synthesis to routing, against the 15% that the plan al
 Scan and the clock tree alone take 15.7%, the whole allowance.
 In the layout the 2,742 scan flops take 174,284 um2, the clock tree 13,251 um2 in 931 cells, and the 27 clock gates of synthesis 833 um2, unchanged.
 About 1,800 of the repair buffers drive five to eight loads, which the fanout limit of 8 calls for.
-At 66% the cells may take 407,919 um2, 9,585 um2 less than now.
+At 66% the cells may take 407,919 um2, 9,585 um2 less than in that layout.
 Attempts to recover that in the flow are recorded in runs/rx_channel_area_1.rst to runs/rx_channel_area_3.rst.
+
+The table above is release 1.0's.
+Since release 1.1, synthesis lets constant and equal registers go, keeping by name only ``u_output.peak_mag[16]``, which drives a port, and runs at high effort, and the tie cells serve up to eight loads each (runs/rx_channel_area_4.rst).
+The register settings had also kept synthesis from simplifying the logic around those registers, which was most of the saving.
+The RTL is unchanged.
+
+.. list-table:: Partition area, release 1.0 and release 1.1 (whole sign-off 2 and whole sign-off 3)
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - synthesized cells
+     - 24,497, 337,537 um2
+     - 19,926, 292,636 um2
+   * - flops
+     - 2,742
+     - 2,649
+   * - routed cells
+     - 29,240, 421,823 um2
+     - 24,330, 369,916 um2
+   * - routed utilization
+     - 66.91%
+     - 63.51%
+
+The cells still grow 26.4% from synthesis to routing, so the plan's 15% allowance stays exceeded, but the synthesized area is now low enough for the frozen outline.
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
 At exactly 66% the same cells would need a core of 1,542,432 um2, a square side of 1241.9 um, or 2588 sites by 329 rows (1242.24 x 1243.62 um) on the grids.
 The top would then be 4 x 1242.24 + 3 x 10.08 = 5000.40 um wide and 7.56 + 1243.62 + 151.26 = 1402.44 um high, 7.013 mm2, which is over the specification's 7 mm2.
-We therefore freeze the outline at the 1236 um side, with 66.6% routed utilization.
+We therefore froze the outline at the 1236 um side, which held 66.6% to 66.91% routed until release 1.0 and 63.51% since release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +136,7 @@ We therefore freeze the outline at the 1236 um side, with 66.6% routed utilizati
      - Frozen outline
    * - partition
      - 1242.24 x 1243.62 um, 1.545 mm2
-     - 1236.00 x 1236.06 um, 1.528 mm2 (66.6%)
+     - 1236.00 x 1236.06 um, 1.528 mm2 (63.51% routed in release 1.1)
    * - top
      - 5000.40 x 1402.44 um, 7.013 mm2
      - 4974.24 x 1394.82 um, 6.938 mm2
@@ -339,6 +365,5 @@ The reset synchronizer stages (``u_core_reset``, ``u_host_reset`` and each ``u_s
 Open points
 -----------
 
-* The partition's routed utilization is 66.6%, over the specification's 66%, for the reason given in `Outline at RTL freeze`_.
 * The record SRAMs no longer stand each over a partition's SRAM column, as the specification's floorplan plans. SRAM 1 reaches 63.20 um past the column of ``u_channel0``, over its 17 configuration pins (`Record SRAMs`_).
 * After a full route, ``build/slowtime/reports/groute_congestion.rpt`` holds markers that the post-route repair's incremental global route wrote (seven in run 2 of "slowtime floorplan 2", each under its capacity), although the route stage's global route left none. The flow report check counts them as overflow.

@@ -1,10 +1,111 @@
+Releases
+========
+
+Each release names its commit, and that commit is the reference: a clean checkout of it with an empty build folder rebuilds every view with ``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff``.
+The repository holds no tags.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - sign-off run
+     - open rows
+   * - 1.1
+     - 2b0e9b1
+     - whole sign-off 3 and hand-off 4
+     - none
+   * - 1.0
+     - 48b34e8
+     - whole sign-off 2 and hand-off 2
+     - ``rx_channel_utilization``, ``handoff_model_host_inputs``
+
+Release 1.1
+-----------
+
+Release 1.1 hands over the same block with both rows of release 1.0 closed.
+Its layouts, views and sign-off runs were made from a clean checkout of commit 2b0e9b1 with an empty build folder, in one ``make signoff SIGNOFF_FLAGS=--release`` (35.8 minutes) followed by ``make handoff`` and ``make check-handoff`` (runs/whole_signoff_3.rst, runs/handoff_4.rst).
+Commit 2b0e9b1 adds to the build inputs the sign-off record of these layouts, which runs of both levels with ``--record`` wrote beforehand.
+
+Both levels pass the sign-off command with the release bars, every project check of the run passes, every hand-off check passes, and ``signoff/pending`` is empty.
+In the specification's terms the block is signed off in this run.
+
+Changes from 1.0
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - why
+     - record
+   * - Synthesis of the partition lets constant and equal registers go (93 bits), keeps ``u_output.peak_mag[16]`` by name because it drives a port, and runs at high effort. The tie cells serve up to eight loads each.
+     - The partition routed at 66.91% against the specification's 66%. It now routes at 63.51%. The RTL is unchanged.
+     - runs/rx_channel_area_4.rst
+   * - ``host_clk`` enters a buffer next to its pin, and every top input drives one buffer next to its pin, kept there.
+     - The top's Liberty models lump the net behind each pin, and the 790 um of wire behind ``host_clk`` made a chip timer read the host registers 0.055 ns late. Inputs now agree within 0.003 ns.
+     - runs/handoff_3.rst, runs/handoff_4.rst
+   * - The model check gives each model pin the routed port's delay and slew and compares the pin loads. The routed floorplan check holds each top input's cells within 200 um of its pin and the routed partition to 66%.
+     - The check compared a lumped pin with a routed wire, and nothing held the input wires or the routed utilization.
+     - runs/handoff_3.rst, runs/handoff_4.rst
+   * - A delay cell of the top's clock taps may move up to six rows to land on its load.
+     - One delay net was left to the router and broke the trunk report's pin access by 0.08 um.
+     - runs/whole_signoff_3.rst
+   * - The integration notes' tables are generated from the release build, and they state DRC and LVS as the top's report does.
+     - Clock, current and model tables were from an older layout, and the README claimed DRC of the merged GDS.
+     - doc/integration.rst
+
+An inventory of the partition's registers and eight trial RTL reductions (62.33% routed) are recorded in runs/rx_channel_area_5.rst and are not in this release.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup / hold (ns)
+     - IR drop VDD / VSS
+     - DRC, LVS
+   * - ``rx_channel``
+     - SIGNOFF PASS, release bars
+     - +0.628 / +0.090
+     - 0.09% / 0.06%
+     - 0 markers, passing
+   * - ``slowtime``
+     - SIGNOFF PASS, release bars
+     - +0.691 / +0.080
+     - 0.31% / 0.28%
+     - 0 markers, passing, with ``rx_channel`` as a black box
+
+The partition routes at 63.51% with 24,330 cells, the top has 18,135 cells of its own, and the die is 4974.24 x 1394.82 um (6.938 mm2).
+Flat timing across both levels leaves +0.627 ns of setup and +0.080 ns of hold.
+
+Manifest
+~~~~~~~~
+
+``build/handoff/manifest.json`` of the release build names commit 2b0e9b1 (work tree unchanged), 29 files with their checksums, and both sign-off runs (verdict PASS with the release bars, no check left out, no build input changed since).
+The views are those listed under release 1.0.
+
+Known limits
+~~~~~~~~~~~~
+
+* The top's DRC and LVS take ``rx_channel`` as a black box that passed in the partition's own run, and neither level checks metal density (Integration notes, DRC and LVS).
+* The release bars leave out the kit's extra DRC rules on a block of over 10,000 cells. The record runs of the same layouts ran them and passed.
+* The top's IR run draws each partition's current at the middle of its pins, and the chip's grid up to the block's TopMetal2 strap ends is outside the figures (runs/ir_hierarchy_1.rst).
+* Synthesis reads the kit's cell Liberty (revision 0.1.4), the router and sign-off the platform's (0.1.3). The flat check on the kit's revision was run on release 1.0 only (runs/liberty_revision_1.rst).
+* The fast-corner SRAM models are at -55 C while the cells are at -40 C, and figures that rest on the partition's abstract or timing views are estimates at the top.
+* Outputs read up to 0.30 ns worse through the models than in the block at the slow corner, which is pessimistic.
+* Two of the partition's three surviving mutants point at gaps in the tests, which the locked testbench of this release could not close (Verification, Partition mutants).
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 hands the block ``slowtime``, with its four ``rx_channel`` partitions, to chip integration.
 The layouts, views and sign-off runs of this release were made in one ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit 48b34e8 with an empty build folder (runs/whole_signoff_2.rst).
 Commit 48b34e8 keeps every build input of commit c39f37f and adds the sign-off record of its layouts, which whole runs of both levels wrote with ``--record`` beforehand, since the release bars compare the figures with that record.
-The tag v1.0 is on the commit that adds the run's records, the README and these notes to 48b34e8, and changes no input of any build stage.
+The reference of release 1.0 is commit 48b34e8. Commit 3cb1005 adds the run's records, the README and these notes to it and changes no input of any build stage.
 
 The block is **not signed off** in the specification's terms.
 Both levels pass the sign-off command with the release bars, and every project check of that run passes, but two rows stand in ``signoff/pending``:
@@ -23,7 +124,7 @@ Both levels pass the sign-off command with the release bars, and every project c
      - not found (runs/handoff_2.rst); the other hand-off checks pass
 
 Contents
---------
+~~~~~~~~
 
 ``make handoff`` builds the hand-off folder ``build/handoff/`` from the build of the run above, and ``make check-handoff`` checks it (see the Integration notes).
 
@@ -52,7 +153,7 @@ Contents
 The manifest of the release build is summarized in runs/whole_signoff_2.rst.
 
 Sign-off runs
--------------
+~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -74,12 +175,12 @@ Sign-off runs
      - 0 markers, passing, with ``rx_channel`` as a black box
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 * The partition's utilization is over the specification's 66% (table above).
 * The top's DRC and LVS take ``rx_channel`` as a black box that passed in the partition's own run, as the top's sign-off report says in both checks::
 
-      note: black boxes, not checked inside: rx_channel (passed in /var/cache/alstonite-pcd/release/build/signoff/rx_channel/report.json)
+      note: black boxes, not checked inside: rx_channel (passed in build/signoff/rx_channel/report.json)
 
   The kit's rules have therefore never checked the top's shapes and a partition's shapes together, and neither run checked metal density. The router's check against the partition's abstract, the routed floorplan check and the top's LVS at the partition's edge stand in for part of this (see the Integration notes, DRC and LVS).
 * The top's IR run draws each partition's current at the middle of its pins, and the chip's grid up to the block's TopMetal2 strap ends is outside the figures (runs/ir_hierarchy_1.rst).

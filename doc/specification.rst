@@ -506,7 +506,7 @@ Floorplan
 
 The figures below are the plan's.
 The RTL is frozen at commit f030d2a, and with it the outline, which :doc:`floorplan` derives (section Outline at RTL freeze).
-The partition stays at 1236.00 x 1236.06 um, where it is 66.6% full at the routed stage, because at 66% the die would grow to 7.013 mm2.
+The partition stays at 1236.00 x 1236.06 um, where it is 63.51% full at the routed stage since release 1.1 (66.91% in release 1.0, before the synthesis changes of runs/rx_channel_area_4.rst).
 The die is 4974.24 x 1394.82 um (6.938 mm2).
 Later RTL changes need a reason from a report, a review or a failing test.
 

@@ -296,7 +296,7 @@ Mutants
 -------
 
 The sign-off command draws 30 mutants over all modules and 20 more in control logic, with the default seed.
-The bench catches 27 of the 30 (90%, bar 85%) and 19 of the 20 (95%, bar 70%) in the top's sign-off run 2, and the top's run of whole sign-off 2 gives the same figures and survivors.
+The bench catches 27 of the 30 (90%, bar 85%) and 19 of the 20 (95%, bar 70%) in the top's sign-off run 2, and the top's runs of whole sign-off 2 (release 1.0) and whole sign-off 3 (release 1.1) give the same figures and survivors.
 Line coverage is 96.8% and branch coverage 93.6%.
 
 .. list-table::
@@ -359,7 +359,7 @@ Partition mutants
 ~~~~~~~~~~~~~~~~~
 
 The partition's draw runs the same testbench, with the four partitions inside the top.
-In whole sign-off 2 it caught 28 of 30 in the full draw (one more was proved equivalent) and 19 of 20 in control logic, and its report names three survivors::
+In whole sign-off 2 and again in whole sign-off 3 it caught 28 of 30 in the full draw (one more was proved equivalent) and 19 of 20 in control logic, and both reports name the same three survivors::
 
     survivor 6 (all): rtl/rx_channel/channel_control.sv:148: 'state == FFT_START' stuck at 0 in '(state == FFT_START) || (state == FFT_RUN)', in the logic of u_control.owner_fft
     survivor 29 (all): rtl/rx_channel/channel_control.sv:73: 'floor_min_pin == 17'd0' stuck at 0, in the logic of u_clean.u_noise_floor.floor_min
