@@ -82,3 +82,8 @@ What stands
 * ``signoff/pending`` is empty.
 * The release bars leave out the kit's extra DRC rules on a block of over 10,000 cells. The record runs ran them on the same layouts and passed.
 * The top's DRC and LVS take ``rx_channel`` as a black box, and neither level checks metal density (Integration notes, DRC and LVS).
+
+CI rehearsal
+------------
+
+``.ci/run`` on a clean clone of commit 07ff7c5 with an empty ``HOME`` gave ``ci: 23 passed, 0 failed`` in 33.5 minutes at the default of four jobs, of which the function runs took 13.2 minutes and the frame tail sweep about 8.
