@@ -352,6 +352,7 @@ Registers
 ``reg_addr`` is the register index.
 Reads of unmapped indexes return 0, and writes to them and to read-only registers are ignored.
 A register holds every bit written into its field, and unused bits read as 0.
+CHANNEL_ENABLE is the one exception, since a write can only clear its bits (see `Receiver enable`_).
 
 .. list-table::
    :header-rows: 1
@@ -366,8 +367,8 @@ A register holds every bit written into its field, and unused bits read as 0.
      - ID
      - RO
      - [31:0]
-     - 0x534C5431
-     - identification
+     - 0x534C5432
+     - identification, 0x534C5431 before release 1.2
    * - 0x01
      - CONTROL
      - RW
@@ -422,6 +423,12 @@ A register holds every bit written into its field, and unused bits read as 0.
      - [15:0]
      - 0x0080
      - detection threshold, unsigned 14.2 (32.0)
+   * - 0x0A
+     - CHANNEL_ENABLE
+     - RW, clear only
+     - [3:0] receiver c enabled
+     - 0xF
+     - from release 1.2, a write clears every bit written as 0 and sets none, and only a core reset sets them again
    * - 0x10
      - STATUS
      - RO, W1C
@@ -449,6 +456,42 @@ A register holds every bit written into its field, and unused bits read as 0.
 
 STATUS[0] is 1 from a frame start until that frame's trailer is written.
 Clearing CONTROL.enable during a frame lets that frame finish, trailer included, and starts no further frame.
+
+Receiver enable
+~~~~~~~~~~~~~~~
+
+CHANNEL_ENABLE exists from release 1.2, and ID reads 0x534C5432 from that release on so that software can tell.
+It lets software leave out a receiver whose front end has failed its own monitor, while the other three go on detecting.
+
+* A write stores the AND of the register and ``reg_wdata[3:0]``, so it can clear bits but never set one.
+  A receiver that was left out may have lost step with the others, and only a core reset, which restarts every partition together, sets the bits to 1 again.
+* The register is copied into the frame-start snapshot with the other configuration registers, so a write applies from the next frame start.
+* For a receiver whose snapshot bit is 0, every peak record that its partition sends is taken and dropped at the strip register next to the partition, whenever it arrives, so that partition's ``peak_ready`` stays 1.
+  The combiner counts that receiver as done in every range bin of an open frame, from the frame start to the scan of range bin 63.
+  The receiver adds nothing to any sum and its bit never appears in a detection's channel mask.
+* A receiver that is left out therefore holds up no range bin, trailer or frame start, even if its front end has stopped streaming.
+* A Doppler bin whose mask is 0 is never a detection, so a frame with every bit 0 writes its trailer alone, once, after the combiner has scanned the 64 range bins from the frame start (about 4,200 cycles).
+* Every frame start gives exactly one trailer, whatever the bits.
+* A frame with a receiver left out takes no longer, and its tail is no longer, than the same frame with all four receivers enabled.
+  Both are then measured over the enabled receivers' partitions only (see :doc:`specification`, Cycle budget).
+* TAG_ERRORS, DROPPED, the trailer, ``tx_*`` and the partitions' ``cfg_*`` ports are unchanged.
+
+A partition that is left out keeps to its port handshakes and nothing more.
+It goes on taking cells and processing frames as before, its TAG_ERRORS count still runs, and its records are dropped.
+Because the trailer no longer waits for it, the next frame can start while it is still processing, and it then discards that frame's cells as tag errors until it sees a chirp-0 broadcast again.
+With every bit 0 the same holds for all four partitions.
+
+The block does not tell which receiver has failed.
+The choice comes from the front end's own monitor, outside the block.
+A receiver that stops streaming while its bit is 1 holds up its frame as before, because a write applies only from the next frame start.
+The recovery is then:
+
+1. Reset the core with ``core_rst_n`` low for at least 8 ``core_clk`` cycles, which sets every CHANNEL_ENABLE bit and every other register to its reset value (see :doc:`integration` for the reset control that the chip must provide).
+2. Write the configuration registers again.
+3. Clear the failed receiver's CHANNEL_ENABLE bit.
+4. Set CONTROL.enable.
+
+The first frame then runs without that receiver.
 
 Register protocol
 ~~~~~~~~~~~~~~~~~
@@ -479,6 +522,12 @@ Requests that meet
      - Outcome
    * - register write in the core cycle of the frame-start snapshot
      - the snapshot takes the old value, the new value applies from the next frame start
+   * - CHANNEL_ENABLE write in the core cycle of the frame-start snapshot (release 1.2)
+     - the same rule, so the frame that starts keeps the old bits and the cleared bits apply from the next frame start
+   * - CHANNEL_ENABLE write of 1 to a bit that is 0 (release 1.2)
+     - the bit stays 0 until a core reset, and bits written as 1 that are 1 stay 1
+   * - core reset while a CHANNEL_ENABLE write is in flight (release 1.2)
+     - the write is performed once after the reset if its acknowledge had not reached the host (see `Core reset alone`_), so the register holds 0xF AND the written bits
    * - CODE_SEED write in the core cycle of a frame start
      - counts as after that frame start, so the LFSR loads the new seed at the next frame start
    * - CONTROL.enable cleared in the core cycle of a frame start
@@ -514,7 +563,7 @@ Core reset alone
 ~~~~~~~~~~~~~~~~
 
 A frame in flight is abandoned.
-No trailer is written for it, ``det_valid`` falls without ``det_last``, both record buffers are emptied, FRAME_COUNT and the frame number return to 0, and all registers return to their reset values, so CONTROL.enable is 0.
+No trailer is written for it, ``det_valid`` falls without ``det_last``, both record buffers are emptied, FRAME_COUNT and the frame number return to 0, and all registers return to their reset values, so CONTROL.enable is 0 and, from release 1.2, CHANNEL_ENABLE and its snapshot are 0xF.
 After the reset the partitions wait for a chirp-0 broadcast, and the first frame start after enable is set loads the LFSR.
 
 .. list-table:: Register access in flight at a core reset
@@ -533,7 +582,7 @@ No register has a read side effect and every write is idempotent, so an access t
 Host reset alone
 ~~~~~~~~~~~~~~~~
 
-The core domain and any frame in flight are not affected.
+The core domain and any frame in flight are not affected, and from release 1.2 CHANNEL_ENABLE keeps its value.
 ``reg_ack`` is 0 during the reset and never rises while the host domain is in reset.
 
 .. list-table:: Register access in flight at a host reset

@@ -19,6 +19,9 @@ strip:
 - ``peak_valid`` and the record fields, and ``stat_tag_error``,
 - ``peak_ready``.
 
+From release 1.2 the strip's ``peak_valid`` register loads 0 and its ``peak_ready`` register loads 1 while the receiver's CHANNEL_ENABLE snapshot bit is 0, so every record of a receiver that is left out is taken and dropped there.
+The snapshot bit comes from the frame sequencer and is registered only at the strip, like the configuration that the strip copies, and the path has the whole core period.
+
 The ``rfft{k}_*`` ports go straight to the partition pins, because the partition registers them itself.
 
 The strip block also holds the partition's third reset stage, a ``reset_sync`` of one stage that releases
@@ -99,6 +102,11 @@ cycle. Each entry reaches the detector through one register. Entry 0 is therefor
 the last peak record of a range bin leaves its buffer, and entry 63 reaches the detector 64 cycles
 later, which is well inside the partitions' time per range bin.
 
+From release 1.2 a receiver whose CHANNEL_ENABLE snapshot bit is 0 counts as taken in every range bin while
+the frame is open. The combiner's ``frame_open`` register is set at the frame start and cleared by the
+advance after the scan of range bin 63, so a frame with every receiver left out is scanned once and writes
+one trailer.
+
 Threshold detector
 ------------------
 
@@ -157,3 +165,35 @@ A reset of one domain alone has this effect on an access in flight:
   access that was performed before the reset is acknowledged as normal, with the read data captured before
   the reset. A write whose acknowledge had not reached the host when the reset began is performed again after
   the reset, so its value is present afterwards.
+
+Receiver enable
+---------------
+
+Release 1.2 adds CHANNEL_ENABLE as a functional change of the routed top, so it is built from as few
+registers as the function allows. Each entry below is a register, or a group of them, whose next-state
+function is new or changed. Every other register of the top keeps its function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Change
+   * - ``u_register_file.channel_enable[3:0]``
+     - 4 added
+     - the register, set at a core reset and cleared bit by bit by a write, on the unit's ungated clock
+   * - ``u_frame_sequencer.cfg_channel_enable[3:0]``
+     - 4 added
+     - its frame-start copy, behind the snapshot clock gate
+   * - ``u_combiner.frame_open``
+     - 1 added
+     - set at a frame start, cleared after the scan of range bin 63
+   * - ``u_combiner.scanning``
+     - 1 changed
+     - the scan start counts a receiver that is left out as done while the frame is open
+   * - ``u_strip{k}.record_valid``, ``u_strip{k}.peak_ready``
+     - 8 changed
+     - records of a receiver that is left out are dropped and its ready held at 1
+   * - ``u_register_port.core_read_data[3:0]``
+     - 4 changed
+     - the read of index 0x0A, and the ID's two low bits
