@@ -181,3 +181,27 @@ signoff: build/grade1/grade1.tcl
 	    $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
+
+# ECO SOURCES
+# The changes of release 1.2 are patches under eco/channel_enable/, applied to a copy of the frozen
+# sources. The copy is refreshed by content, so a file that the patches leave as it was keeps its date.
+ECO_NAME := channel_enable
+ECO_DIR := build/eco/$(ECO_NAME)
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+ECO_FROZEN_SOURCES := $(shell find rtl model tb tests -type f -not -name '*.pyc' 2>/dev/null)
+
+.PHONY: eco-sources
+eco-sources: $(ECO_DIR)/sources.stamp
+
+$(ECO_DIR)/sources.stamp: $(ECO_PATCHES) $(ECO_FROZEN_SOURCES)
+	rm -rf $(ECO_DIR)/patched.new
+	mkdir -p $(ECO_DIR)/patched.new
+	cp -r rtl model tb tests $(ECO_DIR)/patched.new/
+	for patch in $(ECO_PATCHES); do \
+	    patch -p1 --no-backup-if-mismatch -s -d $(ECO_DIR)/patched.new < $$patch || exit 1; \
+	done
+	! find $(ECO_DIR)/patched.new -name '*.rej' -o -name '*.orig' | grep .
+	mkdir -p $(ECO_DIR)/tree
+	rsync -rc --delete --exclude __pycache__ $(ECO_DIR)/patched.new/ $(ECO_DIR)/tree/
+	rm -rf $(ECO_DIR)/patched.new
+	touch $@

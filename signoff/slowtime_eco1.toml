@@ -1,0 +1,3 @@
+include = "signoff/slowtime.limits.toml"
+name = "slowtime_eco1"
+design = "designs/slowtime_eco1.json"
