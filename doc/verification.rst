@@ -24,7 +24,7 @@ The simulator may run a bench process before or after the design's flops at a sh
      - What it does
    * - front end (one per channel)
      - Counts ``tx_chirp_start`` pulses and sends each chirp's 64 cells on ``rfft{k}_*``, starting 4, 10, 16 or 22 cycles after the chirp start, so the channels are never at the same place in a chirp.
-       Optional random valid gaps, wrong tags, a (0,0) restart and stray cells.
+       Optional random valid gaps, wrong tags, a (0,0) restart, stray cells, and cells that the case sends again right behind themselves.
    * - sequencer monitor
      - Checks ``tx_code`` against the case's code of every chirp, the chirp spacing against CHIRP_PERIOD (at least 80), 64 chirps a frame, ``tx_frame_start`` only with a chirp start, ``tx_code`` held between chirp starts, the frame gap, and that no more than three frames are open.
    * - DMA and scoreboard
@@ -91,6 +91,7 @@ All runs use FRAME_GAP 16, so every frame start after the first waits for the pr
      - 260 stray cells before the first code broadcast in channel 3 (counter saturates at 255) and 3 in channel 2.
        Channels 0, 1 and 2 also get the tags (0,0) to (0,3) in order before that broadcast, which a waiting channel must discard as well.
        Then a (0,0) restart in channel 0 after 1,297 cells of large values (through chirp 20, where the window lets them set the shift flag), wrong, repeated and out-of-order tags in channels 0, 1 and 3, a cell right behind the 4096th in channel 2, and stray cells between two frames.
+       In frame 1, the cell (32,33) of channel 2, which holds a target, is sent again in the next beat with the same tag and the raw values (-30000, 27000), where the window is at its peak.
        TAG_ERRORS is checked per channel and both frames must match.
      - DR-14
    * - ``+test=midframe``
@@ -123,6 +124,39 @@ All runs use FRAME_GAP 16, so every frame start after the first waits for the pr
      - DR-5, DR-12, DR-13, DR-15, DR-16
 
 The generator checks the review claims on the model as well: exactly one detection per case bin in ``single_target``, equal magnitudes for DR-9 (a run with CLEAN_ITER 2 gives two detections of equal amplitude), an overflow of more than 300 detections, and that the frames of ``midframe`` and ``review_cases`` would give other words with the previous frame's settings or without the clamps.
+It also checks that a store which took the repeated cell of ``tags`` in place of the real one would give other words for frame 1.
+
+Partition bench
+---------------
+
+``tb/rx_channel_tb.sv`` drives one ``rx_channel`` (instance ``dut``) through its own ports, for a setting that the top never gives it.
+The partition's sign-off runs it as an extra bench with ``+test=floor_min``, next to the ten runs of the top's testbench, which makes eleven runs of the twelve allowed.
+Its mutant and coverage checks count the extra bench, but a release does not.
+
+The bench sends three frames whose cells are all 0, each after a code broadcast for the 64 chirps, with ``cfg_floor_min`` held from the frame's first cell to its last record.
+FLOOR_RANK, CLEAN_MULT and CLEAN_ITER stay at their reset values.
+Every range bin then has a k-th smallest magnitude of 0 and no cell that qualifies, so each frame must give exactly 64 end records in range order, with Doppler bin 0, magnitude 0 and the floor max(FLOOR_MIN, 1) of :doc:`specification` (Magnitude and floor).
+No model is needed for these values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - ``cfg_floor_min``
+     - ``peak_floor`` expected
+   * - 0
+     - 0
+     - 1
+   * - 1
+     - 0x1FFFF
+     - 0x1FFFF
+   * - 2
+     - 2
+     - 2
+
+``peak_ready`` is high in a random 60% of cycles, and the bench fails a ``peak_valid`` that does not come two cycles after a high ``peak_ready`` (:doc:`interface`, Peak records).
+It also fails any ``stat_tag_error``, a frame in which ``stat_busy`` never rises, and ``stat_busy`` high or ``rfft_ready`` low 20 cycles after a frame's last end record.
+The run takes about 91,000 core cycles and 0.3 s, and its watchdog ends it after 400,000 cycles.
 
 Results
 -------
@@ -154,7 +188,7 @@ The runs below were made on the RTL with Verilator 5.046, the kit's SRAM models 
      - pass
    * - ``tags``
      - 2
-     - 68,891
+     - 68,931
      - pass
    * - ``midframe``
      - 3
@@ -358,7 +392,7 @@ It loads 0 at every core edge in reset, and DROPPED is held in reset for all of 
 Partition mutants
 ~~~~~~~~~~~~~~~~~
 
-The partition's draw runs the same testbench, with the four partitions inside the top.
+The partition's draw runs the same testbench, with the four partitions inside the top, and now also the partition bench.
 In whole sign-off 2 and again in whole sign-off 3 it caught 28 of 30 in the full draw (one more was proved equivalent) and 19 of 20 in control logic, and both reports name the same three survivors::
 
     survivor 6 (all): rtl/rx_channel/channel_control.sv:148: 'state == FFT_START' stuck at 0 in '(state == FFT_START) || (state == FFT_RUN)', in the logic of u_control.owner_fft
@@ -380,28 +414,80 @@ The bench passed with each of the three.
        The store registers the bank of the read address in every cycle, but only to select read data two cycles later, and no read is issued in this cycle.
      - equivalent at the partition's ports and at the SRAM pins, so no test can catch it
    * - 29, the floor minimum without its clamp from 0 to 1
-     - With ``cfg_floor_min`` at 0, a range bin whose k-th smallest magnitude is 0 (a noiseless bin) would get a floor of 0 instead of 1, which ``peak_floor`` shows.
+     - With ``cfg_floor_min`` at 0, a range bin whose k-th smallest magnitude is 0 (a noiseless bin) gets a floor of 0 instead of 1, which ``peak_floor`` shows.
        Inside the block the pin never carries 0, because the frame sequencer clamps FLOOR_MIN from 0 to 1 when it takes the frame's snapshot, and the strip resets the pin to 1.
-     - equivalent at the block's ports, observable at the partition's own ports, which no bench drives directly
+     - equivalent at the block's ports, caught by the partition bench at the partition's own ports
    * - 97, the store's write enable held at 1 in the ingest phase
      - Port 0 of the store then writes in every ingest cycle whatever the ingress's write registers hold.
        Those registers move on every tick of the ingress datapath clock, which runs for three cycles after each accepted cell, so besides the real writes they carry the pins' samples of the two beats after an accepted cell.
        In an idle beat the bench holds the last cell on the pins, and the same word goes to the same place again.
-       A rejected cell in one of those beats is written at the address that its tag names. In the ``tags`` run this happens to a repeated tag, such as the cell tagged (46,55) that follows the real cell (46,55) in channel 1, and the run still matches, so the word it replaces leaves that range bin's detections as they were.
-     - observable at the ports but not observed, a gap in the tests
+       A rejected cell in one of those beats is written at the address that its tag names, so a copy right behind a real cell replaces it.
+       The older repeated tag of the ``tags`` run, the cell tagged (46,55) behind the real cell (46,55) in channel 1, lies in a range bin without a target, and the word it replaces leaves that bin's detections as they were.
+     - caught by the ``tags`` run since the repeated cell of frame 1
 
-We read the path of mutant 97 from the RTL and the bench, and did not trace it in a simulation.
-The testbench is locked in this release, so both gaps are left for the next one, with these cases:
+For mutant 97, frame 1 of the ``tags`` run now has a target at range bin 33 (Doppler bin 20, amplitude 3000), and the cell (32,33) of channel 2 is sent again in the next beat with the raw values (-30000, 27000).
+The original discards the copy and counts it in TAG_ERRORS.
+On the model, a store that takes the copy raises channel 2's floor of range bin 33 from 27 to 1355, so its peak no longer qualifies, and the detection of bin 33 loses channel 2.
+``tests/gen_cases.py`` checks that difference on the model whenever it writes the cases.
+The copy is carried by a ``repeat`` line of the case's manifest, so its values come from the generator and not from the bench.
 
-* For mutant 97, a frame with a target in whose range bin one cell is sent again right behind itself, with large values and at a chirp where the window is near its peak (chirps 24 to 40). The original discards the copy as a tag error, and the mutant stores it, which changes the target's detection.
-* For mutant 29, a bench of the partition alone that drives ``cfg_floor_min`` to 0 with a noiseless range bin and expects a floor of 1 in its records.
-  The Interface note (Partition ports) says that the ``cfg_*`` ports carry the register values as written and that the partition clamps them, but the frame sequencer clamps FLOOR_RANK, FLOOR_MIN and CLEAN_ITER before they reach the partition. The partition's own clamps can be reached only from its own ports.
+For mutant 29, the partition bench (see `Partition bench`_) drives ``cfg_floor_min`` to 0 with frames of zeros and expects a floor of 1 in every record.
+The partition's sign-off runs it as an extra bench.
+
+We confirmed both paths by simulation, on copies of the repository with the one line of the mutant changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - bench run of the mutated copy, mutant 97 (``signoff run signoff/rx_channel.toml --only design,bench``)
+     - bench 12 of 13 items, ``tags`` fails with ``frame 1 word 17: expected range 33 doppler 20 mask 1111 amp 7216 (0x854f1c30), got range 33 doppler 20 mask 1011 amp 5350 (0x854b14e6)``, the word that the model gives for a stored copy
+   * - bench run of the frozen RTL with the new case
+     - bench 13 of 13 items, ``tags`` passes with 68,931 core cycles
+   * - partition bench on the mutated copy, mutant 29 (built as the sign-off builds its benches)
+     - ``frame 0 range 0: peak_floor 0 with cfg_floor_min 0, expected 1``, 64 errors and ``BENCH FAIL``
+   * - coverage run of the mutated copy, mutant 29 (``signoff run signoff/rx_channel.toml --only design,coverage``)
+     - coverage fails with ``run test=floor_min of rx_channel_tb does not pass``
+   * - partition bench on the frozen RTL
+     - ``BENCH PASS``, also from three random start states and from all ones
+
+The partition's mutant run with the new tests (``signoff run signoff/rx_channel.toml --only design,bench,mutants,coverage -j 4``) passed bench, coverage and mutants, with mutant 6 as the only survivor and mutant 23 proved equivalent.
+Mutant 29 was caught by the partition bench, and every other caught mutant, mutant 97 included, by a run of the top's testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Whole sign-off 3
+     - Mutant run, all benches
+     - Top's testbench alone, which binds at a release
+     - Bar
+   * - all
+     - 28 of 30
+     - 29 of 30 (96.7%)
+     - 28 of 30 (93.3%)
+     - 26 of 30 (85%)
+   * - control
+     - 19 of 20
+     - 20 of 20 (100%)
+     - 20 of 20 (100%)
+     - 14 of 20 (70%)
+
+An extra bench does not count at a release, and the sign-off refuses ``--release`` together with ``--only``, so the release column is read from the run's per-mutant verdicts and agrees with the run's own note for the design's bench alone.
+At a release the full draw therefore keeps mutant 29 as a survivor, and the control draw gains mutant 97 either way.
+
+The same run measured 95.2% of the partition's lines (855 of 898) and 90.9% of its branches (409 of 450), with and without the partition bench.
+The partition bench adds no branch, because the top's runs already evaluate the clamp's arm while the pin register still holds 0 at start-up, where no record uses it.
+The top's mutants were not run again with the new case.
+
+The top's bench run with the new case (``signoff run signoff/slowtime.toml --only design,bench``) passed 14 of 14 items, in 17.1 s of simulation.
 
 Limits
 ------
 
 * The partitions' ``peak_ready`` is not visible at the top, so the backpressure run shows the stall through ``rfft_ready`` staying low.
-  Random ``peak_ready`` at a partition's own pins is left to the partition's own tests.
+  The partition bench drives random ``peak_ready`` at a partition's own pins, but its frames give end records only.
 * The tie rule of DR-9 is seen only through CLEAN_ITER 1, because the detector sorts detections by Doppler bin.
 * The reset sweep uses one register (CODE_SEED) as the target of the access, and the trials with two core resets use FLOOR_RANK.
   Every other setting is checked after each trial.
@@ -409,4 +495,7 @@ Limits
 * The bench's frames reach a tail of 92 cycles at most, so a fault that slows the tail of those frames by up to 5 cycles passes.
   The worst case of 97 cycles needs all four channels' last peaks in one cycle and a wait for ``peak_ready``, which only the frame tail sweep reaches.
 * Gate-level runs from a random start state are made by the sign-off command, not by the bench itself.
-* The partition is tested only through the top, so its behaviour at inputs that the top never drives (such as ``cfg_floor_min`` at 0) is not tested.
+* Apart from ``cfg_floor_min`` at 0 in the partition bench, the partition is tested only through the top, so its own clamps of ``cfg_floor_rank`` and ``cfg_clean_iterations`` are not tested.
+  A frame of zeros can't show them, and their out-of-range arms are among the partition's unreached branches.
+* In frame 0 of the ``tags`` run, the cell injected in channel 3 before the real cell (62,32) carries that cell's own tag, so the partition keeps the injected cell and discards the real one as the repeat.
+  The case files assume the real cell. On the model this changes only channel 3's floor of range bin 32 (27 to 48), which has no target, so the frame's words are the same.

@@ -70,3 +70,12 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 
 [power]
 workload = "test=workload"
+
+# BENCHES
+# The frame sequencer clamps FLOOR_MIN before it reaches the partition, so the partition's own
+# clamp of cfg_floor_min from 0 to 1 can only be driven from its own ports.
+[[extra_bench]]
+top = "rx_channel_tb"
+files = ["tb/rx_channel_tb.sv"]
+plusargs = ["+test=floor_min"]
+timescale = "1ns/1ps"

@@ -67,6 +67,7 @@ class Frame:
     writes: list = dataclasses.field(default_factory=list)
     after_reset: bool = False
     aborted: bool = False
+    repeats: list = dataclasses.field(default_factory=list)  # (channel, chirp, bin, I, Q) sent behind that cell
 
 
 class CaseError(Exception):
@@ -195,7 +196,8 @@ def run_frames(frames):
         if not frame.aborted:
             words, records = sm.process_frame(cells, codes, snapshot, frame_number)
             frame_number += 1
-        results.append({"codes": codes, "cells": cells, "config": snapshot, "words": words, "records": records})
+        results.append({"codes": codes, "cells": cells, "config": snapshot, "words": words, "records": records,
+                        "repeats": frame.repeats})
     return results
 
 
@@ -284,6 +286,9 @@ def tags_frames():
     frames = [Frame(scene=dense_scene(500, range(0, 64, 3), noise=25)),
               Frame(scene=dense_scene(501, range(1, 64, 3), noise=25))]
     frames[0].writes = [("chirp_period", 100), ("frame_gap", 16), ("code_seed", 0x00C0FFEE)]
+    # A copy of a target's cell right behind it, at the peak of the window
+    frames[1].scene.targets.append(Target(33, 20.0, 3000.0))
+    frames[1].repeats = [(2, 32, 33, -30000, 27000)]
     return frames
 
 
@@ -292,6 +297,15 @@ def tags_checks(results):
     _, trace = sm.process_channel(results[0]["cells"][0], results[0]["codes"], results[0]["config"])
     clear = sum(1 for entry in trace if not entry["big"])
     require(clear >= 48, f"only {clear} range bins of channel 0 have a clear shift flag")
+
+    # The copy must be discarded, so a store that took it in place of the real cell gives other words
+    result = results[1]
+    cells = [[list(row) for row in channel] for channel in result["cells"]]
+    for channel, chirp, range_bin, i, q in result["repeats"]:
+        cells[channel][chirp][range_bin] = (i, q)
+    words, _ = sm.process_frame(cells, result["codes"], result["config"], result["words"][-1] >> 16)
+    require(words != result["words"], "a stored copy does not change the tags frame's words")
+    require(any(fields(w)[0] == 33 for w in detections_of(result["words"])), "no detection in range bin 33")
 
 
 def midframe_frames():
@@ -512,6 +526,8 @@ def write_run(cases, name, frames, results):
         for setting, value in frame.writes:
             lines.append(f"write {ADDRESS[setting]:02x} {value & 0xFFFFFFFF:08x}")
         lines.append("codes " + " ".join(str(code) for code in result["codes"]))
+        for channel, chirp, range_bin, i, q in frame.repeats:
+            lines.append(f"repeat {channel} {chirp} {range_bin} {((i & 0xFFFF) << 16) | (q & 0xFFFF):08x}")
         if result["words"] is None:
             lines.append("aborted")
         else:
@@ -532,8 +548,10 @@ Each run of the testbench reads its own folder (``+test=NAME`` reads ``NAME/``).
 
 ``manifest.txt``
     ``frames N``, then per frame: ``frame F``, the register writes made before that frame starts
-    (``write INDEX VALUE``, hexadecimal), the 64 transmit codes, and ``words N`` with the expected
-    ``det_data`` words ending with the trailer, or ``aborted`` for a frame that a reset cuts short.
+    (``write INDEX VALUE``, hexadecimal), the 64 transmit codes, any ``repeat CHANNEL CHIRP BIN WORD``
+    lines for a cell that is sent again right behind itself with the tag (CHIRP, BIN) and the raw
+    word {I, Q}, which the partition must discard, and ``words N`` with the expected ``det_data``
+    words ending with the trailer, or ``aborted`` for a frame that a reset cuts short.
 
 ``frameF.hex``
     Raw input cells of frame F for ``$readmemh``, one 32-bit word {I, Q} per cell at index
