@@ -159,3 +159,21 @@ equiv-final-mutant-rx_channel equiv-final-mutant-slowtime: equiv-final-mutant-%:
 	    build/$*/final.v > $(EQUIV_MUTANT)
 	diff build/$*/final.v $(EQUIV_MUTANT) | grep '^>'
 	$(call equiv_final_$*,final-mutant-$*,$(EQUIV_MUTANT),1)
+
+# SYNTHESIS OF THE PATCHED RTL
+# The frozen script reads rtl/, constraints/ and build/grade1 from its working folder, so it runs in a
+# folder that links the patched copy's rtl/ and the committed constraints.
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+
+$(ECO_SYNTH_DIR)/synth.v: $(ECO_DIR)/synth.hash $(ECO_DIR)/sources.stamp
+	rm -rf $(ECO_DIR)/synth_run
+	mkdir -p $(ECO_DIR)/synth_run/build $(@D)
+	ln -s ../tree/rtl $(ECO_DIR)/synth_run/rtl
+	ln -s $(abspath constraints) $(ECO_DIR)/synth_run/constraints
+	ln -s $(abspath build/grade1) $(ECO_DIR)/synth_run/build/grade1
+	cd $(ECO_DIR)/synth_run && gatesyn $(abspath tools/synth.tcl) level=slowtime out=$(abspath $(@D)) threads=$(TOOL_THREADS) \
+	    effort=$(SYNTH_EFFORT) block_lib=$(abspath $(RX_CHANNEL_SLOW_LIB)) > $(abspath $(@D))/synth.log 2>&1 || (tail -20 $(abspath $(@D))/synth.log; false)
+	cat $(@D)/synth_figures.txt
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_DIR)/synth.v
