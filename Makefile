@@ -6,6 +6,10 @@ export PDK_ROOT ?= /opt/pdk
 .PHONY: rx_channel-cts rx_channel-route rx_channel-gds slowtime-cts slowtime-route slowtime-gds trunk-report
 all: slowtime-place
 
+# The functional change of release 1.2, made on the frozen routed top
+ECO_NAME := channel_enable
+ECO_DIR := build/eco/$(ECO_NAME)
+
 include tools/tools.mk
 include tools/pnr.mk
 include tools/flat.mk
@@ -185,13 +189,16 @@ signoff: build/grade1/grade1.tcl
 # ECO SOURCES
 # The changes of release 1.2 are patches under eco/channel_enable/, applied to a copy of the frozen
 # sources. The copy is refreshed by content, so a file that the patches leave as it was keeps its date.
-ECO_NAME := channel_enable
-ECO_DIR := build/eco/$(ECO_NAME)
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
 ECO_FROZEN_SOURCES := $(shell find rtl model tb tests -type f -not -name '*.pyc' 2>/dev/null)
 
 .PHONY: eco-sources
 eco-sources: $(ECO_DIR)/sources.stamp
+
+# The patched synthesis reruns when the copy's RTL or the frozen script's inputs change.
+inputs_eco_$(ECO_NAME)_synth = $(sort $(wildcard $(ECO_DIR)/tree/rtl/*/*.sv)) tools/synth.tcl \
+    constraints/slowtime_func.sdc constraints/slowtime_common.sdc build/grade1/grade1.tcl build/rx_channel/rx_channel_slow.lib
+$(ECO_DIR)/synth.hash: $(ECO_DIR)/sources.stamp
 
 $(ECO_DIR)/sources.stamp: $(ECO_PATCHES) $(ECO_FROZEN_SOURCES)
 	rm -rf $(ECO_DIR)/patched.new
@@ -205,3 +212,37 @@ $(ECO_DIR)/sources.stamp: $(ECO_PATCHES) $(ECO_FROZEN_SOURCES)
 	rsync -rc --delete --exclude __pycache__ $(ECO_DIR)/patched.new/ $(ECO_DIR)/tree/
 	rm -rf $(ECO_DIR)/patched.new
 	touch $@
+
+# ECO ON THE ROUTED TOP
+# The patch is derived from the two syntheses and the frozen routed netlist, and
+# the ECO stage applies it to a copy of the frozen top's final database.
+ECO_BUILD := build/slowtime_eco1
+ECO_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef build/rx_channel/rx_channel.lef
+
+$(ECO_BUILD)/patch.txt: build/slowtime/synth.v $(ECO_DIR)/synth/synth.v build/slowtime/final.odb \
+        eco/$(ECO_NAME)/changed_registers.txt scripts/eco/netlist_patch.py
+	mkdir -p $(@D)
+	python3 scripts/eco/netlist_patch.py --frozen build/slowtime/synth.v --patched $(ECO_DIR)/synth/synth.v \
+	    --routed build/slowtime/final.v --lef $(ECO_LEFS) --changed eco/$(ECO_NAME)/changed_registers.txt \
+	    --out $@ | tee $(@D)/patch_figures.txt
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/patch.txt flow/slowtime/eco_channel_enable.tcl flow/lib/eco.tcl \
+        flow/lib/common.tcl flow/lib/scan.tcl flow/slowtime/setup.tcl tools/pnr_hooks.tcl
+	$(call pnr_run,slowtime,flow/slowtime/eco_channel_enable.tcl,$(ECO_BUILD)/eco.log)
+	@grep -E '^(eco:.*(added|routed again|frozen)|worst slack)' $(ECO_BUILD)/eco.log
+
+.PHONY: eco eco-patch check-frozen
+eco-patch: $(ECO_BUILD)/patch.txt
+eco: $(ECO_BUILD)/final.odb
+
+# The frozen layouts of release 1.1, rebuilt before the ECO is applied
+check-frozen: build/rx_channel/final.odb build/slowtime/final.odb
+	md5sum -c eco/$(ECO_NAME)/frozen.md5
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb build/rx_channel/final.gds scripts/def_to_gds.py
+	python3 scripts/def_to_gds.py --def $(ECO_BUILD)/final.def --out $@ \
+	    --lef build/rx_channel/rx_channel.lef --block build/rx_channel/final.gds $(KIT_GDS)
+
+.PHONY: eco-gds
+eco-gds: $(ECO_BUILD)/final.gds
