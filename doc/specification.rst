@@ -19,18 +19,29 @@ Levels and sizes
    * - Level
      - Module
      - Instances
-     - Own cells (estimate)
+     - Planned cells
+     - Mission's estimate
      - SRAMs
    * - top
      - ``slowtime``
      - 1
+     - 12,000 synthesized, 18,200 routed
      - 18,000
      - 2 x RM_IHPSG13_1P_256x32_c2_bm_bist
    * - partition
      - ``rx_channel``
      - ``u_channel0`` .. ``u_channel3``, one abstract placed four times
+     - 20,000 synthesized, 24,400 routed, each
      - 28,000 each
      - 4 x RM_IHPSG13_1P_512x64_c2_bm_bist each
+
+The planned cells are the measured counts of release 1.1 (whole sign-off 3), rounded up to the next hundred or thousand: 11,967 synthesized and 18,135 routed for the top, 19,926 and 24,330 for a partition.
+Routed counts include scan flops, the clock tree, tie cells, hold and repair buffers and antenna diodes.
+The partition is smaller than the mission's estimate for two reasons.
+The estimate was made for the planned P = 4, and the partition runs at LANES = 2, the lowest accepted value, at which the trial synthesis gave two thirds of the cells of P = 4 (see `Cycle budget`_ for why P = 4 was not taken).
+Since release 1.1 its synthesis also lets constant and equal registers go, which took 93 register bits and their logic out.
+The top's own logic synthesizes to two thirds of the estimate, and routed, with scan, clock tree and buffers, it comes to the estimate.
+Neither figure was padded or cut to meet the estimate.
 
 The partition has one parameter, ``LANES`` (P), the number of complex cells its datapath handles per cycle.
 The RTL works for P = 2 and P = 4, and the instances use the default P = 2 without an override.
