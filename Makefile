@@ -10,6 +10,13 @@ all: slowtime-place
 ECO_NAME := channel_enable
 ECO_DIR := build/eco/$(ECO_NAME)
 
+# Inputs of the top's checks
+# The checks judge the ECO's layout and the patched sources, and never build them.
+TOP_BUILD := build/slowtime_eco1
+TOP_RTL_ROOT := $(ECO_DIR)/tree
+TOP_SYNTH := $(ECO_DIR)/synth/synth.v
+TOP_SIGNOFF := slowtime_eco1
+
 include tools/tools.mk
 include tools/pnr.mk
 include tools/flat.mk
@@ -101,8 +108,8 @@ slowtime-route: build/slowtime/route.odb
 slowtime-gds: build/slowtime/final.gds
 
 # TRUNK REPORT
-trunk-report: build/rx_channel/final.odb build/slowtime/final.odb
-	python3 scripts/trunk_report.py build/rx_channel/final.def build/slowtime/final.def
+trunk-report: build/rx_channel/final.odb
+	python3 scripts/trunk_report.py build/rx_channel/final.def $(TOP_BUILD)/final.def
 
 # PARTITION VIEWS
 # One session for each corner, because with several loaded every view takes the
@@ -136,26 +143,32 @@ build/slowtime/congestion.png: build/slowtime/placed.odb scripts/congestion_pict
 pictures: build/rx_channel/placed.png build/slowtime/placed.png build/rx_channel/routed.png build/slowtime/routed.png
 
 # CHECKS
-# Every step runs, and the target fails if any did.
-check-floorplan: build/rx_channel/placed.odb build/rx_channel/final.odb build/slowtime/placed.odb build/slowtime/final.odb
+# Every step runs, and the target fails if any did. The placed checks read the
+# frozen placed DEFs, which the ECO leaves as they are, since it works on a copy
+# of the routed top. The ECO's chains are traced by the scan shift check.
+check-floorplan: build/rx_channel/placed.odb build/rx_channel/final.odb build/slowtime/placed.odb
 	status=0; \
 	python3 scripts/check_floorplan.py rx_channel build/rx_channel/placed.def || status=1; \
 	python3 scripts/check_floorplan.py --routed rx_channel build/rx_channel/final.def || status=1; \
 	python3 scripts/check_floorplan.py slowtime build/slowtime/placed.def || status=1; \
-	python3 scripts/check_floorplan.py --routed slowtime build/slowtime/final.def || status=1; \
+	python3 scripts/check_floorplan.py --routed slowtime $(TOP_BUILD)/final.def || status=1; \
 	exit $$status
 
 # OWN CHECKS
 # The scan and four-state checks fail when a netlist they need is missing, rather than building it.
+# The top's netlists and RTL come from the ECO, the partition's from its own build and rtl/.
 .PHONY: check-scan check-fourstate check-tail
+CHECKS_ROOT ?= build/checks
+
 check-scan:
-	python3 scripts/scan_shift/run.py
+	python3 scripts/scan_shift/run.py --netlist slowtime=$(TOP_BUILD)/final.v --build $(CHECKS_ROOT)/scan_shift
 
 check-fourstate:
-	python3 scripts/fourstate/run.py
+	python3 scripts/fourstate/run.py --rtl-root slowtime=$(TOP_RTL_ROOT) --netlist slowtime=$(TOP_SYNTH) \
+	    --build $(CHECKS_ROOT)/fourstate
 
 check-tail:
-	python3 scripts/frame_tail/run.py
+	python3 scripts/frame_tail/run.py --rtl-root $(TOP_RTL_ROOT) --build $(CHECKS_ROOT)/frame_tail
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

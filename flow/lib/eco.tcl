@@ -73,6 +73,8 @@ proc eco_apply_patch {path} {
             }
             register {
                 lassign $rest name master
+                # Bit indexes stay part of the name, escaped as in every register of the frozen top
+                set name [string map {[ \\[ ] \\]} $name]
                 set data {}
                 set choices {}
                 foreach pair [lrange $rest 2 end] {
