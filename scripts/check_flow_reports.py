@@ -3,6 +3,10 @@
 
 Usage: check_flow_reports.py LEVEL [LEVEL ...]
        check_flow_reports.py --self-test
+
+A LEVEL written as NAME:incremental is an ECO on a routed database. Its
+incremental global route writes no congestion report, so its overflow is not
+measured, and the line says so.
 """
 
 import re
@@ -25,14 +29,15 @@ def count_markers(path):
     return sum(1 for line in path.read_text().splitlines() if line.startswith("violation type:"))
 
 
-def measure(build, level):
+def measure(build, level, incremental=False):
     reports = build / level / "reports"
     figures = {}
     for kind in ("setup", "hold"):
         for corner in ("slow", "fast"):
             figures[f"{kind}_{corner}"] = worst_slack(reports / f"route_{kind}_{corner}.rpt")
     figures["drc"] = count_markers(reports / "route_drc_check.rpt")
-    figures["overflow"] = count_markers(reports / "groute_congestion.rpt")
+    if not incremental:
+        figures["overflow"] = count_markers(reports / "groute_congestion.rpt")
     return figures
 
 
@@ -61,9 +66,14 @@ def pending_keys(path):
 def check(root, levels):
     listed = pending_keys(root / "signoff" / "pending")
     failures = 0
-    for level in levels:
+    for entry in levels:
+        level, _, kind = entry.partition(":")
+        if kind not in ("", "incremental"):
+            print(f"FAIL  {entry}: unknown kind {kind}")
+            failures += 1
+            continue
         try:
-            figures = measure(root / "build", level)
+            figures = measure(root / "build", level, kind == "incremental")
         except (OSError, ValueError) as error:
             print(f"FAIL  {level}: report missing or unreadable ({error})")
             failures += 1
@@ -71,7 +81,11 @@ def check(root, levels):
         summary = ", ".join(f"{name} {value}" for name, value in figures.items())
         print(f"      {level}: {summary}")
         found = misses(figures)
+        if kind == "incremental":
+            print(f"SKIP  flow_{level}_overflow: an incremental global route writes no congestion report")
         for name in ("setup", "hold", "drc", "overflow"):
+            if name == "overflow" and kind == "incremental":
+                continue
             key = f"flow_{level}_{name}"
             items = {item: text for item, text in found.items() if item.startswith(name)}
             if items and key not in listed:

@@ -82,7 +82,7 @@ foreach net $touched {
         odb::dbWire_destroy $wire
     }
 }
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $build_dir/reports/groute_congestion.rpt
 puts "eco: [llength $touched] nets routed again"
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer Metal1 \
     -top_routing_layer Metal5 -verbose 1
@@ -91,6 +91,20 @@ if {[check_antennas -report_file $build_dir/reports/route_antennas.rpt] > 0} {
     detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer Metal1 \
         -top_routing_layer Metal5 -verbose 1
 }
+
+# ROUTED REPORTS
+# Named as the flow's route stage names them, so that the flow report check reads the ECO as it
+# reads each level.
+extract_corners
+foreach role [lmap corner $flow_corners {corner_role $corner}] {
+    puts [format "eco: routed, worst slack %s: setup %.3f ns, hold %.3f ns" $role \
+        [worst_slack -max -corner $role] [worst_slack -min -corner $role]]
+    report_checks -path_delay max -corner $role -group_path_count 10 -digits 3 \
+        -format full_clock_expanded > $build_dir/reports/route_setup_$role.rpt
+    report_checks -path_delay min -corner $role -group_path_count 10 -digits 3 \
+        > $build_dir/reports/route_hold_$role.rpt
+}
+detailed_route -check_only -output_drc $build_dir/reports/route_drc_check.rpt
 
 # FILL AND SUPPLIES
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
