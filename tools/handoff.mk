@@ -4,6 +4,19 @@
 # here builds a layout: a missing input stops the target.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
+
+# The top of release 1.2 is the ECO on the frozen top of release 1.1, with its
+# own sign-off run. Its cell keeps the name slowtime in every view.
+HANDOFF_TOP_BUILD ?= build/slowtime_eco1
+HANDOFF_TOP_SIGNOFF ?= build/signoff/slowtime_eco1
+HANDOFF_TOP_EQUIV ?= build/equiv/final-slowtime_eco1
+HANDOFF_PARTITION_SIGNOFF ?= build/signoff/rx_channel
+HANDOFF_PARTITION_EQUIV ?= build/equiv/final-rx_channel
+HANDOFF_INPUTS = --top-build $(HANDOFF_TOP_BUILD) --top-signoff $(HANDOFF_TOP_SIGNOFF) --partition-signoff $(HANDOFF_PARTITION_SIGNOFF)
+
+# The frozen top of release 1.1, whose abstract every later release keeps
+HANDOFF_LEF_REFERENCE ?= build/slowtime
+
 HANDOFF_THREADS ?= 2
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_CHECK_CORNERS := $(HANDOFF_CORNERS)
@@ -17,19 +30,21 @@ HANDOFF_PIN_LOAD ?= 0.001
 HANDOFF_SDC_GAP ?= 0.001
 
 # $(call handoff_session,SETTINGS,LOG,SCRIPT)
-handoff_session = env LEVEL=slowtime PNR_HOOKS=tools/pnr_hooks.tcl $(1) \
+handoff_session = env LEVEL=slowtime PNR_HOOKS=tools/pnr_hooks.tcl HANDOFF_TOP_BUILD=$(HANDOFF_TOP_BUILD) $(1) \
     laypnr -threads $(HANDOFF_THREADS) -no_splash -exit -log $(2) $(3) > /dev/null
 
-.PHONY: handoff check-handoff
+.PHONY: handoff check-handoff check-handoff-lef
 handoff:
-	python3 scripts/handoff/assemble.py check
+	python3 scripts/handoff/assemble.py check $(HANDOFF_INPUTS)
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)/views
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)/views
+	$(call handoff_session,VIEW=lef HANDOFF_DIR=$(HANDOFF_DIR),$(HANDOFF_WORK)/views/lef.log,flow/lib/handoff_views.tcl) \
+	    || { echo "abstract session failed, see $(HANDOFF_WORK)/views/lef.log"; exit 1; }
 	for mode in func shift; do for corner in $(HANDOFF_CORNERS); do for view in model sdc; do \
-	    $(call handoff_session,VIEW=$$view MODE=$$mode CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR),$(HANDOFF_WORK)/views/$${view}_$${mode}_$$corner.log,flow/lib/handoff_views.tcl) \
+	    $(call handoff_session,VIEW=$$view MODE=$$mode CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$$corner.spef,$(HANDOFF_WORK)/views/$${view}_$${mode}_$$corner.log,flow/lib/handoff_views.tcl) \
 	        || { echo "view session $$view $$mode $$corner failed, see $(HANDOFF_WORK)/views"; exit 1; }; \
 	done; done; done
-	python3 scripts/handoff/assemble.py collect --out $(HANDOFF_DIR)
+	python3 scripts/handoff/assemble.py collect $(HANDOFF_INPUTS) --out $(HANDOFF_DIR)
 
 # CHECKS OF THE VIEWS
 # Each check runs even when one before it fails, and the target fails if any did.
@@ -55,9 +70,22 @@ check-handoff:
 	        --optimism $(HANDOFF_SDC_GAP) --pessimism $(HANDOFF_SDC_GAP) --label "$$mode $$role, written SDC" \
 	    || { echo "FAIL written SDC, $$mode $$role (sessions in $(HANDOFF_WORK)/check)"; status=1; }; \
 	done; done; \
-	for level in rx_channel slowtime; do \
+	for level in rx_channel:$(HANDOFF_PARTITION_EQUIV) slowtime:$(HANDOFF_TOP_EQUIV); do \
+	    equiv=$${level#*:}; level=$${level%%:*}; \
 	    python3 scripts/handoff/check_netlist.py --netlist $(HANDOFF_DIR)/verilog/$$level.v --module $$level \
-	        --equiv build/equiv/final-$$level --spef $(HANDOFF_DIR)/spef/$${level}_*.spef || status=1; \
+	        --equiv $$equiv --spef $(HANDOFF_DIR)/spef/$${level}_*.spef || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "check-handoff: every check passed"; else echo "check-handoff: FAILED"; fi; \
 	exit $$status
+
+# ABSTRACT AGAINST THE FROZEN TOP
+# The frozen top's abstract is written in the same session as the hand-off's,
+# and the two must be the same file.
+check-handoff-lef:
+	@test -f $(HANDOFF_DIR)/lef/slowtime.lef || { echo "$(HANDOFF_DIR)/lef/slowtime.lef: no abstract, run make handoff"; false; }
+	@test -f $(HANDOFF_LEF_REFERENCE)/final.odb || { echo "$(HANDOFF_LEF_REFERENCE)/final.odb: no frozen top"; false; }
+	rm -rf $(HANDOFF_WORK)/reference && mkdir -p $(HANDOFF_WORK)/reference
+	$(call handoff_session,VIEW=lef HANDOFF_TOP_BUILD=$(HANDOFF_LEF_REFERENCE) HANDOFF_DIR=$(HANDOFF_WORK)/reference,$(HANDOFF_WORK)/reference/lef.log,flow/lib/handoff_views.tcl) \
+	    || { echo "abstract session failed, see $(HANDOFF_WORK)/reference/lef.log"; exit 1; }
+	python3 scripts/handoff/compare_lef.py --lef $(HANDOFF_DIR)/lef/slowtime.lef --reference $(HANDOFF_WORK)/reference/lef/slowtime.lef \
+	    --label "$(HANDOFF_TOP_BUILD) against $(HANDOFF_LEF_REFERENCE)"
