@@ -6,6 +6,18 @@ set role [corner_role $corner]
 set mode [flow_setting MODE func]
 set view [flow_setting VIEW model]
 set out_dir [flow_setting HANDOFF_DIR build/handoff]
+set top_build [flow_setting HANDOFF_TOP_BUILD $build_dir]
+
+# ABSTRACT
+# The abstract is written from the database alone, so that a top of another
+# release can be written in exactly the same session and compared.
+if {$view eq "lef"} {
+    read_db $top_build/final.odb
+    file mkdir $out_dir/lef
+    write_abstract_lef -bloat_occupied_layers $out_dir/lef/$design.lef
+    exit
+}
+
 set spef [flow_setting SPEF build/signoff/$design/parasitics/$corner.spef]
 
 # LIBRARIES
@@ -20,7 +32,7 @@ foreach {block view_file} [array get block_libs] {
 # LAYOUT AND PARASITICS
 # The sign-off parasitics are read before the constraints, as sign-off does,
 # so that the port budgets find their reference register on extracted wires.
-read_db $build_dir/final.odb
+read_db $top_build/final.odb
 read_spef $spef
 
 # CONSTRAINTS
@@ -42,8 +54,4 @@ if {$view eq "sdc"} {
 } else {
     file mkdir $out_dir/lib
     write_timing_model -library_name ${design}_${mode}_$corner $out_dir/lib/${design}_${mode}_$role.lib
-    if {$role eq "slow" && $mode eq "func"} {
-        file mkdir $out_dir/lef
-        write_abstract_lef -bloat_occupied_layers $out_dir/lef/$design.lef
-    }
 }

@@ -28,11 +28,22 @@ def role(corner):
 
 
 # INPUTS
-def needed(build):
+# The top's files come from its own build folder and sign-off run, which for
+# an ECO are not the ones named after the cell.
+def build_folder(args, level):
+    return args.top_build if level == TOP else f"build/{level}"
+
+
+def signoff_folder(args, level):
+    return args.top_signoff if level == TOP else args.partition_signoff
+
+
+def needed(args):
+    top = args.top_build
     files = {
-        f"build/{TOP}/final.gds": f"gds/{TOP}.gds",
-        f"build/{TOP}/final.def": None,
-        f"build/{TOP}/final.odb": None,
+        f"{top}/final.gds": f"gds/{TOP}.gds",
+        f"{top}/final.def": None,
+        f"{top}/final.odb": None,
         "build/rx_channel/final.gds": None,
         "scripts/grade1_setup.py": "grade1/grade1_setup.py",
         "build/grade1/grade1.tcl": "grade1/grade1.tcl",
@@ -42,24 +53,30 @@ def needed(build):
     for corner in CORNERS:
         files[f"build/rx_channel/rx_channel_{role(corner)}.lib"] = None
     for level in LEVELS:
-        files[f"build/{level}/final.v"] = f"verilog/{level}.v"
-        files[f"build/signoff/{level}/report.json"] = None
+        files[f"{build_folder(args, level)}/final.v"] = f"verilog/{level}.v"
+        files[f"{signoff_folder(args, level)}/report.json"] = None
         for corner in CORNERS:
-            files[f"build/signoff/{level}/parasitics/{corner}.spef"] = f"spef/{level}_{corner}.spef"
+            files[f"{signoff_folder(args, level)}/parasitics/{corner}.spef"] = f"spef/{level}_{corner}.spef"
     for mode in MODES:
         files[f"constraints/{TOP}_{mode}.sdc"] = f"sdc/source/{TOP}_{mode}.sdc"
     files[f"constraints/{TOP}_common.sdc"] = f"sdc/source/{TOP}_common.sdc"
     return files
 
 
-def signoff_run(level):
+def signoff_run(args, level):
     """Verdict of a level's last sign-off run, and whether the build still holds what it judged."""
-    folder = Path(f"build/signoff/{level}")
+    folder = Path(signoff_folder(args, level))
     report = json.loads((folder / "report.json").read_text())
+    judged = report.get("inputs", {})
     stale = []
-    for path, judged in sorted(report.get("inputs", {}).items()):
-        if path.startswith("build/") and (not Path(path).exists() or sha256(path) != judged):
+    for path, checksum in sorted(judged.items()):
+        if path.startswith("build/") and (not Path(path).exists() or sha256(path) != checksum):
             stale.append(path)
+
+    # A run on another layout would pass the test above, so the run must have
+    # judged the very DEF and GDS that the hand-off ships.
+    layout = [f"{build_folder(args, level)}/final.{kind}" for kind in ("def", "gds")]
+    unjudged = [path for path in layout if path not in judged]
 
     # report.json carries no date, so the run's own logs give it.
     stamps = set()
@@ -68,6 +85,9 @@ def signoff_run(level):
     spef = (folder / "parasitics" / f"{CORNERS[0]}.spef").read_text(errors="replace")[:2000]
     written = re.search(r'^\*DATE "([^"]+)"', spef, re.M)
     return {
+        "name": report.get("name"),
+        "folder": str(folder),
+        "top": report.get("top"),
         "verdict": report.get("verdict"),
         "signoff_version": report.get("version"),
         "release": report.get("release"),
@@ -76,32 +96,38 @@ def signoff_run(level):
         "parasitics_written": written.group(1) if written else None,
         "inputs_judged": len(report.get("inputs", {})),
         "build_inputs_changed_since": stale,
+        "layout_not_judged": unjudged,
     }
 
 
 def check(args):
-    missing = [path for path in needed(args.build) if not Path(path).is_file()]
+    missing = [path for path in needed(args) if not Path(path).is_file()]
     if missing:
         for path in missing:
             print(f"missing: {path}")
         sys.exit("the hand-off needs the routed layouts, their sign-off runs and the Grade 1 set-up; build them first")
     faults = []
     for level in LEVELS:
-        run = signoff_run(level)
+        run = signoff_run(args, level)
+        label = f"{level} ({run['folder']}, run {run['name']})"
+        if run["top"] != level:
+            faults.append(f"{label}: the run timed top {run['top']}, not {level}")
         if run["verdict"] != "PASS":
-            faults.append(f"{level}: last sign-off verdict {run['verdict']}")
+            faults.append(f"{label}: sign-off verdict {run['verdict']}")
         for path in run["build_inputs_changed_since"]:
-            faults.append(f"{level}: {path} differs from the file that sign-off judged")
+            faults.append(f"{label}: {path} differs from the file that sign-off judged")
+        for path in run["layout_not_judged"]:
+            faults.append(f"{label}: the run did not judge {path}")
     for fault in faults:
         print(f"FAIL {fault}")
     if faults:
         sys.exit(1)
-    print("inputs present, and both sign-off runs passed on the files that the build holds")
+    print(f"inputs present, and both sign-off runs passed on the files that the build holds (top {args.top_build})")
 
 
 def collect(args):
     out = Path(args.out)
-    for source, target in needed(args.build).items():
+    for source, target in needed(args).items():
         if target is None:
             continue
         (out / target).parent.mkdir(parents=True, exist_ok=True)
@@ -125,8 +151,9 @@ def collect(args):
         "block": TOP,
         "commit": commit,
         "work_tree_changed": bool(dirty),
-        "layout": {path: sha256(path) for path in (f"build/{TOP}/final.def", f"build/{TOP}/final.gds", "build/rx_channel/final.gds")},
-        "signoff_runs": {level: signoff_run(level) for level in LEVELS},
+        "top_build": args.top_build,
+        "layout": {path: sha256(path) for path in (f"{args.top_build}/final.def", f"{args.top_build}/final.gds", "build/rx_channel/final.gds")},
+        "signoff_runs": {level: signoff_run(args, level) for level in LEVELS},
         "files": files,
     }
     (out / "manifest.json").write_text(json.dumps(manifest, indent=2) + "\n")
@@ -136,7 +163,9 @@ def collect(args):
 def main():
     parser = argparse.ArgumentParser(description="Hand-off folder of the block: inputs, copies and manifest")
     parser.add_argument("step", choices=("check", "collect"))
-    parser.add_argument("--build", default="build")
+    parser.add_argument("--top-build", default="build/slowtime_eco1", help="folder of the routed top's final files")
+    parser.add_argument("--top-signoff", default="build/signoff/slowtime_eco1", help="the top's sign-off run")
+    parser.add_argument("--partition-signoff", default="build/signoff/rx_channel", help="the partition's sign-off run")
     parser.add_argument("--out", default="build/handoff")
     args = parser.parse_args()
     check(args) if args.step == "check" else collect(args)

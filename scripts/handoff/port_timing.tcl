@@ -69,7 +69,7 @@ if {$side eq "block"} {
     foreach {block view} [array get block_libs] {
         read_liberty [string map [list ROLE $role] $view]
     }
-    read_db $build_dir/final.odb
+    read_db [flow_setting HANDOFF_TOP_BUILD $build_dir]/final.odb
     read_spef [flow_setting SPEF build/signoff/$design/parasitics/$corner.spef]
     set ::clock_tree_built 1
     set written [flow_setting WRITTEN_SDC ""]
