@@ -91,17 +91,28 @@ comma := ,
 # drive it, so that port is taken off the reference and off a copy of the
 # netlist; chain order is left to the scan shift check. A missing netlist fails
 # the job, which never builds one. The job keeps the checksum of the netlist it
-# read, so that the hand-off can show that it ships the proved file.
+# read, so that the hand-off can show that it ships the proved file. The top's
+# netlist and reference RTL are the ones that TOP_BUILD and TOP_RTL_ROOT select,
+# and its job folder is named after TOP_SIGNOFF, so that the frozen top's proof
+# and the ECO's are kept apart.
 .PHONY: equiv-final-rx_channel equiv-final-slowtime equiv-final-mutant-rx_channel equiv-final-mutant-slowtime
 EQUIV_FINAL_RX_CHANNEL ?= build/rx_channel/final.v
-EQUIV_FINAL_SLOWTIME ?= build/slowtime/final.v
+EQUIV_FINAL_SLOWTIME ?= $(TOP_BUILD)/final.v
 EQUIV_FINAL_WALL_S ?= 3600
+equiv_final_netlist_rx_channel = $(EQUIV_FINAL_RX_CHANNEL)
+equiv_final_netlist_slowtime = $(EQUIV_FINAL_SLOWTIME)
+
+# Top's reference RTL
+# A folder with no RTL stays in the list as its pattern, so that the job's source check fails on it.
+rtl_folder = $(or $(sort $(wildcard $(1)/rtl/$(2)/*.sv)),$(1)/rtl/$(2)/*.sv)
+EQUIV_FINAL_RTL_SLOWTIME = $(foreach folder,common generated rx_channel slowtime,$(call rtl_folder,$(TOP_RTL_ROOT),$(folder)))
 
 # No hints: with the synthesis stages as hints the top's search found no relation
 # between the registers in 1600 s, and without them it ends in seconds.
 # folder, level, netlist, sources, macro Liberty, extra ref options, clocks, resets, extra job lines, expected exit
 define equiv_final_job
 	test -s $(3) || { echo "$(3): no netlist"; false; }
+	ls $(4) > /dev/null || { echo "$(2): reference RTL missing"; false; }
 	rm -rf $(EQUIV_ROOT)/$(1)
 	mkdir -p $(EQUIV_ROOT)/$(1)/in
 	sha256sum $(3) > $(EQUIV_ROOT)/$(1)/in/source.sha256
@@ -136,13 +147,13 @@ equiv_final_rx_channel = $(call equiv_final_job,$(1),rx_channel,$(2),$(RTL_SHARE
 # The top's reference reads past the end of the three-entry skid buffers, an x that
 # the read pointer never reaches, so there an x of the reference may take any value.
 # Held free instead, the run had not ended after 900 s.
-equiv_final_slowtime = $(call equiv_final_job,$(1),slowtime,$(2),$(RTL_SHARED) $(RTL_RX_CHANNEL) $(RTL_SLOWTIME),$(SRAM_256X32_SLOW_LIB),--blackbox rx_channel,core_clk$(comma) host_clk,core_rst_n: 0$(comma) host_rst_n: 0,"golden_x: dont_care" "control_rule: off",$(3))
+equiv_final_slowtime = $(call equiv_final_job,$(1),slowtime,$(2),$(EQUIV_FINAL_RTL_SLOWTIME),$(SRAM_256X32_SLOW_LIB),--blackbox rx_channel,core_clk$(comma) host_clk,core_rst_n: 0$(comma) host_rst_n: 0,"golden_x: dont_care" "control_rule: off",$(3))
 
 equiv-final-rx_channel:
 	$(call equiv_final_rx_channel,final-rx_channel,$(EQUIV_FINAL_RX_CHANNEL),0)
 
 equiv-final-slowtime:
-	$(call equiv_final_slowtime,final-slowtime,$(EQUIV_FINAL_SLOWTIME),0)
+	$(call equiv_final_slowtime,final-$(TOP_SIGNOFF),$(EQUIV_FINAL_SLOWTIME),0)
 
 # BAD INPUT
 # A copy of the netlist with the buffer that drives one output port turned into an
@@ -153,11 +164,11 @@ EQUIV_MUTANT_PORT_slowtime ?= reg_ack
 
 equiv-final-mutant-%: EQUIV_MUTANT = $(EQUIV_ROOT)/mutant-$*/final.v
 equiv-final-mutant-rx_channel equiv-final-mutant-slowtime: equiv-final-mutant-%:
-	test -s build/$*/final.v || { echo "build/$*/final.v: no netlist"; false; }
+	test -s $(equiv_final_netlist_$*) || { echo "$(equiv_final_netlist_$*): no netlist"; false; }
 	mkdir -p $(dir $(EQUIV_MUTANT))
 	perl -0pe 's/sg13g2_(?:buf|dlygate)\w*(\s+\S+\s+\(\.A\([^()]*\),\s+)\.X\($(EQUIV_MUTANT_PORT_$*)\)/sg13g2_inv_1$$1.Y($(EQUIV_MUTANT_PORT_$*))/' \
-	    build/$*/final.v > $(EQUIV_MUTANT)
-	diff build/$*/final.v $(EQUIV_MUTANT) | grep '^>'
+	    $(equiv_final_netlist_$*) > $(EQUIV_MUTANT)
+	diff $(equiv_final_netlist_$*) $(EQUIV_MUTANT) | grep '^>'
 	$(call equiv_final_$*,final-mutant-$*,$(EQUIV_MUTANT),1)
 
 # SYNTHESIS OF THE PATCHED RTL
