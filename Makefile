@@ -177,10 +177,11 @@ ci: build/grade1/grade1.tcl
 
 # SIGN-OFF
 # Both levels to GDS, the sign-off command on each, then every project check.
-# The partition's run goes on while the top is laid out, since the top's layout
-# needs only the partition's views. Each step runs even when one before it
-# fails, and the target fails if any did. SIGNOFF_FLAGS=--release gives the
-# release bars.
+# The top is the one that TOP_BUILD and TOP_SIGNOFF select, the ECO's layout
+# with its own configuration. The partition's run goes on while the top is laid
+# out, since the top's layout needs only the partition's views. Each step runs
+# even when one before it fails, and the target fails if any did.
+# SIGNOFF_FLAGS=--release gives the release bars.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
@@ -189,11 +190,11 @@ signoff: build/grade1/grade1.tcl
 	status=0; \
 	{ signoff run signoff/rx_channel.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_rx_channel.log 2>&1; \
 	  echo $$? > build/signoff_rx_channel.status; } & \
-	$(MAKE) slowtime-gds || status=1; \
+	$(MAKE) $(TOP_BUILD)/final.gds || status=1; \
 	wait; \
 	tail -n 3 build/signoff_rx_channel.log; \
 	[ "$$(cat build/signoff_rx_channel.status)" = 0 ] || status=1; \
-	signoff run signoff/slowtime.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP_SIGNOFF).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in check-floorplan check-scan check-fourstate check-tail trunk-report check-flat equiv-final-rx_channel equiv-final-slowtime; do \
 	    $(MAKE) $$check || status=1; \
 	done; \

@@ -3,6 +3,7 @@
 and the routed DEFs to the partition's utilization and the partitions' own
 signal layers."""
 import fnmatch
+import os
 import re
 import sys
 from collections import defaultdict
@@ -685,6 +686,8 @@ def main():
         sys.exit("usage: check_floorplan.py rx_channel|slowtime PLACED.def\n"
                  "       check_floorplan.py --routed rx_channel|slowtime ROUTED.def")
     level, path = arguments
+    if not os.path.isfile(path):
+        sys.exit(f"{level}{' routed' if routed else ''}: FAIL, no DEF {path}")
     if routed:
         checks = {"rx_channel": check_rx_channel_routed, "slowtime": check_slowtime_routed}
     else:

@@ -8,6 +8,7 @@ failed = False
 rows = []
 crossings = []
 reasons = []
+tops = set()
 
 for mode in ("func", "shift"):
     for corner in ("slow", "fast"):
@@ -22,6 +23,17 @@ for mode in ("func", "shift"):
                     fields[key] = values[0] if values else ""
                 if key == "status" and len(values) > 1:
                     reasons.append(f"{mode}/{corner}: {values[1]}")
+        # A session of the top alone that failed leaves its reason in top.tsv only.
+        alone = root / mode / corner / "top.tsv"
+        if not path.exists() and alone.exists():
+            for line in alone.read_text().splitlines():
+                key, *values = line.split("\t")
+                if key == "top" and values:
+                    tops.add(values[0])
+                if key == "status" and len(values) > 1:
+                    reasons.append(f"{mode}/{corner}, top alone: {values[1]}")
+        if "top" in fields:
+            tops.add(fields["top"])
         # A run that crashed leaves no status line, which counts as a failure.
         status = fields.get("status", "FAIL")
         failed |= status != "PASS"
@@ -29,6 +41,8 @@ for mode in ("func", "shift"):
                      fields.get("hold_wns", "-"), fields.get("hold_tns", "-"),
                      fields.get("unconstrained", "-"), status if path.exists() else "FAIL (no run)"))
 
+for top in sorted(tops):
+    print(f"top: {top}")
 print(f"{'mode':6} {'corner':6} {'setup':>8} {'tns':>8} {'hold':>8} {'tns':>8} {'uncons':>6}  status")
 for row in rows:
     print(f"{row[0]:6} {row[1]:6} {row[2]:>8} {row[3]:>8} {row[4]:>8} {row[5]:>8} {row[6]:>6}  {row[7]}")

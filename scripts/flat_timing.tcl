@@ -5,6 +5,8 @@ set role $::env(FLAT_CORNER)
 set out $::env(FLAT_OUT)
 set signoff [expr {[info exists ::env(FLAT_SIGNOFF)] ? $::env(FLAT_SIGNOFF) : "build/signoff"}]
 set views [expr {[info exists ::env(FLAT_VIEWS)] ? $::env(FLAT_VIEWS) : "build/rx_channel"}]
+set top_run $::env(FLAT_TOP)
+set top_def $::env(FLAT_TOP_DEF)
 set helper /opt/signoff/sdc.tcl
 set partitions {u_channel0 u_channel1 u_channel2 u_channel3}
 
@@ -35,6 +37,7 @@ proc need {path} {
 record level $level
 record mode $mode
 record corner $corner
+record top $signoff/$top_run
 
 # LIBRARIES
 # The cells come from the platform's Liberty, which the flow and the sign-off of both levels read.
@@ -57,17 +60,27 @@ if {$level eq "flat"} {
     }
 }
 
+# TOP IDENTITY
+# The sign-off run keeps a copy of the layout that it extracted, which must be the top's DEF that
+# the other checks read. A layout rebuilt after the extraction fails here.
+set extracted [lindex [exec sha256sum [need $signoff/$top_run/layout/final.def]] 0]
+set judged [lindex [exec sha256sum [need $top_def]] 0]
+record top_def $extracted $judged
+if {$extracted ne $judged} {
+    fail "top DEF $signoff/$top_run/layout/final.def is not $top_def"
+}
+
 # NETLISTS
 if {$level eq "top"} {
     read_liberty [need $views/rx_channel_$role.lib]
 } else {
     read_verilog [need $signoff/rx_channel/layout/final.v]
 }
-read_verilog [need $signoff/slowtime/layout/final.v]
+read_verilog [need $signoff/$top_run/layout/final.v]
 link_design slowtime
 
 # PARASITICS
-read_spef [need $signoff/slowtime/parasitics/$corner.spef]
+read_spef [need $signoff/$top_run/parasitics/$corner.spef]
 if {$level eq "flat"} {
     foreach partition $partitions {
         read_spef -path $partition [need $signoff/rx_channel/parasitics/$corner.spef]

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Report every clock trunk net of routed DEFs by layer and rule, and fail on any trunk wire off the trunk rule."""
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
@@ -170,6 +171,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("defs", nargs="+", help="routed DEF of each level")
     args = parser.parse_args()
+    # A missing DEF ends the run before the summary line, so that it never reads as a listed miss.
+    missing = [path for path in args.defs if not os.path.isfile(path)]
+    if missing:
+        sys.exit(f"trunk report: no routed DEF {' '.join(missing)}")
     misses = []
     for path in args.defs:
         misses += report(path)

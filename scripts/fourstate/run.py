@@ -23,31 +23,46 @@ class CheckFailed(Exception):
     pass
 
 
-def rtl_sources(level):
+# SOURCES
+# A level's RTL comes whole from its own root, which holds rtl/. A root or netlist
+# given for a level must exist, and the frozen one never stands in for it.
+def rtl_sources(level, roots):
+    root = Path(roots.get(level, REPO)).resolve()
     folders = ["common", "generated", PARTITION] + ([TOP] if level == TOP else [])
-    return [path for folder in folders for path in sorted((REPO / "rtl" / folder).glob("*.sv"))]
-
-
-def netlist_sources(level):
-    levels = [level] + ([PARTITION] if level == TOP else [])
-    sources = [REPO / "build" / name / "synth.v" for name in levels]
-    for path in sources:
-        if not path.exists():
-            raise CheckFailed(f"no synthesized netlist {path.relative_to(REPO)} (run make synth-{path.parent.name})")
+    sources = []
+    for folder in folders:
+        found = sorted((root / "rtl" / folder).glob("*.sv"))
+        if not found:
+            raise CheckFailed(f"no RTL in {root / 'rtl' / folder}")
+        sources += found
     return sources
 
 
-def run(level, kind, force_x, build):
+def netlist_sources(level, given):
+    levels = [level] + ([PARTITION] if level == TOP else [])
+    sources = []
+    for name in levels:
+        path = Path(given[name]) if name in given else REPO / "build" / name / "synth.v"
+        if not path.is_file():
+            hint = "" if name in given else f" (run make synth-{name})"
+            raise CheckFailed(f"no synthesized netlist {path}{hint}")
+        sources.append(path.resolve())
+    return sources
+
+
+def run(level, kind, force_x, build, roots, given):
     name = f"{level}_{kind}" + (f"_x_{force_x}" if force_x else "")
     out = build / name
     out.mkdir(parents=True, exist_ok=True)
 
     if kind == "rtl":
         cells = [cell_models.STDCELL_DIR / "sg13g2_udp.v", cell_models.STDCELL_DIR / "sg13g2_stdcell.v"]
-        design = rtl_sources(level)
+        design = rtl_sources(level, roots)
+        print(f"  RTL under {Path(roots.get(level, REPO)).resolve() / 'rtl'}")
     else:
         cells = cell_models.delayed_copy(build / "models")
-        design = netlist_sources(level)
+        design = netlist_sources(level, given)
+        print(f"  netlists {' '.join(str(path) for path in design)}")
     lines = ["+define+FUNCTIONAL", f"+incdir+{HERE}"]
     if force_x:
         lines.append(f"+define+FORCE_X={force_x}")
@@ -75,16 +90,20 @@ def main():
     parser.add_argument("levels", nargs="*", default=[PARTITION, TOP])
     parser.add_argument("--kinds", default="rtl,netlist")
     parser.add_argument("--force-x", metavar="PORT")
+    parser.add_argument("--rtl-root", action="append", default=[], metavar="LEVEL=FOLDER")
+    parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=FILE")
     parser.add_argument("--build", default=str(REPO / "build" / "checks" / "fourstate"))
     arguments = parser.parse_args()
     build = Path(arguments.build).resolve()
+    roots = dict(item.split("=", 1) for item in arguments.rtl_root)
+    given = dict(item.split("=", 1) for item in arguments.netlist)
     passed = 0
     failed = 0
     for level in arguments.levels:
         for kind in arguments.kinds.split(","):
             print(f"{level} {kind}:")
             try:
-                run(level, kind, arguments.force_x, build)
+                run(level, kind, arguments.force_x, build, roots, given)
                 print(f"{level} {kind}: PASS")
                 passed += 1
             except (CheckFailed, OSError) as error:

@@ -83,6 +83,9 @@ module frame_tail_tb;
             .clean_mult          (8'h80),
             .clean_iterations    (5'd16),
             .ready               (record_ready[c]),
+`ifdef RECEIVER_ENABLE
+            .channel_on          (1'b1),
+`endif
             .channel_rst_n       (channel_rst_n[c]),
             .seq_code_valid      (unused_code_valid),
             .seq_code_chirp      (unused_chirp),
@@ -127,10 +130,16 @@ module frame_tail_tb;
     logic [31:0] det_data;
     logic        det_last;
 
+    // Every receiver is on, as CHANNEL_ENABLE is after reset, so the combiner's
+    // term for a receiver left out in an open frame never counts.
     combiner u_combiner (
         .clk           (clk),
         .rst_n         (rst_n),
         .scan_en       (1'b0),
+`ifdef RECEIVER_ENABLE
+        .channel_on    (4'hF),
+        .frame_start   (1'b0),
+`endif
         .record_valid  (record_valid),
         .record_end    (record_end),
         .record_doppler(record_doppler),

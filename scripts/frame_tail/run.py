@@ -30,14 +30,21 @@ SOURCES = [
 ]
 
 
-def run(peaks, build):
+# The strip and combiner of release 1.2 take the receiver enable, which the bench ties on.
+def receiver_enable(root):
+    return re.search(r"\binput\s+logic\s+\[3:0\]\s+channel_on\b", (root / "rtl/slowtime/combiner.sv").read_text()) is not None
+
+
+def run(peaks, build, root):
     out = build / f"peaks_{peaks}"
     out.mkdir(parents=True, exist_ok=True)
 
     cells = [cell_models.STDCELL_DIR / "sg13g2_udp.v", cell_models.STDCELL_DIR / "sg13g2_stdcell.v"]
     sram = cell_models.sram_models(["RM_IHPSG13_1P_256x32_c2_bm_bist"])
     lines = ["+define+FUNCTIONAL", f"+peaks={peaks}", f"+offsets={OFFSETS}"]
-    lines += [str(path) for path in cells + sram] + [str(REPO / path) for path in SOURCES]
+    if receiver_enable(root):
+        lines.append("+define+RECEIVER_ENABLE")
+    lines += [str(path) for path in cells + sram] + [str(root / path) for path in SOURCES]
     lines.append(str(HERE / "frame_tail_tb.sv"))
     file_list = out / "files.f"
     file_list.write_text("\n".join(lines) + "\n")
@@ -57,13 +64,20 @@ def run(peaks, build):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--rtl-root", default=str(REPO), help="folder that holds rtl/")
     parser.add_argument("--build", default=str(REPO / "build" / "checks" / "frame_tail"))
     arguments = parser.parse_args()
     build = Path(arguments.build).resolve()
+    root = Path(arguments.rtl_root).resolve()
+    missing = [path for path in SOURCES if not (root / path).is_file()]
+    if missing:
+        print(f"frame tail: FAIL, no {' '.join(missing)} under {root}")
+        return 1
+    print(f"frame tail: RTL under {root / 'rtl'}" + (", receiver enable tied on" if receiver_enable(root) else ""))
     failed = 0
     overall = 0
     for peaks in PEAK_SETTINGS:
-        figures, error = run(peaks, build)
+        figures, error = run(peaks, build, root)
         if error:
             print(f"{peaks} peaks: FAIL: {error}")
             failed += 1

@@ -31,9 +31,13 @@ class CheckFailed(Exception):
 # NETLISTS
 # The routed netlist is taken once it exists. Before that the netlist is
 # written from the placed DEF, which the flow writes together with placed.odb.
+# A netlist given for a level must exist, and the placed DEF never stands in for it.
 def netlist(level, out, given):
     if level in given:
-        return Path(given[level]).resolve()
+        path = Path(given[level]).resolve()
+        if not path.is_file():
+            raise CheckFailed(f"no netlist {given[level]} for {level}")
+        return path
     final = REPO / "build" / level / "final.v"
     if final.exists():
         return final
