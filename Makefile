@@ -4,7 +4,7 @@ export PDK_ROOT ?= /opt/pdk
 .PRECIOUS: build/%.hash build/%/floorplan.odb build/%/placed.odb build/%/cts.odb build/%/route.odb build/%/final.odb
 .PHONY: all rx_channel-floorplan rx_channel-place rx_channel-views slowtime-floorplan slowtime-place pictures check-floorplan FORCE
 .PHONY: rx_channel-cts rx_channel-route rx_channel-gds slowtime-cts slowtime-route slowtime-gds trunk-report
-all: slowtime-place
+all: layouts
 
 # The functional change of release 1.2, made on the frozen routed top
 ECO_NAME := channel_enable
@@ -176,29 +176,41 @@ ci: build/grade1/grade1.tcl
 	scripts/ci_checks.sh
 
 # SIGN-OFF
-# Both levels to GDS, the sign-off command on each, then every project check.
-# The top is the one that TOP_BUILD and TOP_SIGNOFF select, the ECO's layout
-# with its own configuration. The partition's run goes on while the top is laid
-# out, since the top's layout needs only the partition's views. Each step runs
-# even when one before it fails, and the target fails if any did.
-# SIGNOFF_FLAGS=--release gives the release bars.
+# The partition, the frozen top of release 1.1 and the ECO of release 1.2 to GDS,
+# the sign-off command on each, then every project check. The frozen layouts
+# must match release 1.1 before the ECO is applied. The partition's run goes on
+# while the tops are laid out, since they need only its views, and the two runs
+# of the top follow one another. Each step runs even when one before it fails,
+# and the target fails if any did. SIGNOFF_FLAGS=--release gives the release bars.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
+.PHONY: signoff layouts
 signoff: build/grade1/grade1.tcl
 	$(MAKE) rx_channel-gds rx_channel-views
 	status=0; \
 	{ signoff run signoff/rx_channel.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_rx_channel.log 2>&1; \
 	  echo $$? > build/signoff_rx_channel.status; } & \
+	$(MAKE) slowtime-gds || status=1; \
+	$(MAKE) check-frozen || status=1; \
 	$(MAKE) $(TOP_BUILD)/final.gds || status=1; \
 	wait; \
 	tail -n 3 build/signoff_rx_channel.log; \
 	[ "$$(cat build/signoff_rx_channel.status)" = 0 ] || status=1; \
+	signoff run signoff/slowtime.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(TOP_SIGNOFF).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in check-floorplan check-scan check-fourstate check-tail trunk-report check-flat equiv-final-rx_channel equiv-final-slowtime; do \
 	    $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
+
+# Every layout without sign-off: the frozen levels, their check against release
+# 1.1, and the ECO. Each step is its own make, so that each reads the views that
+# the one before it wrote.
+layouts: build/grade1/grade1.tcl
+	$(MAKE) rx_channel-gds rx_channel-views
+	$(MAKE) slowtime-gds
+	$(MAKE) check-frozen
+	$(MAKE) $(TOP_BUILD)/final.gds
 
 # ECO SOURCES
 # The changes of release 1.2 are patches under eco/channel_enable/, applied to a copy of the frozen

@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 log_dir=build/ci
 mkdir -p "$log_dir"
-jobs="${CI_JOBS:-4}"
+jobs="${CI_JOBS:-3}"
 
 passed=0
 failed=0
@@ -68,23 +68,45 @@ step roms_current python3 model/gen_roms.py --check
 step cases_current python3 tests/gen_cases.py --check
 
 # FUNCTION
-step slowtime_function signoff_only slowtime lock,design,bench,coverage,mutants build/ci/signoff_slowtime_function
-step rx_channel_function signoff_only rx_channel lock,design,bench,coverage,mutants build/ci/signoff_rx_channel_function
+# The benches, coverage and mutants of the three configurations, and the frame
+# tail sweep, need only sources. They run beside the flow, three threads each,
+# and are joined before the summary.
+step eco_sources make eco-sources
+background=()
+start_background() {
+    local name=$1
+    shift
+    ( step "$name" "$@" > "$log_dir/$name.result" 2>&1 ) &
+    background+=("$name:$!")
+}
+start_background slowtime_function signoff_only slowtime lock,design,bench,coverage,mutants build/ci/signoff_slowtime_function
+start_background slowtime_eco1_function signoff_only slowtime_eco1 lock,design,bench,coverage,mutants build/ci/signoff_slowtime_eco1_function
+start_background rx_channel_function signoff_only rx_channel lock,design,bench,coverage,mutants build/ci/signoff_rx_channel_function
+start_background frame_tail make check-tail
 
 # FLOW AT FULL SIZE
 step rx_channel_flow make rx_channel-route
+# The top's synthesis reads the partition's timing view when it exists, as the
+# release build's does, so the views come first.
+step rx_channel_views make rx_channel-views
 step slowtime_flow make slowtime-route
-step flow_reports python3 scripts/check_flow_reports.py rx_channel slowtime
+
+# THE ECO ON THE FROZEN TOP
+# The frozen layouts must be those of release 1.1 before the ECO is applied.
+step slowtime_finish make build/slowtime/final.odb
+step frozen_unchanged make check-frozen
+step slowtime_eco make eco
+step flow_reports python3 scripts/check_flow_reports.py rx_channel slowtime slowtime_eco1:incremental
 
 # CONSTRAINTS ON THE PLACED DESIGNS
 step rx_channel_early signoff run signoff/rx_channel.toml --early build/rx_channel/placed.def -j "$jobs" --out build/ci/signoff_rx_channel_early
 step slowtime_early signoff run signoff/slowtime.toml --early build/slowtime/placed.def -j "$jobs" --out build/ci/signoff_slowtime_early
+step slowtime_eco1_early signoff run signoff/slowtime_eco1.toml --early build/slowtime_eco1/final.def -j "$jobs" --out build/ci/signoff_slowtime_eco1_early
 
 # FLAT TIMING
-# The sign-off command extracts both routed levels, and the flat check links them.
-step slowtime_finish make build/slowtime/final.odb
+# The sign-off command extracts the partition and the ECO's top, and the flat check links them.
 step rx_channel_parasitics signoff_only rx_channel parasitics build/ci/flat_inputs/rx_channel
-step slowtime_parasitics signoff_only slowtime parasitics build/ci/flat_inputs/slowtime
+step slowtime_eco1_parasitics signoff_only slowtime_eco1 parasitics build/ci/flat_inputs/slowtime_eco1
 step flat_timing listed flat_timing '^mode   corner' env FLAT_SIGNOFF=build/ci/flat_inputs make check-flat FLAT_ROOT=build/ci/flat_timing
 
 # EQUIVALENCE
@@ -98,8 +120,20 @@ step final_equivalence_fails make equiv-final-mutant-rx_channel equiv-final-muta
 step floorplan make check-floorplan
 step scan_shift make check-scan
 step four_state make check-fourstate
-step frame_tail make check-tail
 step trunk_report listed trunk_report '^trunk report: FAIL' make trunk-report
+
+# JOIN
+for entry in "${background[@]}"; do
+    name=${entry%%:*}
+    wait "${entry##*:}"
+    cat "$log_dir/$name.result"
+    if grep -q "^PASS  $name " "$log_dir/$name.result"; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failed_names+=("$name")
+    fi
+done
 
 echo
 if [ "$failed" -gt 0 ]; then
