@@ -41,8 +41,15 @@ record top $signoff/$top_run
 
 # LIBRARIES
 # The cells come from the platform's Liberty, which the flow and the sign-off of both levels read.
-# The kit's own copy is a later revision (0.1.4) with other tables, and reads up to 0.3 ns slower.
-read_liberty [need $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib]
+# The kit's own copy is a later revision (0.1.4) that gives every input pin a capacitance range,
+# and reads up to 0.3 ns slower.
+# FLAT_CELL_LIB_DIR points the cells at another revision's folder for a probe.
+set cell_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+if {[info exists ::env(FLAT_CELL_LIB_DIR)] && $::env(FLAT_CELL_LIB_DIR) ne ""} {
+    set cell_lib_dir $::env(FLAT_CELL_LIB_DIR)
+    record cell_liberty $cell_lib_dir
+}
+read_liberty [need $cell_lib_dir/sg13g2_stdcell_$corner.lib]
 read_liberty [need $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_corner.lib]
 read_liberty [need $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram_corner.lib]
 
