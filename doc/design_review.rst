@@ -147,3 +147,80 @@ Later, the move of the record SRAMs to the west end of the strip, with the parti
      - low
      - None for timing, since 2.5 mm with repeaters takes about 1.8 ns of the 7.76 ns. The floorplan note gives 1.4 to 2.5 mm.
      - routed setup of run 2 at the slow corner from ``u_threshold_detector.write_*`` into ``u_record_buffer.sram_*`` (+4.072 ns) and on into the SRAMs (+4.938 ns) (passing)
+
+Release 1.2: receiver enable
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan's ECO section was reviewed before its RTL was written and gave ECO-1 to ECO-4.
+The changed specification was then given, with the requirements alone, to one more reviewer before the layout, which gave ECO-5 to ECO-12.
+The ``+test=channel_enable`` and ``+test=channel_snapshot`` runs belong to the patched testbench of release 1.2, and the sign-off runs named here are those of the ECO's configuration (``slowtime_eco1``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - ECO-1
+     - Receiver 2's front end stops and CHANNEL_ENABLE is written to 0xB. Its partition waits in ingest and sends no end record, and the combiner's scan waits for all four, so no range bin is scanned, no trailer is written and no frame starts.
+     - high
+     - A receiver that is left out counts as done in every range bin, and every record that it sends is taken and dropped. Only a core reset sets a bit again.
+     - ``+test=channel_enable``: channel 3's front end stops after 2,500 cells of a frame in which it is left out, and the frame ends with its trailer and the other three receivers' detections; ``+test=channel_snapshot``: channel 3 alone enabled while the other front ends stop in mid-frame (passing)
+   * - ECO-2
+     - The CHANNEL_ENABLE flops sit on ungated leaves and the snapshot bits behind the snapshot clock gate, and a path between such branches with no logic needed hold buffers in an earlier top.
+     - medium
+     - One round of hold and slew repair on the new and touched nets, with every frozen cell held.
+     - ECO stage: the register-to-snapshot paths read down to -0.314 ns of hold before the repair round and +0.285 ns or more after routing at the fast corner; sign-off hold at both corners on the ECO's layout (passing)
+   * - ECO-3
+     - The register file has no clock gate, so a CHANNEL_ENABLE behind the snapshot gate would load only at a frame start and fail equivalence.
+     - low
+     - The CHANNEL_ENABLE flops are enable flops on ungated leaves. Only the snapshot bits join the snapshot gate's leaves, and the [frozen] table lists the nine new sinks.
+     - sign-off ``equiv``, ``rtl`` and ``frozen`` on the ECO (passing)
+   * - ECO-4
+     - The router can move neighbouring wires and the clock trunks, and the project's own checks read the frozen top and the frozen RTL, so the handed-off layout would never be checked against the patched RTL.
+     - medium
+     - The rerouted nets are bounded by a goal taken from a trial run (688 nets, at most 760), and every check of the top and the hand-off read the ECO's database, netlist and patched RTL.
+     - trunk report, flat timing, floorplan check, scan shift, four-state, frame tail and routed equivalence on the ECO's layout; sign-off goal ``nets_rerouted`` (passing)
+   * - ECO-5
+     - With every bit 0, a frame start lets the combiner scan all 64 range bins at once. It then wraps to range bin 0 and, with nothing to wait for, scans and writes a trailer again about every 4,200 cycles until the next frame start, about 54 trailers a frame period.
+     - high
+     - A receiver that is left out counts as done only while the frame is open. The combiner's ``frame_open`` register is set at the frame start and cleared after the scan of range bin 63, so every frame start gives exactly one trailer.
+     - ``+test=channel_snapshot``: nine frames with every receiver left out, each its trailer alone, then 20,000 more cycles with no further trailer and FRAME_COUNT unchanged (passing)
+   * - ECO-6
+     - A receiver that is left out and has stopped never raises ``rfft_ready`` again, so the frame tail, which starts when the last partition does, and the processing time were undefined, and invariants that hold for every partition fire on a correct design.
+     - medium
+     - The processing time and the tail count only the enabled receivers' partitions, and a partition that is left out is held to its port handshakes alone (Specification, Cycle budget, and Interface, Receiver enable).
+     - ``+test=workload`` of the patched testbench: the slowest frame with channel 3 left out takes 62,747 cycles against 62,762 with all four (passing)
+   * - ECO-7
+     - Nothing that software can read tells which receiver stopped, so each wrong guess costs a core reset and a frame.
+     - low
+     - None in the block. The receiver to leave out is chosen by the front end's own monitor, outside the block, and the Interface note says so.
+     - none, by decision
+   * - ECO-8
+     - A core reset returns every register to its reset value, and the block has no register that resets the core, so the recovery as first written ran the next frame on reset values and needed a chip control that was not asked for.
+     - low
+     - The Interface note gives the whole sequence (core reset alone, configuration written again, the bit cleared, enable set), and the Integration notes ask for a core reset that software can assert alone.
+     - ``+test=channel_enable``: a host reset alone in a frame's ingest leaves the register at 0x3, a core reset alone in the next frame's ingest sets it to 0xF, and the frame after counts channel 3 again (passing)
+   * - ECO-9
+     - The general rule "a register holds every bit written into its field" says that a write of 0xF to CHANNEL_ENABLE = 0x7 gives 0xF.
+     - low
+     - The rule names CHANNEL_ENABLE as its exception.
+     - ``+test=channel_snapshot``: 0xB, then a write of 0xFFFFFFFF, reads 0xB; ``+test=channel_enable``: frame 2's write of 1 to channel 3 leaves it 0 (passing)
+   * - ECO-10
+     - The snapshot bit reaches each strip either through a new strip copy, which the first count of changed registers left out, or straight across 4.4 mm, which the strip's one-register rule seemed to exclude. The count also left out the register, the snapshot bits, the ID and the read path.
+     - low
+     - No strip copy: the bit is registered at the strip's own record and ready registers, which the rule allows, and the path has the whole core period. The Top units note lists all nine added and 13 changed registers, and the ECO's patch takes exactly those 13 cones.
+     - sign-off ``slack`` on the ECO (setup from the snapshot bits to the strips passing) and ``equiv`` with the patched synthesis (passing)
+   * - ECO-11
+     - The Top units note, which the specification cites for the frame tail, still described release 1.1, so a combiner built from it waits forever for a receiver that is left out.
+     - low
+     - The Top units note gains the drop rule in the strip, the open-frame rule in the combiner and a Receiver enable section.
+     - document change; the frame tail sweep on the patched RTL (97 cycles at most, passing)
+   * - ECO-12
+     - A CHANNEL_ENABLE write in flight at a core reset was allowed to end at 0xF, so a testbench could not fail a design that loses an acknowledged write.
+     - low
+     - The outcome is the one that the register port gives every register: the write is performed once after the reset, so the register holds 0xF AND the written bits.
+     - ``+test=channel_snapshot``: a write of 0x5 with a core reset in each of its 22 core cycles, and a write of 0x6 that waits through a second core reset and lands on the reset value (passing). The bench accepts 0xF or 0x5 in each of the 22 trials without relating it to whether ``reg_ack`` had risen, so it does not yet fail a design that loses an unacknowledged write (listed in the Verification note, Limits)
