@@ -31,3 +31,22 @@ slowtime,setup_slack_ns,0.69075
 slowtime,synth_cells,11967
 slowtime,timed_endpoints,22526
 slowtime,wire_length_um,1.66637e+06
+slowtime_eco1,bench_frame_cycles,62761
+slowtime_eco1,bench_frame_cycles_all_receivers,62762
+slowtime_eco1,bench_frame_cycles_receiver_left_out,62747
+slowtime_eco1,bench_frame_tail_cycles,92
+slowtime_eco1,bench_lanes,2
+slowtime_eco1,cell_area_um2,407121
+slowtime_eco1,core_area_um2,6.93817e+06
+slowtime_eco1,die_area_um2,6.93817e+06
+slowtime_eco1,excepted_endpoints,824
+slowtime_eco1,exceptions,10
+slowtime_eco1,frame_cycles_lanes,125522
+slowtime_eco1,hold_slack_ns,0.056721
+slowtime_eco1,max_delays_ns,8
+slowtime_eco1,period_ns,8
+slowtime_eco1,power_mw,79.4027
+slowtime_eco1,setup_slack_ns,0.434256
+slowtime_eco1,synth_cells,11973
+slowtime_eco1,timed_endpoints,22580
+slowtime_eco1,wire_length_um,1.69439e+06

@@ -207,11 +207,11 @@ except = [
 ]
 
 # ECO FIGURES
-# Bounds from the trial run of the ECO stage (eco run 3 of runs/slowtime_eco1_1.rst):
-# 260 cells added (162 of the patch, 98 buffers of the repair round), 72 removed,
-# none moved and 688 nets rerouted, of which 429 were the ECO's own.
-# The patch adds 162 cells, and the repair round may add up to about as many
-# buffers again before the change is no longer a small one.
+# Bounds from the trial run of the ECO stage (slowtime ECO 1 in runs/):
+# 260 cells added (153 of the patch, 107 buffers of the repair round), 72 removed,
+# none moved and 688 nets rerouted, of which 457 were the ECO's own.
+# The patch adds 153 cells, and the repair round may add up to about half as many
+# again as it did before the change is no longer a small one.
 [[goal]]
 figure = "cells_added"
 max = 330
