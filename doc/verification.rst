@@ -483,6 +483,223 @@ The top's mutants were not run again with the new case.
 
 The top's bench run with the new case (``signoff run signoff/slowtime.toml --only design,bench``) passed 14 of 14 items, in 17.1 s of simulation.
 
+Release 1.2: receiver enable
+----------------------------
+
+The release-1.2 bench is the frozen bench with three patches of its own, applied with the RTL patch by ``make eco-sources``.
+The model patch adds CHANNEL_ENABLE to the reference model, the case patch adds two runs to ``tests/gen_cases.py`` with their case files, and the bench patch adds the two tests and what they need.
+``designs/slowtime_eco1.json`` names the patched RTL and bench and lists twelve runs, the ten of release 1.1 and the two below.
+The bench reads its cases from ``build/eco/channel_enable/tree/tests/cases`` unless ``+cases=DIR`` names another folder, so the frozen bench keeps reading ``tests/cases``.
+
+In the patched tree the ``regs`` run expects ID 0x534C5432 and reads CHANNEL_ENABLE back as 0xF after a write of all ones.
+Every run that reads back the settings reads CHANNEL_ENABLE as well, and a core reset sets it to 0xF in the bench's register model.
+The other nine runs are otherwise unchanged, and the patched generator writes their case files exactly as before.
+
+Model
+~~~~~
+
+``Config`` has a ``channel_enable`` field (reset 0xF), and its ``write`` stores the AND of the field and the value written.
+``RegisterFile`` holds the configuration registers as the host sees them, reads ID as 0x534C5432, sets every register back at a core reset, and gives the frame's ``Config`` as a copy at the frame start.
+The combiner skips a receiver whose snapshot bit is 0: it adds no sum, sets no mask bit, and the receiver's records may be missing.
+Three checks were added to ``python3 -m model.selftest``, and ``--verify-injections`` shows each of them failing with its rule broken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it shows
+     - Broken rule
+   * - ``channel_enable_register``
+     - reset 0xF, writes of 0xB, 0xFFFFFFFF and 0x6 read 0xB, 0xB and 0x2, a core reset gives 0xF, ID reads 0x534C5432
+     - a write stores the value
+   * - ``receiver_left_out``
+     - with channel 1 left out, a bin that all four fill gives mask 0xD and three ratios, a bin that only channel 1 fills gives nothing, the same with channel 1's records missing, and every receiver left out gives the trailer alone
+     - the combiner ignores CHANNEL_ENABLE
+   * - ``snapshot_at_frame_start``
+     - a write after a frame's snapshot leaves that frame's mask as it was and applies to the next snapshot
+     - the snapshot is the live register
+
+Bench additions
+~~~~~~~~~~~~~~~
+
+* A frame of a case may hold ``stop CHANNEL CELLS``, after which that front end sends nothing until a core reset, and ``early`` or ``late`` writes, which the bench lands in the core cycle before the frame start or in the cycle of the start.
+  The generator fails a case in which a stopped front end belongs to an enabled receiver.
+* The checks that a frame's cells were all taken, and the waits for them, skip a front end that does not send the frame's last cell.
+* A core reset is reported as cutting a frame short only while that frame's words are still expected.
+* A frame may also hold ``receivers MASK``, its CHANNEL_ENABLE snapshot where that is not 0xF.
+  As the specification asks (Cycle budget), the frame time and the frame tail are measured over the enabled receivers' partitions only, and a frame with every receiver left out has no tail.
+  The tail of each frame is kept for the comparison below.
+* One low phase of ``host_clk`` can be stretched, which puts a host edge at any chosen time against ``core_clk``.
+  The sequencer monitor can take either of two CHIRP_PERIOD values for a frame whose start a write is racing, and says which one it saw.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - What it checks
+   * - ``+test=channel_enable``
+     - Frame 0 is the workload's slowest frame (CLEAN_MULT 0.5) with all four receivers.
+       Channel 3 is cleared in frame 0's process phase, and frame 0 must still match the model with channel 3 in it.
+       Frame 1 is the same frame with the same codes and channel 3 left out, and it must match the model without channel 3 and take no more cycles than frame 0 from the last cell of an enabled receiver to the trailer (``FIGURE frame_cycles_all_receivers`` and ``FIGURE frame_cycles_receiver_left_out``), with a tail no longer than frame 0's.
+       Frame 2's writes hold a 1 for channel 3, which must stay 0.
+       In frame 2 channel 3's front end stops after 2,500 cells and sends nothing more (ECO-1), and the frame must end with its trailer and the other three receivers' detections.
+       Channel 2 holds back its last cell meanwhile, and frame 3's write clears channel 2 while channel 2 is still ingesting, so frame 2's range bins must wait for channel 2.
+       Frame 3 leaves out channels 2 and 3 (channel 3 silent, channel 2 streaming), and a host reset alone in its ingest leaves CHANNEL_ENABLE at 0x3.
+       A core reset alone in frame 4's ingest sets it to 0xF, and frame 5 counts channel 3 again, including bins that only channel 3 fills.
+   * - ``+test=channel_snapshot``
+     - Reset value 0xF, a write of 0xB, then 0xFFFFFFFF reads 0xB (a 1 never sets a cleared bit, upper bits read 0), a host reset alone keeps 0xB and a core reset gives 0xF.
+       A core reset is asserted in each of the 22 core cycles of a write of 0x5. If ``reg_ack`` had risen the register must read 0xF, and before that 0xF or 0x5, and the run prints how often each came.
+       A write of 0x6 that waits through a second core reset must leave 0x6 (five phases).
+       Nine frames with every receiver left out and no cells each give the trailer alone and set the place of a write against the frame start (see below).
+       Then channel 3 alone is enabled while the other front ends stop after 1,000, 2,000 and 3,000 cells.
+       A write clearing channel 3 lands in the core cycle of the next frame start, and that frame must keep channel 3 while the one after it is the trailer alone.
+       After a core reset the same write lands one cycle earlier, and the next frame must be the trailer alone.
+       With every receiver left out, 20,000 more cycles must bring no further trailer and FRAME_COUNT must stay at 2.
+
+The bench cannot see the cycle in which a write lands in the core, so it places the CHANNEL_ENABLE writes against a register whose rule in that cycle is the same and whose effect shows within one chirp.
+In the nine frames without receivers, each frame starts FRAME_GAP (200) cycles after the last chirp start, so the start is known in advance.
+A CHIRP_PERIOD write of 80 or 88 is launched at a distance before the start, and the first chirp interval shows whether the snapshot took it.
+Seven halvings between 1 ns and 201 ns found the edge: the write was taken when launched 52.56 ns or more before the start and missed at 51.00 ns.
+A write launched 3 ns inside the missed side therefore lands in the start cycle, and one 3 ns outside the taken side lands one cycle before it.
+The CHANNEL_ENABLE writes went out at 48.00 ns and 55.56 ns.
+Every predicted frame start was checked against the one seen.
+This assumes that the cycle in which a write lands does not depend on the register that it addresses.
+
+Results
+~~~~~~~
+
+``signoff run signoff/slowtime_eco1.toml --only design,bench`` passed 14 of 14 design items and 16 of 16 bench items, with the twelve runs taking 23.8 s together (``rtl_simulation_s``, 20.9 s to 25.1 s over the runs of this work on a shared machine).
+The run with mutants and coverage (``--only design,bench,mutants,coverage -j 4``) passed every item again, with the runs taking MUT_SECONDS s.
+``signoff run signoff/slowtime.toml --only design,bench`` on the frozen sources passed 14 of 14 and 14 of 14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Frames
+     - Core cycles
+     - Result
+   * - ``channel_enable``
+     - 6 (1 cut short)
+     - 236,456
+     - pass
+   * - ``channel_snapshot``
+     - 14
+     - 182,084
+     - pass
+
+.. list-table:: Slowest workload frame, ``channel_enable`` run
+   :header-rows: 1
+
+   * - Receivers
+     - Last cell to trailer (cycles)
+     - Tail (cycles)
+   * - all four
+     - 62,762
+     - 92
+   * - channel 3 left out
+     - 62,753
+     - 92
+
+Of the 22 core resets in a CHANNEL_ENABLE write, the 8 asserted after ``reg_ack`` had risen all left 0xF.
+Of the 14 asserted before it, 9 kept the write (0x5) and 5 left 0xF.
+A copy of the bench that printed each trial showed that the write was kept by the resets asserted up to 8 core cycles after the request rose, so the 5 lost writes had been performed in the core but not acknowledged when the reset came.
+The table of accesses in flight (Interface, Core reset alone) allows that outcome, but the row for CHANNEL_ENABLE (Interface, Requests that meet) says that such a write is performed once more after the reset and leaves 0x5.
+The two disagree and the RTL follows the table, so the bench accepts either before ``reg_ack``.
+A copy of the bench that asked for 0x5 before ``reg_ack`` failed the ``channel_snapshot`` run STRICT_TEXT.
+
+Mutants and coverage, from the run with mutants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Bar
+   * - all
+     - 27 of 30 (1 more proved equivalent, 1 set aside)
+     - 26 of 30
+   * - control
+     - 19 of 20
+     - 14 of 20
+
+The survivors are the four of release 1.1: the ``clean_engine`` write enable taken without the subtract flag, slot 1 of channel 3's ``record_skid`` cleared after one cycle, the code broadcast valid of strip 1 without reset, and in the control draw the detector's record-dropped pulse without reset.
+No mutant of the draw falls in the logic that the release adds.
+Line coverage is 96.854% (1,324 of 1,367) and branch coverage 93.658% (635 of 678), and every line and branch of the release's own RTL is reached.
+
+Faults
+~~~~~~
+
+Because the draw missed the new logic, we built the patched bench against copies of the patched RTL with one fault each, and against the RTL of release 1.1.
+Each copy ran ``regs``, ``channel_enable`` and ``channel_snapshot``, and the copy of release 1.1 ran all twelve runs.
+With the RTL of release 1.1 the five runs that read no setting back (``workload``, ``backpressure``, ``overflow``, ``tags`` and ``single_target``) passed, and every other run failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Fault
+     - Runs that failed
+     - First mismatch
+   * - RTL of release 1.1
+     - ``regs``, ``reset_sweep``, ``midframe``, ``resets``, ``review_cases``, ``channel_enable``, ``channel_snapshot``
+     - ID reads 0x534C5431; in ``channel_enable`` frame 1 has mask 1111 where 0111 is expected and frame 2 never ends (watchdog), in ``channel_snapshot`` the first frame without receivers never ends
+   * - a write stores the value instead of the AND
+     - ``channel_enable``, ``channel_snapshot``
+     - CHANNEL_ENABLE reads 0xF after a write of 1 to a cleared bit, 0x7 expected
+   * - reset value 0x7
+     - ``regs``, ``channel_enable``, ``channel_snapshot``
+     - CHANNEL_ENABLE reads 0x7 after reset, and frame 0 lacks channel 3
+   * - no read-back
+     - ``regs``, ``channel_enable``, ``channel_snapshot``
+     - CHANNEL_ENABLE reads 0
+   * - write decoded from address bits [3:0] only
+     - ``regs``
+     - CHANNEL_ENABLE reads 0xE after the writes to unmapped indexes
+   * - snapshot reset value 0
+     - none
+     - (see below)
+   * - strip passes a left-out receiver's records
+     - ``channel_enable``
+     - frame 1 word 0 has mask 1111, 0111 expected
+   * - strip's ``peak_ready`` not held at 1
+     - none
+     - (see below)
+   * - combiner waits for a left-out receiver (ECO-1 open)
+     - ``channel_enable``, ``channel_snapshot``
+     - frame 2, whose channel 3 stopped, never ends (watchdog)
+   * - left-out receiver counted as done outside a frame
+     - ``channel_snapshot``
+     - a trailer with no frame start after the last frame without receivers
+   * - combiner takes the register instead of the snapshot
+     - ``channel_enable``, ``channel_snapshot``
+     - frame 2 word 0 has mask 0011, 0111 expected, after channel 2 was cleared in mid-frame
+   * - strip 3 takes the register instead of the snapshot
+     - ``channel_enable``, ``channel_snapshot``
+     - frame 0 never ends after channel 3 is cleared in its process phase (watchdog)
+   * - a write in the cycle of the frame start reaches the snapshot
+     - ``channel_snapshot``
+     - frame 10 is the trailer alone, channel 3's detections expected
+
+Two faults pass every run, and neither shows at the block's ports.
+With the strip's ``peak_ready`` not held at 1, a left-out partition sees the credit ready of an empty skid buffer, which lets every record through within two cycles, and its records are dropped either way.
+With the snapshot's reset value at 0, the combiner counts no receiver as done until a frame opens, and the first frame start after a reset loads the snapshot before any record arrives.
+
+Limits of these tests
+~~~~~~~~~~~~~~~~~~~~~
+
+* The write in the cycle of the frame start is checked against CHIRP_PERIOD's edge, so a fault that moved the landing cycle of every register alike would pass. No run checks the same rule for CHIRP_PERIOD on its own.
+* ``peak_ready`` of a left-out partition and the snapshot's reset value are not visible at the ports, as above.
+* The frame time and tail are compared on one frame, the workload's slowest, with channel 3 left out.
+* In a copy of the bench that printed the trailer's cycle, every frame of the ``channel_snapshot`` run with every receiver left out had its trailer transferred 4,231 cycles after its start, which agrees with the Interface note's "about 4,200 cycles".
+  That is before the frame's last chirp start (5,040 or 5,544 cycles), so FRAME_COUNT and STATUS[0] change while the frame's chirps still go out.
+  The bench checks that exactly one trailer comes per frame start, not when.
+* The Interface note gives a CHANNEL_ENABLE write at a core reset one outcome on each side of the acknowledge: performed after the reset if ``reg_ack`` had not reached the host, cleared by the reset if it had. The bench accepts 0xF or 0x5 in each of its 22 trials without relating the outcome to ``reg_ack``, so a design that lost an unacknowledged write would pass it.
+
 Limits
 ------
 
