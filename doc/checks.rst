@@ -370,9 +370,9 @@ Every input is read from the sign-off run folders and the partition's views, and
    * - Input
      - Source
    * - Netlists
-     - ``build/signoff/slowtime/layout/final.v`` with ``rx_channel`` as a module, and ``build/signoff/rx_channel/layout/final.v`` for ``u_channel0`` to ``u_channel3``
+     - ``build/signoff/slowtime_eco1/layout/final.v`` (the top of release 1.2, selected by ``TOP_SIGNOFF`` in the Makefile) with ``rx_channel`` as a module, and ``build/signoff/rx_channel/layout/final.v`` for ``u_channel0`` to ``u_channel3``; the top's DEF that sign-off extracted must be the one in ``TOP_BUILD``
    * - Parasitics
-     - ``build/signoff/slowtime/parasitics/CORNER.spef``, and the partition's ``CORNER.spef`` read once for each instance with ``read_spef -path``
+     - ``build/signoff/slowtime_eco1/parasitics/CORNER.spef``, and the partition's ``CORNER.spef`` read once for each instance with ``read_spef -path``
    * - Cells
      - the platform's ``sg13g2_stdcell_CORNER.lib`` under ``$FLOW_HOME/platforms/ihp-sg13g2/lib``
    * - SRAMs
@@ -383,7 +383,7 @@ Every input is read from the sign-off run folders and the partition's views, and
      - ``constraints/slowtime_func.sdc`` or ``constraints/slowtime_shift.sdc``, which source the Grade 1 derates and the sign-off helper
 
 The cells are timed with the same Liberty as in the flow and in the sign-off of both levels.
-The PDK's own ``sg13g2_stdcell`` Liberty is a later revision (0.1.4 against 0.1.3) with other tables. Read in its place, it took 0.3 ns off the worst setup path inside the top (flat run 4), so a flat figure would no longer be comparable with the top's sign-off.
+The PDK's own ``sg13g2_stdcell`` Liberty is a later revision (0.1.4 against 0.1.3) whose input pin capacitances are ranges rather than single values. Read in its place, it took 0.25 ns off the worst setup path on the layouts of release 1.2 (flat probe of release 1.2, revision 0.1.4), so a flat figure would no longer be comparable with the top's sign-off. ``FLAT_CELL_LIB_DIR`` selects another folder of cell Liberty for such a probe.
 
 Each mode is run at two corners, so that the Grade 1 cell derate follows the corner role (``SIGNOFF_ROLE``) as it does in sign-off.
 
