@@ -362,6 +362,13 @@ Each partition has four chains of equal length along a serpentine through horizo
 The strip has three ``core_clk`` chains (``scan_in[18:16]``) and one ``host_clk`` chain (``scan_in[19]``).
 The reset synchronizer stages (``u_core_reset``, ``u_host_reset`` and each ``u_strip{k}.u_reset``) are left as plain flops, and no chain ends on a synchronizer's first stage.
 
+Release 1.2
+-----------
+
+The ECO of release 1.2 keeps the outline, the pins, the macros and every cell of the frozen top where they were.
+Its 260 new cells stand in free sites next to the logic that they join, mostly in the strip beside the register file, the sequencer, the combiner and the four strip blocks, and the 72 cells that only the replaced logic used are gone.
+The placed checks read the frozen top's placed DEF, which the ECO does not change, and the routed check reads the ECO's layout.
+
 Open points
 -----------
 
