@@ -57,3 +57,7 @@ rx_channel_area_5,2026-12-23,rx_channel,route,0.602,0.000,0.088,0,,351899,23030,
 whole_signoff_3_rx_channel,2026-12-23,rx_channel,signoff,0.628,0.000,0.090,0,0,369916,24330,release 1.1 (commit 2b0e9b1) clean checkout with release bars; SIGNOFF PASS; utilization 63.51%
 whole_signoff_3_slowtime,2026-12-23,slowtime,signoff,0.691,0.000,0.080,0,0,404579,18135,release 1.1 (commit 2b0e9b1) clean checkout with release bars; SIGNOFF PASS; every project check passes
 handoff_4,2026-12-23,slowtime,handoff,,,,,,,,views of release 1.1; every check passes; inputs within 0.003 ns of the block with the sign-off driver on the model pins
+slowtime_eco1_trial_1,2026-12-23,slowtime_eco1,eco,-2.022,,0.036,,0,,,first ECO stage; five new flops on the output of an inverter of the clock branch (falling edge); branch nets now taken only at the leaves' polarity
+slowtime_eco1_trial_2,2026-12-23,slowtime_eco1,eco,0.433,0.000,0.043,,0,,,new registers named without the escapes of their bit indexes; sign-off parasitics found 34 nets unannotated; names now escaped
+slowtime_eco1_1,2026-12-23,slowtime_eco1,eco,0.433,0.000,0.043,,0,407121,18323,ECO of release 1.2 on the frozen top; 260 cells added (153 patch; 107 repair); 72 removed; 0 moved; 688 nets rerouted; record run SIGNOFF PASS (31) setup 0.434 hold 0.057
+liberty_revision_2,2026-12-23,slowtime_eco1,flat,0.185,0.000,0.019,,,,,flat probe of release 1.2 on the kit's cell Liberty 0.1.4; no endpoint misses; 0.1.3 gives +0.433 / +0.056
