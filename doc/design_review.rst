@@ -193,7 +193,7 @@ The ``+test=channel_enable`` and ``+test=channel_snapshot`` runs belong to the p
      - A receiver that is left out and has stopped never raises ``rfft_ready`` again, so the frame tail, which starts when the last partition does, and the processing time were undefined, and invariants that hold for every partition fire on a correct design.
      - medium
      - The processing time and the tail count only the enabled receivers' partitions, and a partition that is left out is held to its port handshakes alone (Specification, Cycle budget, and Interface, Receiver enable).
-     - ``+test=workload`` of the patched testbench: the slowest frame with channel 3 left out takes 62,747 cycles against 62,762 with all four (passing)
+     - ``+test=channel_enable``: the workload's slowest frame with channel 3 left out takes 62,753 cycles against 62,762 with all four, and its tail 92 against 92 (whole sign-off 4, passing)
    * - ECO-7
      - Nothing that software can read tells which receiver stopped, so each wrong guess costs a core reset and a frame.
      - low
@@ -222,5 +222,5 @@ The ``+test=channel_enable`` and ``+test=channel_snapshot`` runs belong to the p
    * - ECO-12
      - A CHANNEL_ENABLE write in flight at a core reset was allowed to end at 0xF, so a testbench could not fail a design that loses an acknowledged write.
      - low
-     - The outcome is the one that the register port gives every register: the write is performed once after the reset, so the register holds 0xF AND the written bits.
-     - ``+test=channel_snapshot``: a write of 0x5 with a core reset in each of its 22 core cycles, and a write of 0x6 that waits through a second core reset and lands on the reset value (passing). The bench accepts 0xF or 0x5 in each of the 22 trials without relating it to whether ``reg_ack`` had risen, so it does not yet fail a design that loses an unacknowledged write (listed in the Verification note, Limits)
+     - The outcome is the register port's for every register, which the release does not change: a write that the core had not yet taken is performed after the reset (0xF AND the written bits), and one that it had taken is cleared (0xF), even before ``reg_ack``. The first fix, one outcome on each side of ``reg_ack``, was wrong for this port, and the Top units note said the same; the tests showed it, and both texts now give the port's behaviour.
+     - ``+test=channel_snapshot``: a core reset in each of the 22 core cycles of a write of 0x5 (0x5 in 9, 0xF in 13, 0xF in all 8 after ``reg_ack``), and a write of 0x6 that waits through a second core reset and lands on the reset value (passing). A copy of the bench that asked for 0x5 before ``reg_ack`` failed at five resets

@@ -527,7 +527,7 @@ Requests that meet
    * - CHANNEL_ENABLE write of 1 to a bit that is 0 (release 1.2)
      - the bit stays 0 until a core reset, and bits written as 1 that are 1 stay 1
    * - core reset while a CHANNEL_ENABLE write is in flight (release 1.2)
-     - a write whose acknowledge had not reached the host when the reset began is performed once after the reset (see `Core reset alone`_), so the register holds 0xF AND the written bits; a write acknowledged before the reset is cleared by it like every register, and the register holds 0xF
+     - as for every register (see `Core reset alone`_): a write that the core had not yet taken waits and is performed once after the reset, so the register holds 0xF AND the written bits, and a write that the core had taken is cleared by the reset, so it holds 0xF, even when ``reg_ack`` had not yet risen
    * - CODE_SEED write in the core cycle of a frame start
      - counts as after that frame start, so the LFSR loads the new seed at the next frame start
    * - CONTROL.enable cleared in the core cycle of a frame start

@@ -163,8 +163,8 @@ A reset of one domain alone has this effect on an access in flight:
   After the reset the port waits until the core's acknowledge level is back at 0.
 - Core reset. An access that has not yet been performed waits and is performed once after the reset. An
   access that was performed before the reset is acknowledged as normal, with the read data captured before
-  the reset. A write whose acknowledge had not reached the host when the reset began is performed again after
-  the reset, so its value is present afterwards.
+  the reset, and a write that was performed is cleared by the reset, even when its acknowledge had not yet
+  reached the host.
 
 Receiver enable
 ---------------

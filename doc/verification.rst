@@ -608,9 +608,10 @@ The run with mutants and coverage (``--only design,bench,mutants,coverage -j 4``
 Of the 22 core resets in a CHANNEL_ENABLE write, the 8 asserted after ``reg_ack`` had risen all left 0xF.
 Of the 14 asserted before it, 9 kept the write (0x5) and 5 left 0xF.
 A copy of the bench that printed each trial showed that the write was kept by the resets asserted up to 8 core cycles after the request rose, so the 5 lost writes had been performed in the core but not acknowledged when the reset came.
-The table of accesses in flight (Interface, Core reset alone) allows that outcome, but the row for CHANNEL_ENABLE (Interface, Requests that meet) says that such a write is performed once more after the reset and leaves 0x5.
-The two disagree and the RTL follows the table, so the bench accepts either before ``reg_ack``.
-A copy of the bench that asked for 0x5 before ``reg_ack`` failed the ``channel_snapshot`` run STRICT_TEXT.
+The table of accesses in flight (Interface, Core reset alone) allows that outcome, and the register port of release 1.1, which the release does not change, behaves so for every register.
+The row for CHANNEL_ENABLE (Interface, Requests that meet) and the Top units note (Register port) said at first that such a write is performed once more after the reset, and they now give both outcomes.
+The bench accepts either before ``reg_ack`` and requires 0xF after it.
+A copy of the bench that asked for 0x5 before ``reg_ack`` failed the ``channel_snapshot`` run at exactly those five resets.
 
 Mutants and coverage, from the run with mutants:
 
@@ -698,7 +699,7 @@ Limits of these tests
 * In a copy of the bench that printed the trailer's cycle, every frame of the ``channel_snapshot`` run with every receiver left out had its trailer transferred 4,231 cycles after its start, which agrees with the Interface note's "about 4,200 cycles".
   That is before the frame's last chirp start (5,040 or 5,544 cycles), so FRAME_COUNT and STATUS[0] change while the frame's chirps still go out.
   The bench checks that exactly one trailer comes per frame start, not when.
-* The Interface note gives a CHANNEL_ENABLE write at a core reset one outcome on each side of the acknowledge: performed after the reset if ``reg_ack`` had not reached the host, cleared by the reset if it had. The bench accepts 0xF or 0x5 in each of its 22 trials without relating the outcome to ``reg_ack``, so a design that lost an unacknowledged write would pass it.
+* The bench cannot see whether the core had performed a CHANNEL_ENABLE write when a core reset came before ``reg_ack``, so it accepts 0xF or the written bits there. A design that lost a write the core had not yet taken would pass it.
 
 Limits
 ------
