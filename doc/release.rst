@@ -11,6 +11,10 @@ The repository holds no tags.
      - commit
      - sign-off run
      - open rows
+   * - 1.2
+     - 00b18ec
+     - whole sign-off 4 and hand-off 5
+     - none
    * - 1.1
      - 2b0e9b1
      - whole sign-off 3 and hand-off 4
@@ -19,6 +23,53 @@ The repository holds no tags.
      - 48b34e8
      - whole sign-off 2 and hand-off 2
      - ``rx_channel_utilization``, ``handoff_model_host_inputs``
+
+Release 1.2
+-----------
+
+Release 1.2 adds a receiver enable, so that a receiver whose front end fails its own monitor can be left out of detection while the radar goes on with the other three.
+It is a functional ECO on the routed top of release 1.1: the partition, its views, and the frozen design's RTL, scripts, constraints and databases are unchanged, and ``make`` rebuilds the frozen top bit for bit before it applies the ECO.
+
+Its layouts, views and sign-off runs were made from a clean checkout of commit 00b18ec with an empty build folder, in one ``make signoff SIGNOFF_FLAGS=--release`` (42.4 minutes) followed by ``make handoff``, ``make check-handoff`` and ``make check-handoff-lef`` (runs/whole_signoff_4.rst, runs/handoff_5.rst).
+The partition, the frozen top and the ECO each pass the sign-off command with the release bars, every project check of the run passes on the ECO's layout and the patched RTL, every hand-off check passes, and ``signoff/pending`` is empty.
+The hand-off manifest names commit 00b18ec, the ECO's build folder, both sign-off runs and the layout checksums (``final.def`` 081f2d4b..., ``final.gds`` bb6634fc... by sha256).
+
+Changes from 1.1
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - why
+     - record
+   * - CHANNEL_ENABLE at index 0x0A (reset 0xF, clear only, set by a core reset) and ID 0x534C5432. A receiver that is left out has its records dropped at its strip, counts as done in every range bin of an open frame, and adds to no sum or mask.
+     - The integrator needs to leave out a failed receiver without stopping the radar. The specification change was reviewed twice (design review, Release 1.2: ECO-1 to ECO-12).
+     - doc/interface.rst, doc/design_review.rst
+   * - The change is a patch of the frozen RTL, model, testbench and cases under ``eco/channel_enable/``, applied to a copy. The patched RTL is synthesized with the frozen script, and an ECO stage moves the 13 changed registers' cones and nine new registers into the frozen routed top: 260 cells added, 72 removed, none moved, 688 nets rerouted.
+     - A signed-off block is changed without rebuilding it, and the [frozen] table and the ECO's goals in ``signoff/slowtime_eco1.toml`` hold the change to that.
+     - runs/slowtime_eco1_1.rst
+   * - Every project check of the top, CI and the hand-off read the ECO's database, netlist and patched RTL.
+     - So that the layout handed off is the one checked against the patched RTL.
+     - runs/whole_signoff_4.rst
+   * - Tests for the partition's two open mutants: a cell repeated behind itself in a target's range bin, and a bench of the partition alone with ``cfg_floor_min`` at 0.
+     - Both were gaps in the tests of release 1.1. The partition now catches 29 of 30 with its own bench (28 at a release, which leaves the extra bench out).
+     - doc/verification.rst
+   * - The specification's sizes give the measured counts of release 1.1 beside the mission's estimate.
+     - The planned 28,000 cells a partition was the estimate for P = 4.
+     - doc/specification.rst
+   * - The flat timing probe on the kit's cell Liberty 0.1.4 ran on the release 1.2 layouts.
+     - It had run only on release 1.0. No endpoint misses: setup +0.185 ns, hold +0.019 ns (func).
+     - runs/liberty_revision_2.rst
+
+Known limits
+~~~~~~~~~~~~
+
+* The top's setup slack falls from +0.691 to +0.434 ns and hold from +0.080 to +0.057 ns. A frozen flop of the combiner gained a load of the new scan-start logic, and the nearest ungated clock leaf with room, which the new flops joined, also clocks the snapshot gate.
+* The top's DRC and LVS take ``rx_channel`` as a black box, and metal density is not checked at either level.
+* The ECO's incremental global route writes no congestion report, so its overflow is not measured.
+* Two faults of the new logic show at no port (``peak_ready`` of a left-out partition, the snapshot's reset value), and the bench accepts either outcome of a CHANNEL_ENABLE write that a core reset meets before ``reg_ack`` (doc/verification.rst).
+* The integration tables that ``scripts/handoff/figures.py`` writes are still those of release 1.1, and the ECO's section of the integration notes gives what changed.
 
 Release 1.1
 -----------
