@@ -32,6 +32,7 @@ It is a functional ECO on the routed top of release 1.1: the partition, its view
 
 Its layouts, views and sign-off runs were made from a clean checkout of commit 00b18ec with an empty build folder, in one ``make signoff SIGNOFF_FLAGS=--release`` (42.4 minutes) followed by ``make handoff``, ``make check-handoff`` and ``make check-handoff-lef`` (runs/whole_signoff_4.rst, runs/handoff_5.rst).
 The partition, the frozen top and the ECO each pass the sign-off command with the release bars, every project check of the run passes on the ECO's layout and the patched RTL, every hand-off check passes, and ``signoff/pending`` is empty.
+A CI rehearsal from a clean clone of commit 0aba4bb (the release commit with documents added) and an empty ``HOME`` gave 29 passed and 0 failed in 711 s.
 The hand-off manifest names commit 00b18ec, the ECO's build folder, both sign-off runs and the layout checksums (``final.def`` 081f2d4b..., ``final.gds`` bb6634fc... by sha256).
 
 Changes from 1.1

@@ -61,3 +61,5 @@ slowtime_eco1_trial_1,2026-12-23,slowtime_eco1,eco,-2.022,,0.036,,0,,,first ECO 
 slowtime_eco1_trial_2,2026-12-23,slowtime_eco1,eco,0.433,0.000,0.043,,0,,,new registers named without the escapes of their bit indexes; sign-off parasitics found 34 nets unannotated; names now escaped
 slowtime_eco1_1,2026-12-23,slowtime_eco1,eco,0.433,0.000,0.043,,0,407121,18323,ECO of release 1.2 on the frozen top; 260 cells added (153 patch; 107 repair); 72 removed; 0 moved; 688 nets rerouted; record run SIGNOFF PASS (31) setup 0.434 hold 0.057
 liberty_revision_2,2026-12-23,slowtime_eco1,flat,0.185,0.000,0.019,,,,,flat probe of release 1.2 on the kit's cell Liberty 0.1.4; no endpoint misses; 0.1.3 gives +0.433 / +0.056
+ci_rehearsal_5,2026-12-24,both,ci,,,,,,,,clean clone of 0aba4bb with empty HOME; 29 passed 0 failed in 711 s
+whole_signoff_4,2026-12-24,slowtime_eco1,signoff,0.434,0.000,0.057,,0,407121,18323,release 1.2 (commit 00b18ec) clean checkout with release bars; partition frozen top and ECO SIGNOFF PASS; every project check and hand-off 5 pass

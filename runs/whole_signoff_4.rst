@@ -113,4 +113,4 @@ Not checked in this run
 
 * The top's DRC and LVS take ``rx_channel`` as a black box, and metal density is not checked at either level.
 * The ECO's incremental global route writes no congestion report.
-* No CI rehearsal ran on this commit before the run; one ran on commit 0aba4bb afterwards (see the release notes).
+* No CI rehearsal ran on this commit before the run. One ran afterwards from a clean clone of commit 0aba4bb (this commit plus documents and the run table) with an empty ``HOME``: ``ci: 29 passed, 0 failed`` in 711 s, the function steps running beside the flow.
