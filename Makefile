@@ -12,51 +12,93 @@ TOP_RTL_ROOT := .
 TOP_SYNTH := build/slowtime/synth.v
 TOP_SIGNOFF := slowtime
 
-# TRIAL OF RELEASE 1.4 ON THE SPARES
-# The change of release 1.4 mapped onto the spare cells of the placed top. The
-# patch goes onto a copy of rtl/ in the trial's folder and never onto rtl/, and
-# the session works on its own copy of the placed database.
-TRIAL_NAME := dropped_clear
-TRIAL_DIR ?= build/trial
-TRIAL_BASE ?= build/slowtime
-TRIAL_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef build/rx_channel/rx_channel.lef
+# RELEASE 1.4
+# DROPPED cleared by a read, as a metal-only change on the routed top of release
+# 1.3. The patch goes onto a copy of rtl/, which is synthesized with the base's
+# script and mapped onto spare cells by logical function. The change starts
+# from the base's final layout, once its digests match those of the release.
+ECO_NAME := dropped_clear
+BASE_FILES := build/rx_channel/final.def build/rx_channel/final.gds build/slowtime/final.def build/slowtime/final.gds
+BASE_DIGESTS := eco/base_1.3/layouts.sha256
+ECO_DIR := build/slowtime_eco2
+ECO_BASE := build/slowtime
+ECO_LAYERS := Metal1-Metal3
+ECO_CHANGEABLE := Metal1,Via1,Metal2,Via2,Metal3
+ECO_ROUNDS := 5
+ECO_THREADS := 8
+TRIAL_DIR := $(ECO_DIR)
+ECO_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef build/rx_channel/rx_channel.lef
+ECO_CELL_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(ECO_LEFS)
+ECO_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
-$(TRIAL_DIR)/tree.stamp: eco/$(TRIAL_NAME)/rtl.patch $(shell find rtl -type f)
-	rm -rf $(TRIAL_DIR)/tree
-	mkdir -p $(TRIAL_DIR)/tree
-	cp -r rtl $(TRIAL_DIR)/tree/
-	patch -p1 --no-backup-if-mismatch -s -d $(TRIAL_DIR)/tree < eco/$(TRIAL_NAME)/rtl.patch
-	! find $(TRIAL_DIR)/tree -name '*.rej' -o -name '*.orig' | grep .
+$(ECO_DIR)/tree.stamp: eco/$(ECO_NAME)/rtl.patch $(shell find rtl -type f)
+	rm -rf $(ECO_DIR)/tree
+	mkdir -p $(ECO_DIR)/tree
+	cp -r rtl $(ECO_DIR)/tree/
+	patch -p1 --no-backup-if-mismatch -s -d $(ECO_DIR)/tree < eco/$(ECO_NAME)/rtl.patch
+	! find $(ECO_DIR)/tree -name '*.rej' -o -name '*.orig' | grep .
 	touch $@
 
-$(TRIAL_DIR)/spare_patch.txt: $(TRIAL_BASE)/synth.v $(TRIAL_DIR)/synth/synth.v eco/$(TRIAL_NAME)/changed_registers.txt \
+.PHONY: eco-rtl
+eco-rtl: $(ECO_DIR)/tree.stamp
+
+# The mapping is simulated against the patched synthesis before it is written.
+$(ECO_DIR)/spare_patch.txt: $(ECO_BASE)/synth.v $(ECO_DIR)/synth/synth.v eco/$(ECO_NAME)/changed_registers.txt \
         scripts/eco/spare_logic.py
-	python3 scripts/eco/spare_logic.py --frozen $(TRIAL_BASE)/synth.v --patched $(TRIAL_DIR)/synth/synth.v \
-	    --liberty $(STDCELL_SLOW_LIB) --lef $(TRIAL_LEFS) --changed eco/$(TRIAL_NAME)/changed_registers.txt \
-	    --out $@.new > $(TRIAL_DIR)/spare_logic.txt || { cat $(TRIAL_DIR)/spare_logic.txt; false; }
-	cat $(TRIAL_DIR)/spare_logic.txt
+	python3 scripts/eco/spare_logic.py --frozen $(ECO_BASE)/synth.v --patched $(ECO_DIR)/synth/synth.v \
+	    --liberty $(STDCELL_SLOW_LIB) --lef $(ECO_LEFS) --changed eco/$(ECO_NAME)/changed_registers.txt \
+	    --out $@.new > $(ECO_DIR)/spare_logic.txt || { cat $(ECO_DIR)/spare_logic.txt; false; }
+	cat $(ECO_DIR)/spare_logic.txt
 	mv $@.new $@
 
-# Runs after the top's place stage. The session's report ends in PASS or FAIL.
-# The changed netlist that it writes is then held to the patched synthesis by
-# random simulation of every register's next state. The target fails if either
-# step does.
-.PHONY: trial-spares
-trial-spares: $(TRIAL_DIR)/spare_patch.txt
-	mkdir -p $(TRIAL_DIR)/slowtime/reports
-	rm -f $(TRIAL_DIR)/slowtime/trial.v $(TRIAL_DIR)/slowtime/reports/trial_*.rpt
-	status=0; \
-	BUILD_DIR=$(TRIAL_DIR)/slowtime TRIAL_INPUT=$(TRIAL_BASE)/placed.odb TRIAL_PATCH=$(TRIAL_DIR)/spare_patch.txt \
-	    $(call pnr_run,slowtime,flow/slowtime/trial_dropped_clear.tcl,$(TRIAL_DIR)/slowtime/trial.log) || status=1; \
-	sed -n '/^spares used/,$$p' $(TRIAL_DIR)/slowtime/reports/trial_dropped_clear.rpt || status=1; \
-	if test -s $(TRIAL_DIR)/slowtime/trial.v; then \
-	    python3 scripts/eco/spare_logic.py --check $(TRIAL_DIR)/slowtime/trial.v --patched $(TRIAL_DIR)/synth/synth.v \
-	        --liberty $(STDCELL_SLOW_LIB) --lef $(TRIAL_LEFS) > $(TRIAL_DIR)/slowtime/reports/trial_function.rpt || status=1; \
-	    cat $(TRIAL_DIR)/slowtime/reports/trial_function.rpt; \
-	else \
-	    echo "$(TRIAL_DIR)/slowtime/trial.v: no changed netlist"; status=1; \
-	fi; \
-	exit $$status
+# The base is checked once its layouts are built, and a mismatch stops the change.
+build/base_1.3.ok: $(BASE_FILES) build/rx_channel/spares.csv build/slowtime/spares.csv $(BASE_DIGESTS)
+	$(MAKE) --no-print-directory check-base
+	touch $@
+
+# ECO STAGE
+# Each round maps the patch onto free spares, cuts the touched nets beside the
+# pins that leave them, routes the new nets and branches on $(ECO_LAYERS) with
+# every other wire held, splices the new wiring into the base's DEF and checks
+# the result. Spares beside a violation are left out of the next round. The
+# edited tie nets of the spare clusters lie wholly on the changeable layers and
+# are routed again whole, because their remaining wires hem in the pins of the
+# spares beside them.
+ECO_STAGE := flow/slowtime/eco_connect.tcl flow/lib/eco_route.tcl flow/lib/eco_finish.tcl \
+    scripts/eco/metal_edit.py scripts/eco/avoid_spares.py
+eco_env = BUILD_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) ECO_LAYERS=$(ECO_LAYERS)
+eco_edit = python3 scripts/eco/metal_edit.py --def $(ECO_DIR)/eco/connected.def --changes $(ECO_DIR)/eco/changes.txt \
+    --tech-lef $(ECO_TECH_LEF) --lef $(ECO_CELL_LEFS) --layers $(ECO_CHANGEABLE) --reroute 'spare_*_net'
+
+$(ECO_DIR)/final.odb: PNR_THREADS = $(ECO_THREADS)
+$(ECO_DIR)/final.odb: build/base_1.3.ok $(ECO_DIR)/spare_patch.txt $(ECO_STAGE) flow/lib/common.tcl flow/slowtime/setup.tcl
+	rm -rf $(ECO_DIR)/eco $(ECO_DIR)/reports $(ECO_DIR)/final.*
+	mkdir -p $(ECO_DIR)/eco $(ECO_DIR)/reports
+	touch $(ECO_DIR)/eco/avoid.txt
+	round=1; while true; do \
+	    echo "ECO round $$round"; \
+	    $(eco_env) $(call pnr_run,slowtime,flow/slowtime/eco_connect.tcl,$(ECO_DIR)/eco/connect_$$round.log) || exit 1; \
+	    $(eco_edit) --scratch $(ECO_DIR)/eco/scratch.def --route-list $(ECO_DIR)/eco/route.txt \
+	        --report $(ECO_DIR)/eco/cut.rpt > /dev/null || { cat $(ECO_DIR)/eco/cut.rpt; exit 1; }; \
+	    $(eco_env) $(call pnr_run,slowtime,flow/lib/eco_route.tcl,$(ECO_DIR)/eco/route_$$round.log) || exit 1; \
+	    $(eco_edit) --routed $(ECO_DIR)/eco/scratch_routed.def --out $(ECO_DIR)/eco/edited.def \
+	        --report $(ECO_DIR)/eco/splice.rpt > /dev/null || { cat $(ECO_DIR)/eco/splice.rpt; exit 1; }; \
+	    ECO_FINISH_STEP=db $(eco_env) $(call pnr_run,slowtime,flow/lib/eco_finish.tcl,$(ECO_DIR)/eco/db_$$round.log) || exit 1; \
+	    ECO_FINISH_STEP=check $(eco_env) $(call pnr_run,slowtime,flow/lib/eco_finish.tcl,$(ECO_DIR)/eco/check_$$round.log) || exit 1; \
+	    python3 scripts/eco/avoid_spares.py --drc $(ECO_DIR)/reports/final_drc.rpt --def $(ECO_DIR)/final.def \
+	        --lef $(ECO_CELL_LEFS) --avoid $(ECO_DIR)/eco/avoid.txt; status=$$?; \
+	    [ $$status -eq 0 ] && break; \
+	    [ $$status -eq 3 ] && [ $$round -lt $(ECO_ROUNDS) ] || exit 1; \
+	    round=$$((round + 1)); \
+	done
+	ECO_FINISH_STEP=report $(eco_env) $(call pnr_run,slowtime,flow/lib/eco_finish.tcl,$(ECO_DIR)/finish.log)
+	@grep -E '^worst slack' $(ECO_DIR)/finish.log
+	cat $(ECO_DIR)/eco/cut.rpt $(ECO_DIR)/eco/splice.rpt > $(ECO_DIR)/reports/eco_edit.rpt
+
+$(ECO_DIR)/final.def $(ECO_DIR)/final.v: $(ECO_DIR)/final.odb
+
+.PHONY: eco
+eco: $(ECO_DIR)/final.odb
 
 include tools/tools.mk
 include tools/pnr.mk
@@ -350,9 +392,6 @@ check-current-density-slowtime:
 # exactly its layouts. base-digests writes the digests of a build, and
 # check-base compares a build with those recorded at the release, and its
 # spare tables with the release's, which a metal change draws its spares from.
-BASE_FILES := build/rx_channel/final.def build/rx_channel/final.gds build/slowtime/final.def build/slowtime/final.gds
-BASE_DIGESTS := eco/base_1.3/layouts.sha256
-
 .PHONY: base-digests check-base
 base-digests: build/rx_channel/final.gds build/slowtime/final.gds
 	sha256sum $(BASE_FILES) > build/base.sha256
@@ -373,7 +412,7 @@ check-base:
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := check-floorplan check-spares check-current-density check-scan check-fourstate check-tail \
-    trunk-report check-flat equiv-final-rx_channel equiv-final-slowtime trial-spares
+    trunk-report check-flat equiv-final-rx_channel equiv-final-slowtime
 .PHONY: signoff layouts
 signoff: build/grade1/grade1.tcl
 	$(MAKE) rx_channel-gds rx_channel-views

@@ -10,16 +10,30 @@ diff -ru a/rtl/slowtime/register_file.sv b/rtl/slowtime/register_file.sv
  
      logic [31:0] seed_register;
      logic        start_delayed_flag;
-@@ -158,9 +158,12 @@
+@@ -59,10 +59,12 @@
+     logic [7:0]  tag_errors [4];
+     logic [15:0] dropped;
+     logic        write_strobe;
++    logic        read_dropped;
+     logic        clear_start_delayed;
+     logic [7:0]  revision;
+ 
+     assign write_strobe = access_valid && access_write;
++    assign read_dropped = access_valid && !access_write && access_address == ADDRESS_DROPPED;
+     assign clear_start_delayed = write_strobe && access_address == ADDRESS_STATUS && access_write_data[1];
+ 
+     // REVISION
+@@ -158,9 +160,13 @@
          end
      end
  
-+    // A write of any data clears the count, and a drop in the same cycle is lost.
++    // A read of DROPPED clears the count in the cycle in which the register port
++    // takes the value, and a drop in that cycle is counted after the clear.
      always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
              dropped <= 16'd0;
-+        end else if (write_strobe && access_address == ADDRESS_DROPPED) begin
-+            dropped <= 16'd0;
++        end else if (read_dropped) begin
++            dropped <= {15'd0, record_dropped};
          end else if (record_dropped && dropped != 16'hFFFF) begin
              dropped <= dropped + 16'd1;
          end

@@ -597,20 +597,25 @@ def main():
         raise SystemExit(f"revision bits without a driving tie cell in one netlist: {revision}")
 
     # Gating net
-    # The change must leave each listed register with its old next state ANDed with
-    # one net of the patched synthesis, of either polarity. That net is then built
+    # Each listed register must take its old next state ANDed with one net of the
+    # patched synthesis (of either polarity), or keep its old next state where
+    # that net is 1 and take another net of the patched synthesis where it is 0,
+    # which a MUX2 selected by the gate's inverse gives. Both nets are then built
     # from spare functions over base nets of the same value where the base has them.
     old_d = {key: old.value(frozen.cells[old_registers[key]][1]["D"]) for key in listed}
     new_d = {key: new.value(patched.cells[new_registers[key]][1]["D"]) for key in listed}
     roots = [patched.cells[new_registers[key]][1]["D"] for key in listed]
-    candidates = []
     mask = old.mask
-    for net in sorted(cone_nets(patched, new, roots)):
+    cone = sorted(cone_nets(patched, new, roots))
+    candidates = []
+    for net in cone:
         value = new.value(net)
         for inverted in (False, True):
             gate = (~value & mask) if inverted else value
-            if all(new_d[key] == old_d[key] & gate for key in listed):
-                candidates.append((net, inverted))
+            anded = [key for key in listed if new_d[key] == old_d[key] & gate]
+            kept = [key for key in listed if key not in anded and new_d[key] & gate == old_d[key] & gate]
+            if anded and len(anded) + len(kept) == len(listed):
+                candidates.append((net, inverted, anded, kept))
     if not candidates:
         raise SystemExit("no net of the patched synthesis gates every listed register's old next state")
 
@@ -647,19 +652,42 @@ def main():
         inputs = {name: build_net(patch, pins[name], False) for name in tree_names(tree)}
         return patch.build(tree, inputs, inverted)
 
+    # Data of a selected register where the gate is 0: a net of its patched cone
+    # that matches there and has a base net of its value
+    def selected_sources(key, gate):
+        cleared = ~gate & mask
+        found = []
+        for net in sorted(cone_nets(patched, new, [patched.cells[new_registers[key]][1]["D"]])):
+            value = new.value(net)
+            if value & cleared == new_d[key] & cleared and (value in by_value or (~value & mask) in by_value):
+                found.append(net)
+        return sorted(found, key=lambda net: new.value(net) not in by_value)
+
     best = None
-    for net, inverted in candidates:
+    for net, inverted, anded, kept in candidates:
+        value = new.value(net)
+        gate = (~value & mask) if inverted else value
+        sources = {key: selected_sources(key, gate) for key in kept}
+        if any(not found for found in sources.values()):
+            continue
         patch = SparePatch(args.prefix)
         gate_net = build_net(patch, net, inverted)
         rewires = []
         for key in listed:
             register = old_registers[key]
             old_net = patch.base_net([(register, "D")])
-            rewires.append((register, "D", patch.build(("and", ("var", "old"), ("var", "gate")),
-                                                       {"old": old_net, "gate": gate_net})))
+            if key in anded:
+                rewires.append((register, "D", patch.build(("and", ("var", "old"), ("var", "gate")),
+                                                           {"old": old_net, "gate": gate_net})))
+            else:
+                clear_net = build_net(patch, net, not inverted)
+                data_net = build_net(patch, sources[key][0], False)
+                rewires.append((register, "D", patch.gate("MUX2", [old_net, data_net, clear_net])))
         patch.limit_fanout(rewires)
         if best is None or len(patch.gates) < len(best[0].gates):
             best = (patch, rewires, net, inverted)
+    if best is None:
+        raise SystemExit("no gating net leaves every selected register a base net for its cleared value")
     patch, rewires, gate_source, gate_inverted = best
 
     # Check against the patched synthesis

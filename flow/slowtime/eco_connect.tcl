@@ -1,23 +1,34 @@
 source flow/lib/common.tcl
 source flow/slowtime/setup.tcl
-set stage_input [flow_setting TRIAL_INPUT $build_dir/placed.odb]
-set patch_file [flow_setting TRIAL_PATCH $build_dir/spare_patch.txt]
-set report_file [flow_setting TRIAL_REPORT $build_dir/reports/trial_dropped_clear.rpt]
+set base_dir [flow_setting ECO_BASE build/slowtime]
+set patch_file [flow_setting ECO_PATCH $build_dir/spare_patch.txt]
 set spare_prefix spare_
-set slew_limit 1.0              ;# ns, the constraints' transition limit
-set drive1_length_limit 800.0   ;# um of half perimeter on a drive-1 driver
-set fanout_limit 8
-file mkdir [file dirname $report_file]
+file mkdir $build_dir/eco
 
 set failures {}
 proc fail {text} {
     lappend ::failures $text
-    puts "trial: FAIL $text"
+    puts "eco: FAIL $text"
 }
 
-# PLACED BASE
-read_stage $stage_input $flow_corners
+# ROUTED BASE
+read_stage $base_dir/final.odb $flow_corners
 set block [ord::get_db_block]
+
+# Pins of every signal net before the change
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+    return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
+}
 
 # SPARES
 # Found by name prefix, typed by master, and free while their output is open.
@@ -52,10 +63,23 @@ proc center {inst} {
     return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# Spares that an earlier round could not reach without a violation are left out.
+set avoided [dict create]
+set avoid_file [flow_setting ECO_AVOID $build_dir/eco/avoid.txt]
+if {[file exists $avoid_file]} {
+    set channel [open $avoid_file]
+    foreach name [split [read $channel] \n] {
+        if {$name ne ""} {
+            dict set avoided $name 1
+        }
+    }
+    close $channel
+}
+
 set free_spares [dict create]
 set spare_census [dict create]
 foreach inst [$block getInsts] {
-    if {![string match $spare_prefix* [$inst getName]]} {
+    if {![string match $spare_prefix* [$inst getName]] || [dict exists $avoided [$inst getName]]} {
         continue
     }
     set master [[$inst getMaster] getName]
@@ -457,64 +481,36 @@ foreach revision $revisions {
     }
 }
 
-# TIMING ON THE PLACED WIRES
-estimate_parasitics -placement
-
-proc pin_name {iterm} {
-    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-proc half_perimeter {net} {
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        lassign [$iterm getAvgXY] found x y
-        if {!$found} {
-            lassign [center [$iterm getInst]] x y
-            set x [dbu $x]
-            set y [dbu $y]
-        }
-        lappend xs $x
-        lappend ys $y
+# CHANGES
+# Every net that gains or loses a pin, and every new net, for the wiring edit.
+set changes [open $build_dir/eco/changes.txt w]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
     }
-    if {[llength $xs] < 2} {
-        return 0.0
+    set name [$net getName]
+    set after [net_pins $net]
+    if {![dict exists $pins_before $name]} {
+        puts $changes [list new $name]
+        continue
     }
-    return [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-}
-
-proc net_slew {net} {
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        set slew [get_property [get_pins [pin_name $iterm]] slew_max]
-        if {$slew eq ""} {
-            error "no slew at [pin_name $iterm]"
-        }
-        set worst [expr {max($worst, $slew)}]
-    }
-    return $worst
-}
-
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
+    set before [dict get $pins_before $name]
+    foreach pin $before {
+        if {[lsearch -exact $after $pin] < 0} {
+            puts $changes [list lost $name {*}$pin]
         }
     }
-    return ""
+    foreach pin $after {
+        if {[lsearch -exact $before $pin] < 0} {
+            puts $changes [list gained $name {*}$pin]
+        }
+    }
 }
+close $changes
 
 # REPORT
-set report [open $report_file w]
-proc say {text} {
-    puts $::report $text
-    puts $text
-}
-
-say "Trial of the DROPPED clear on the spares of $stage_input, patch $patch_file"
-say ""
-say "Spares used"
-say [format "%-10s %-6s %-6s %-40s %10s %10s" gate need spare instance x_um y_um]
+set report [open $build_dir/eco/spares_used.rpt w]
+puts $report [format "%-10s %-6s %-6s %-40s %10s %10s" gate need spare instance x_um y_um]
 foreach gate $gates {
     set name [lindex $gate 0]
     if {![dict exists $choices $name]} {
@@ -522,104 +518,19 @@ foreach gate $gates {
     }
     set inst [dict get $choices $name]
     lassign [center $inst] x y
-    say [format "%-10s %-6s %-6s %-40s %10.2f %10.2f" $name [lindex $gate 1] [dict get $served_as $name] \
+    puts $report [format "%-10s %-6s %-6s %-40s %10.2f %10.2f" $name [lindex $gate 1] [dict get $served_as $name] \
         "[$inst getName] ([[$inst getMaster] getName])" $x $y]
 }
-
-say ""
-say "New nets (worst slew of the slow and fast corners, half perimeter of the pins)"
-say [format "%-10s %-40s %5s %6s %10s %9s" net driver drive loads length_um slew_ns]
-set longest {0.0 ""}
-set worst_slew {0.0 ""}
-if {$applied} {
-    foreach symbol [lsort -dictionary [dict keys $new_nets]] {
-        set net [dict get $new_nets $symbol]
-        set driver [net_driver $net]
-        if {$driver eq ""} {
-            fail "new net $symbol has no driver"
-            continue
-        }
-        set master [[[$driver getInst] getMaster] getName]
-        set drive [drive_strength $master]
-        set length [half_perimeter $net]
-        set slew [net_slew $net]
-        set loads [load_count $net]
-        say [format "%-10s %-40s %5d %6d %10.1f %9.3f" $symbol "[[$driver getInst] getName] ($master)" $drive $loads $length $slew]
-        if {$length > [lindex $longest 0]} {
-            set longest [list $length $symbol]
-        }
-        if {$slew > [lindex $worst_slew 0]} {
-            set worst_slew [list $slew $symbol]
-        }
-        if {$slew > $slew_limit} {
-            fail [format "net %s: slew %.3f ns over %.1f ns" $symbol $slew $slew_limit]
-        }
-        if {$drive == 1 && $length > $drive1_length_limit} {
-            fail [format "net %s: %.1f um on the drive-1 %s" $symbol $length $master]
-        }
-        if {$loads > $fanout_limit} {
-            fail "net $symbol: $loads loads over the fanout limit of $fanout_limit"
-        }
-    }
-
-    say ""
-    say "Base nets that gain loads"
-    say [format "%-14s %-36s %6s %6s %10s %9s" symbol net before after length_um slew_ns]
-    foreach symbol [lsort -dictionary [dict keys $base_nets]] {
-        set net [dict get $base_nets $symbol]
-        set before [dict get $loads_before $symbol]
-        set after [load_count $net]
-        set slew [net_slew $net]
-        say [format "%-14s %-36s %6d %6d %10.1f %9.3f" $symbol [$net getName] $before $after [half_perimeter $net] $slew]
-        if {$slew > $slew_limit} {
-            fail [format "base net %s: slew %.3f ns over %.1f ns" [$net getName] $slew $slew_limit]
-        }
-        if {$after > $fanout_limit && $after > $before} {
-            fail "base net [$net getName]: $after loads over the fanout limit of $fanout_limit"
-        }
-    }
-
-    say ""
-    say "Registers rewired (slack at D with ideal clocks)"
-    say [format "%-40s %-14s %10s %10s" register net setup_ns hold_ns]
-    foreach rewire $rewires {
-        lassign $rewire name pin symbol
-        set endpoint [get_pins "$name/$pin"]
-        say [format "%-40s %-14s %10.3f %10.3f" $name $symbol [get_property $endpoint slack_max] [get_property $endpoint slack_min]]
-    }
-}
-
-say ""
-say "Revision bits"
-foreach revision $revisions {
-    say "bit [lindex $revision 0]: [lindex $revision 1] to [lindex $revision 2]"
-}
 foreach move $revision_moves {
-    lassign $move bit pin net_name
-    say [format "  %s moved to %s, %.1f um" $pin $net_name [half_perimeter [$block findNet $net_name]]]
+    puts $report "revision bit [lindex $move 0]: [lindex $move 1] to [lindex $move 2]"
 }
-
-say ""
-set counts [dict create]
-foreach gate $gates {
-    if {[dict exists $served_as [lindex $gate 0]]} {
-        dict incr counts [dict get $served_as [lindex $gate 0]]
-    }
-}
-say "spares used: [dict size $choices] for [llength $gates] gates ($counts), change [expr {$applied ? "applied" : "not applied"}]"
-say [format "longest new wire: %.1f um (%s)" {*}$longest]
-say [format "worst new slew: %.3f ns (%s)" {*}$worst_slew]
 foreach failure $failures {
-    say "failed: $failure"
+    puts $report "failed: $failure"
 }
-say "trial: [expr {[llength $failures] ? "FAIL" : "PASS"}]"
 close $report
 
-# The netlist is written whenever the change went in, so that its equivalence can be
-# judged apart from the electrical verdict.
-file delete $build_dir/trial.v $build_dir/trial.def
-if {$applied} {
-    write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build_dir/trial.v
-    write_def $build_dir/trial.def
+if {[llength $failures] > 0} {
+    puts "eco: [llength $failures] failures, nothing written"
+    exit 1
 }
-exit [expr {[llength $failures] > 0}]
+write_def $build_dir/eco/connected.def
