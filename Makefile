@@ -6,11 +6,11 @@ export PDK_ROOT ?= /opt/pdk
 .PHONY: rx_channel-cts rx_channel-route rx_channel-gds slowtime-cts slowtime-route slowtime-gds trunk-report
 all: layouts
 
-# Inputs of the top's checks
-TOP_BUILD := build/slowtime
-TOP_RTL_ROOT := .
-TOP_SYNTH := build/slowtime/synth.v
-TOP_SIGNOFF := slowtime
+# Inputs of the top's checks: the change of release 1.4 on the base top
+TOP_BUILD := build/slowtime_eco2
+TOP_RTL_ROOT := build/slowtime_eco2/tree
+TOP_SYNTH := build/slowtime_eco2/synth/synth.v
+TOP_SIGNOFF := slowtime_eco2
 
 # RELEASE 1.4
 # DROPPED cleared by a read, as a metal-only change on the routed top of release
@@ -100,6 +100,24 @@ $(ECO_DIR)/final.def $(ECO_DIR)/final.v: $(ECO_DIR)/final.odb
 .PHONY: eco
 eco: $(ECO_DIR)/final.odb
 
+$(ECO_DIR)/routed.gds: $(ECO_DIR)/final.odb build/rx_channel/final.gds scripts/def_to_gds.py
+	python3 scripts/def_to_gds.py --def $(ECO_DIR)/final.def --out $@ \
+	    --lef build/rx_channel/rx_channel.lef --block build/rx_channel/final.gds $(KIT_GDS)
+
+# Fill is drawn again on the metals that the routed trial changed, and kept from
+# the base's GDS on every other layer.
+ECO_FILL_LAYERS := Metal1,Metal2,Metal3
+FILL_SCRIPT := scripts/fill/fill.py
+$(ECO_DIR)/final.gds: $(ECO_DIR)/routed.gds build/slowtime/final.gds $(FILL_SCRIPT) flow/slowtime/fill.toml
+	python3 $(FILL_SCRIPT) --in $< --out $@ --level slowtime --threads 4 --report $(ECO_DIR)/fill.rpt \
+	    --layers $(ECO_FILL_LAYERS) --keep-from build/slowtime/final.gds
+
+# The change's merged GDS against the released base, layer by layer.
+.PHONY: check-eco-gds
+check-eco-gds: $(ECO_DIR)/final.gds
+	python3 scripts/eco/compare_gds.py --base build/slowtime/final.gds --change $(ECO_DIR)/final.gds \
+	    --allow $(ECO_CHANGEABLE) --report $(ECO_DIR)/reports/gds_compare.rpt
+
 include tools/tools.mk
 include tools/pnr.mk
 include tools/flat.mk
@@ -186,7 +204,6 @@ build/slowtime/routed.gds: build/slowtime/final.odb build/rx_channel/final.gds s
 	    --lef build/rx_channel/rx_channel.lef --block build/rx_channel/final.gds $(KIT_GDS)
 
 # FILL
-FILL_SCRIPT := scripts/fill/fill.py
 
 build/%/final.gds: build/%/routed.gds $(FILL_SCRIPT) flow/%/fill.toml
 	python3 $(FILL_SCRIPT) --in build/$*/routed.gds --out $@ --level $* --threads 4 --report build/$*/fill.rpt
@@ -275,7 +292,7 @@ ci: build/grade1/grade1.tcl
 # prerequisites, because their own rules lead back to the floorplan.
 FILL_TIMING_DIR ?= build/fill_timing
 FILL_TIMING_THREADS ?= 2
-FILL_LEVELS := rx_channel slowtime
+FILL_LEVELS := rx_channel slowtime slowtime_eco2
 FILL_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 FILL_CELL_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 FILL_SRAM_LIBS := $(KIT_LIBS)/sg13g2_sram/lib
@@ -292,6 +309,10 @@ fill_layout_rx_channel := build/rx_channel/final.def build/rx_channel/final.gds
 fill_layout_slowtime := build/slowtime/final.def build/slowtime/final.gds build/rx_channel/rx_channel.lef \
     $(fill_block_libs_slow_1p08V_125C) $(fill_block_libs_fast_1p32V_m40C)
 fill_lefs_slowtime := build/rx_channel/rx_channel.lef
+fill_layout_slowtime_eco2 := $(ECO_DIR)/final.def $(ECO_DIR)/final.gds build/rx_channel/rx_channel.lef \
+    $(fill_block_libs_slow_1p08V_125C) $(fill_block_libs_fast_1p32V_m40C)
+fill_lefs_slowtime_eco2 := build/rx_channel/rx_channel.lef
+fill_top = $(if $(filter slowtime%,$(1)),slowtime,$(1))
 .PRECIOUS: $(FILL_TIMING_DIR)/%/fill_boxes.txt
 
 $(FILL_TIMING_DIR)/%/layout.hash: FORCE
@@ -313,8 +334,8 @@ $(FILL_TIMING_DIR)/%/fill.spef: $(FILL_TIMING_DIR)/%/fill_boxes.txt scripts/fill
 
 # TIMING
 # $(call fill_sta,LEVEL,CORNER,SPEF,OUT)
-fill_sta = FILL_LIBS="$(fill_libs_$(2)) $(if $(filter slowtime,$(1)),$(fill_block_libs_$(2)))" \
-    FILL_NETLIST=build/signoff/$(1)/layout/final.v FILL_TOP=$(1) \
+fill_sta = FILL_LIBS="$(fill_libs_$(2)) $(if $(filter slowtime%,$(1)),$(fill_block_libs_$(2)))" \
+    FILL_NETLIST=build/signoff/$(1)/layout/final.v FILL_TOP=$(call fill_top,$(1)) \
     FILL_SDC=build/signoff/$(1)/timing/func/$(2)/effective.sdc FILL_SPEF=$(3) FILL_OUT=$(4) \
     $(call pnr_run,$(1),scripts/fill/fill_timing.tcl,$(basename $(4)).log) || { rm -f $(4); false; }
 
@@ -354,12 +375,19 @@ fill-timing: $(FILL_TIMING_RESULTS)
 build/%/spares.csv: build/%/placed.odb scripts/spares/table.py scripts/spares/layout.py
 	python3 scripts/spares/table.py --def build/$*/placed.def --level $* --out $@
 
+# The change's table marks the spares that it uses, and the check holds the
+# change to it and to the base's places, with the revision that the ties read.
+$(ECO_DIR)/spares.csv: $(ECO_DIR)/final.odb scripts/spares/table.py scripts/spares/layout.py
+	python3 scripts/spares/table.py --def $(ECO_DIR)/final.def --level slowtime --change --out $@
+
 .PHONY: check-spares
-check-spares: build/rx_channel/spares.csv build/slowtime/spares.csv
+check-spares: build/rx_channel/spares.csv build/slowtime/spares.csv $(ECO_DIR)/spares.csv
 	status=0; \
 	for level in rx_channel slowtime; do \
 	    python3 scripts/spares/check.py --level $$level --table build/$$level/spares.csv --def build/$$level/final.def || status=1; \
 	done; \
+	python3 scripts/spares/check.py --level slowtime --table $(ECO_DIR)/spares.csv --base-table eco/base_1.3/spares_slowtime.csv \
+	    --def $(ECO_DIR)/final.def --revision 0x34 || status=1; \
 	exit $$status
 
 # CURRENT DENSITY
@@ -384,7 +412,7 @@ check-current-density-rx_channel:
 	python3 scripts/current_density.py $(CURRENT_SIGNOFF)/rx_channel build/rx_channel/final.def $(TECH_LEF) $(GRID_LEFS)
 
 check-current-density-slowtime:
-	python3 scripts/current_density.py $(CURRENT_SIGNOFF)/slowtime build/slowtime/final.def $(TECH_LEF) $(GRID_LEFS) \
+	python3 scripts/current_density.py $(CURRENT_SIGNOFF)/$(TOP_SIGNOFF) $(TOP_BUILD)/final.def $(TECH_LEF) $(GRID_LEFS) \
 	    --cell-lef build/rx_channel/rx_channel.lef --block rx_channel
 
 # BASE DIGESTS
@@ -405,13 +433,15 @@ check-base:
 	@echo "the layouts and spare tables are those of release 1.3"
 
 # SIGN-OFF
-# Both levels to GDS, the sign-off command on each, then every project check.
-# The partition's run goes on while the top is laid out, since the top needs
-# only its views. Each step runs even when one before it fails, and the target
-# fails if any did. SIGNOFF_FLAGS=--release gives the release bars.
+# Both levels to GDS, the change of release 1.4 on the base top, the sign-off
+# command on the partition, the base top and the change, then every project
+# check. The partition's run goes on while the top and the change are laid out,
+# since they need only its views. Each step runs even when one before it
+# fails, and the target fails if any did. SIGNOFF_FLAGS=--release gives the
+# release bars.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := check-floorplan check-spares check-current-density check-scan check-fourstate check-tail \
+SIGNOFF_CHECKS := check-floorplan check-spares check-eco-gds check-current-density check-scan check-fourstate check-tail \
     trunk-report check-flat equiv-final-rx_channel equiv-final-slowtime
 .PHONY: signoff layouts
 signoff: build/grade1/grade1.tcl
@@ -420,18 +450,21 @@ signoff: build/grade1/grade1.tcl
 	{ signoff run signoff/rx_channel.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_rx_channel.log 2>&1; \
 	  echo $$? > build/signoff_rx_channel.status; } & \
 	$(MAKE) slowtime-gds || status=1; \
+	$(MAKE) $(ECO_DIR)/final.gds || status=1; \
 	wait; \
 	tail -n 3 build/signoff_rx_channel.log; \
 	[ "$$(cat build/signoff_rx_channel.status)" = 0 ] || status=1; \
 	signoff run signoff/slowtime.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/slowtime_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) $$check || status=1; \
 	done; \
 	$(MAKE) base-digests || status=1; \
 	exit $$status
 
-# Both layouts without sign-off. Each level is its own make, so that the top
-# reads the views that the partition's run wrote.
+# Both layouts and the change without sign-off. Each level is its own make, so
+# that the top reads the views that the partition's run wrote.
 layouts: build/grade1/grade1.tcl
 	$(MAKE) rx_channel-gds rx_channel-views
 	$(MAKE) slowtime-gds
+	$(MAKE) $(ECO_DIR)/final.gds
