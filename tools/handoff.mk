@@ -5,9 +5,9 @@
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
 
-HANDOFF_TOP_BUILD ?= build/slowtime
-HANDOFF_TOP_SIGNOFF ?= build/signoff/slowtime
-HANDOFF_TOP_EQUIV ?= build/equiv/final-slowtime
+HANDOFF_TOP_BUILD ?= build/slowtime_eco2
+HANDOFF_TOP_SIGNOFF ?= build/signoff/slowtime_eco2
+HANDOFF_TOP_EQUIV ?= build/equiv/final-slowtime_eco2
 HANDOFF_PARTITION_SIGNOFF ?= build/signoff/rx_channel
 HANDOFF_PARTITION_EQUIV ?= build/equiv/final-rx_channel
 HANDOFF_INPUTS = --top-build $(HANDOFF_TOP_BUILD) --top-signoff $(HANDOFF_TOP_SIGNOFF) --partition-signoff $(HANDOFF_PARTITION_SIGNOFF)
@@ -74,19 +74,20 @@ check-handoff:
 	if [ $$status -eq 0 ]; then echo "check-handoff: every check passed"; else echo "check-handoff: FAILED"; fi; \
 	exit $$status
 
-# ABSTRACT AGAINST RELEASE 1.2
-# Release 1.2's abstract is recorded by the digest of its pins, outline and
+# ABSTRACT AGAINST RELEASE 1.3
+# Release 1.3's abstract is recorded by the digest of its pins, outline and
 # blockages, which the new abstract must match. Antenna figures follow the
 # wiring inside and are left out. A reference abstract, where one is at hand,
 # is compared byte for byte as well and gives the first difference.
-HANDOFF_LEF_DIGEST ?= eco/abstract_1.2.sha256
+HANDOFF_LEF_RELEASE ?= 1.3
+HANDOFF_LEF_DIGEST ?= eco/abstract_$(HANDOFF_LEF_RELEASE).sha256
 HANDOFF_LEF_REFERENCE ?=
 
 check-handoff-lef:
 	@test -f $(HANDOFF_DIR)/lef/slowtime.lef || { echo "$(HANDOFF_DIR)/lef/slowtime.lef: no abstract, run make handoff"; false; }
 	status=0; \
 	python3 scripts/handoff/compare_lef.py --lef $(HANDOFF_DIR)/lef/slowtime.lef --geometry $(HANDOFF_LEF_DIGEST) \
-	    --label "$(HANDOFF_TOP_BUILD) against release 1.2" || status=1; \
+	    --label "$(HANDOFF_TOP_BUILD) against release $(HANDOFF_LEF_RELEASE)" || status=1; \
 	if [ -n "$(HANDOFF_LEF_REFERENCE)" ]; then \
 	    python3 scripts/handoff/compare_lef.py --lef $(HANDOFF_DIR)/lef/slowtime.lef --reference $(HANDOFF_LEF_REFERENCE) \
 	        --label "$(HANDOFF_TOP_BUILD) against $(HANDOFF_LEF_REFERENCE)" || status=1; \
