@@ -367,7 +367,7 @@ CHANNEL_ENABLE is the one exception, since a write can only clear its bits (see 
      - ID
      - RO
      - [31:8] 0x534C54, [7:0] revision
-     - 0x534C5433
+     - 0x534C5433 (1.3), 0x534C5434 (1.4)
      - identification (see `Revision`_)
    * - 0x01
      - CONTROL
@@ -449,10 +449,10 @@ CHANNEL_ENABLE is the one exception, since a write can only clear its bits (see 
      - {ch3, ch2, ch1, ch0}, 8-bit saturating counts of discarded cells
    * - 0x13
      - DROPPED
-     - RO
+     - RO (1.3), RO and cleared by a read (1.4)
      - [15:0]
      - 0
-     - detections dropped for a full buffer, saturating
+     - detections dropped for a full buffer, saturating at 0xFFFF (see `Dropped detections`_)
 
 STATUS[0] is 1 from a frame start until that frame's trailer is written.
 Clearing CONTROL.enable during a frame lets that frame finish, trailer included, and starts no further frame.
@@ -473,10 +473,41 @@ The low byte of ID is the revision of the mask set.
      - 1.2, the first with CHANNEL_ENABLE
    * - 0x33
      - 1.3, the production base
+   * - 0x34
+     - 1.4, metal-only change on the base, a read of DROPPED clears it
 
 Each later metal-only change on the base raises the revision by one.
 From release 1.3 every revision bit is driven by its own tie cell, with a tie cell of the other value beside it, so that a metal-only change flips a bit by moving one wire.
-Software can tell a block that has CHANNEL_ENABLE by a revision of 0x32 or more.
+Software can tell a block that has CHANNEL_ENABLE by a revision of 0x32 or more, and one whose reads clear DROPPED by 0x34 or more.
+
+Dropped detections
+~~~~~~~~~~~~~~~~~~
+
+DROPPED counts the detections that a frame drops because its record buffer already holds 255 (see :doc:`specification`, Combiner and detector).
+The count is 0 after a core reset, saturates at 0xFFFF, and a host reset leaves it.
+A write to DROPPED changes nothing in either release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - A read of DROPPED
+   * - 1.3
+     - returns the count since the core reset and leaves it
+   * - 1.4
+     - returns the count since the previous read and sets it to 0
+
+In release 1.4 the count is cleared in the core cycle in which the register port takes the value for the host, so no drop falls between the value read and the clear.
+A drop in that same cycle is counted after the clear, and the register then holds 1.
+Software therefore adds up the values that it reads, and the sum is exactly the number of drops.
+Two rules follow from the clear, and software must keep to them:
+
+* Every read clears the count, whoever makes it, a debugger's included, so only one agent should read DROPPED.
+* A read whose answer is lost to a host reset loses that count. Once the core has taken the request, the read completes there and clears the count while the host never sees the value (see `Host reset alone`_).
+
+Release 1.4 clears on a read rather than on a write of DROPPED (review finding MET-2).
+A read followed by a clearing write would lose every drop between the two accesses.
+The read's acknowledge and the write's request each cross a two-stage synchronizer at the 50 MHz host clock, so the two accesses are at least about 25 core cycles apart in the core, and in an overflow a detection can be dropped in every one of those cycles.
 
 Receiver enable
 ~~~~~~~~~~~~~~~
@@ -554,8 +585,10 @@ Requests that meet
      - the frame starts and runs to its trailer
    * - STATUS write of 1 to start_delayed in the cycle the flag sets
      - set wins, the flag stays 1
-   * - host read of FRAME_COUNT, TAG_ERRORS or DROPPED in the cycle it increments
+   * - host read of FRAME_COUNT or TAG_ERRORS in the cycle it increments, or of DROPPED in release 1.3
      - either the old or the new value, order free
+   * - host read of DROPPED in the cycle of a drop, release 1.4
+     - the read returns the count without that drop, and DROPPED holds 1 afterwards
    * - host read of STATUS in the cycle a bit changes
      - either the old or the new value, order free
    * - discarded cells in several channels in one cycle
@@ -597,7 +630,8 @@ After the reset the partitions wait for a chirp-0 broadcast, and the first frame
      - order free, with read data either the value read before the reset or the reset value, and the written register holding either the written value or its reset value (``reg_ack`` rises once)
 
 Every register that the access does not address holds its reset value after a core reset.
-No register has a read side effect and every write is idempotent, so an access that the core repeats after the reset leaves the same state as one run.
+Every write is idempotent, and the one read with a side effect, a read of DROPPED in release 1.4, clears a count that the core reset has cleared as well.
+An access that the core repeats after the reset therefore leaves the same state as one run.
 
 Host reset alone
 ~~~~~~~~~~~~~~~~
@@ -618,6 +652,7 @@ The core domain and any frame in flight are not affected, and CHANNEL_ENABLE kee
      - the access is taken again and acknowledged once
 
 No register other than the one addressed changes.
+In release 1.4 a read of DROPPED that the core has taken clears the count although its value never reaches the host, and a read that is taken again then returns only the drops since the first one.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~

@@ -13,6 +13,7 @@ Both resets fall 1 ns after time 0, rise again after 12 core cycles and fall a s
 The second pulse is there for runs from a random start state, where a synchronized reset can start low and a flop on a gated clock then sees no reset edge in the first pulse.
 No output is judged before the second pulse has acted.
 A run is chosen with ``+test=NAME`` and reads its case folder ``tests/cases/NAME/``.
+The bench expects release 1.3 unless it is built with ``RELEASE_1_4`` defined, and then release 1.4 (see `Release 1.4: DROPPED cleared by a read`_).
 
 We sample every output at the falling edge of its clock and use the sample at the next rising edge.
 The simulator may run a bench process before or after the design's flops at a shared edge, and sampling at the falling edge gives the same answer in both orders.
@@ -50,7 +51,7 @@ The scenes are synthesized from point targets, which carry the code of their chi
 Every seed is fixed, so a second run of ``python3 tests/gen_cases.py`` rewrites the files identically.
 CI runs ``python3 tests/gen_cases.py --check``, which generates the cases into a temporary folder and exits with 1 if any file in ``tests/cases`` is missing, extra or different.
 The check takes about 70 s, which is the time of a full generation.
-The cases take about 2.8 MB.
+The cases take about 3.8 MB.
 
 Each frame of a case lists the register writes made before it starts.
 The bench writes frame 0's settings before it sets CONTROL.enable and writes those of frame f + 1 while frame f is in its process phase, so every run also checks that a mid-frame write applies only from the next frame.
@@ -85,8 +86,9 @@ All runs use FRAME_GAP 16, so every frame start after the first waits for the pr
      - DR-5, DR-13
    * - ``+test=overflow``
      - A frame of more than 300 detections gives the first 255 records and a trailer with the overflow bit and the full count, then DROPPED and STATUS.overflow are read.
-       A second frame without overflow clears STATUS.overflow and leaves DROPPED.
-     - record buffer limit
+       A second frame without overflow clears STATUS.overflow and leaves DROPPED (release 1.3), or finds it cleared by the first read (release 1.4).
+       Three more frames read DROPPED while detections are dropped, write it, and lose a read of it to a host reset (see `Release 1.4: DROPPED cleared by a read`_).
+     - record buffer limit, MET-2
    * - ``+test=tags``
      - 260 stray cells before the first code broadcast in channel 3 (counter saturates at 255) and 3 in channel 2.
        Channels 0, 1 and 2 also get the tags (0,0) to (0,3) in order before that broadcast, which a waiting channel must discard as well.
@@ -866,6 +868,208 @@ Limits of these tests
 * The model's ID check compares with a constant of its own, and no injection breaks it.
 * The partition's sign-off runs the ten runs of release 1.1 through the top's testbench, so the two receiver-enable runs count only in the top's sign-off.
 * The sign-off runs were made on a working tree in which other files of the release were still changing. The comparison was made on a ``git archive`` of commit 0a99d5a as well, with the same result.
+
+Release 1.4: DROPPED cleared by a read
+--------------------------------------
+
+Release 1.4 changes the register file alone. Every read of DROPPED returns the count and clears it, and ID reads 0x534C5434 (see :doc:`interface`, Dropped detections).
+The RTL change is a patch that the build applies to a copy of ``rtl/``, and ``rtl/`` stays at release 1.3.
+One bench serves both releases.
+Built without a define it expects release 1.3 as before.
+Built with ``RELEASE_1_4`` defined it expects ID 0x534C5434, and its register model clears the expected DROPPED at every read of DROPPED that is acknowledged.
+Nothing else in the bench depends on the release, so every run runs under both, and release 1.4's design file gives the bench the define.
+
+The new cases are in the ``overflow`` run, which keeps its first two frames and their checks and gains three frames after them, so the top's design file still lists twelve runs.
+Of the existing reads of DROPPED, the one at the end of frame 1 expects 0 on release 1.4, because the read after frame 0 took frame 0's 84 drops.
+
+Cases
+~~~~~
+
+Frames 2 to 4 are built from full range bins.
+In a full range bin channel c holds 16 on-bin tones at the Doppler bins k = c mod 4 and nothing else, so its 16 CLEAN passes record one tone each and all 64 Doppler bins detect.
+Range bins 0 to 3 give 256 detections, so the last of them, Doppler bin 63 of range bin 3, is the first drop.
+Every later full range bin is then dropped whole, one detection a cycle for the 64 cycles of its scan.
+``tests/gen_cases.py`` checks on the model that exactly the listed range bins detect, in every Doppler bin, and the number of drops.
+With CLEAN_ITER 8 added to frame 2's writes in a local trial, so that each channel records only 8 tones, the check failed with ``frame 2: range bins other than (0, 1, 2, 3, 12, 13, 28, 29, 44, 45, 60, 61) detect, or not in every Doppler bin``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 10 50
+
+   * - Frame
+     - Full range bins
+     - Drops
+     - Used for
+   * - 2
+     - 0 to 3, 12, 13, 28, 29, 44, 45, 60, 61
+     - 513
+     - reads during the drops, a drop in the cycle of a read
+   * - 3
+     - 0 to 3, 33
+     - 65
+     - writes to DROPPED
+   * - 4
+     - 0 to 3, 33
+     - 65
+     - a read lost to a host reset
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Case
+     - Release 1.3
+     - Release 1.4
+   * - Reads back to back from the end of frame 2's ingest to its trailer, then once more
+     - each read returns the total since the core reset, and the last one the total that the trailers give
+     - the values read add up to frame 2's drops
+   * - Drops found by one read (its value on release 1.4, the rise since the previous read on release 1.3)
+     - never more than the core cycles since the previous read, and at least one read finds that many
+     - the same, which needs the drop in the previous read's own cycle to be counted after that read's clear
+   * - Writes of 0xFFFFFFFF and 0 to DROPPED after frame 3, then a read
+     - the total since the core reset
+     - frame 3's 65 drops
+   * - A read of DROPPED after frame 4 with a host reset 1 ns after ``reg_ack`` rises, before the host side samples it, then a read
+     - no acknowledge, then the total since the core reset
+     - no acknowledge, then 0
+   * - A read at saturation (0xFFFF)
+     - not covered
+     - not covered
+
+The bench cannot see ``record_dropped`` or the cycle in which the core takes a read, so it lines the reads up against the drops from the ports.
+Each request of frame 2's reads rises at an even ``host_clk`` edge, 40 ns or 5 core cycles apart, so every request meets ``core_clk`` in the same phase and the core takes two reads exactly as many core cycles apart as their requests rose, 20 here.
+The detector drops at most one detection a cycle (see :doc:`specification`, Combiner and detector), so a read finds at most 20 drops.
+A read finds 20 only if every cycle from the previous read's to its own, the previous read's included, had a drop.
+On release 1.4 that means the drop in the cycle of the previous read was counted after the clear, so the register held 1, and with that drop lost a read finds at most 19.
+The host reset case relies on the acknowledge crossing a two-stage synchronizer, so once ``reg_ack`` has risen the core has performed the read.
+
+Saturation is not covered, in either release.
+DROPPED reaches 0xFFFF only after 65,535 drops.
+A frame drops at most 3,841 detections (4,096 less 255), and only if every Doppler bin of every range bin detects, which takes all 16 CLEAN passes in every range bin.
+Such a frame takes about 68,000 core cycles (the workload's slowest frame, 62,761 cycles from last cell to trailer, and 5,120 cycles of ingest), and 18 of them are needed, about 1.2 million core cycles.
+The twelve runs take 1.6 million core cycles and 19.6 s to 21.3 s one after the other on a loaded machine (see Results), so the saturation would add about 15 s and bring them to about 36 s.
+Under the load in which release 1.3's bench, before these cases, took 25.3 s for its 1.5 million cycles, the total would be about 46 s, over the budget of 40 s.
+The run would also need 18 frames where the bench holds 16, so we left it out.
+The model's check ``dropped_register`` covers saturation in both releases.
+
+Model
+~~~~~
+
+``RegisterFile`` takes the release, ``"1.3"`` by default or ``"1.4"``, reads that release's ID and holds DROPPED.
+``drop()`` counts drops up to 0xFFFF, a write to DROPPED is ignored, and in release 1.4 ``read()`` of DROPPED returns the count and clears it, so a drop in the cycle of the read is ``read()`` followed by ``drop()``.
+The check ``dropped_register`` in ``python3 -m model.selftest`` runs both releases through reset, 300 drops, two writes, a read, a drop after the read, saturation and a core reset, and the injection makes release 1.4's read keep the count.
+The check ``channel_enable_register`` reads ID of the default release, 1.3.
+
+Faults
+~~~~~~
+
+``tests/faults/`` holds four patches that apply with ``patch -p1`` in the root of the patched copy (the folder that holds ``rtl/``), on top of release 1.4's RTL patch.
+We built the release 1.4 bench against a copy with each, and ran all twelve runs.
+Each fault failed the ``overflow`` run alone, and the other eleven runs passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Fault
+     - First mismatch in ``overflow``
+   * - ``dropped_clear_ignored``, a read does not clear
+     - DROPPED reads 0x54 at the end of frame 1, 0 expected, then every read of frame 2 finds more drops than cycles
+   * - ``dropped_same_cycle_lost``, a drop in the cycle of a read is lost
+     - the reads of frame 2 find 488 drops where the trailer gives 513, at most 19 by one read, and no read finds a drop in every cycle
+   * - ``dropped_wrong_address``, a read of TAG_ERRORS (0x12) clears
+     - read 407 of frame 2 finds 25 drops in 20 core cycles. The check at the end of frame 1 passes, because the read of TAG_ERRORS just before it clears the count
+   * - ``dropped_clear_on_write``, a write clears instead of a read
+     - as a read that does not clear
+
+The bench was also built both ways against the other release.
+The release 1.4 bench on release 1.3's RTL, and the release 1.3 bench on the patched RTL, each failed eight runs: the seven that read ID (``regs``, ``midframe``, ``resets``, ``reset_sweep``, ``review_cases``, ``channel_enable`` and ``channel_snapshot``) and ``overflow``, on DROPPED at the end of frame 1.
+The other four passed.
+
+Results
+~~~~~~~
+
+The runs were built as the sign-off builds its bench (Verilator 5.046 with ``--timing``, the kit's SRAM models with ``FUNCTIONAL``, a behavioural clock gate, ``--x-initial unique``) and run one after the other from the repository root with ``+period_ns=8``.
+Release 1.3 ran on ``rtl/`` without a define, release 1.4 on a copy of ``rtl/`` with release 1.4's RTL patch and ``-DRELEASE_1_4``.
+Every run of both releases ended with ``BENCH PASS``, and the eleven runs besides ``overflow`` took the same core cycles as in release 1.3's record.
+The times are two passes of each release, at a machine load of 7 to 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Core cycles
+     - Release 1.3 (s)
+     - Release 1.4 (s)
+   * - ``workload``
+     - 135,326
+     - 1.46, 2.37
+     - 2.30, 1.88
+   * - ``regs``
+     - 81,976
+     - 1.45, 1.43
+     - 0.84, 0.94
+   * - ``backpressure``
+     - 181,611
+     - 2.66, 2.20
+     - 2.50, 2.00
+   * - ``overflow``
+     - 185,751 (78,506 before)
+     - 2.14, 2.07
+     - 2.48, 2.45
+   * - ``tags``
+     - 68,931
+     - 0.94, 1.19
+     - 1.26, 1.32
+   * - ``midframe``
+     - 135,496
+     - 1.48, 1.75
+     - 1.49, 1.88
+   * - ``resets``
+     - 98,071
+     - 1.05, 1.47
+     - 1.57, 1.06
+   * - ``reset_sweep``
+     - 34,571
+     - 0.36, 0.59
+     - 0.51, 0.59
+   * - ``single_target``
+     - 94,471
+     - 1.05, 1.34
+     - 1.17, 1.45
+   * - ``review_cases``
+     - 168,206
+     - 1.91, 1.90
+     - 1.96, 2.08
+   * - ``channel_enable``
+     - 236,456
+     - 2.81, 2.92
+     - 2.98, 2.92
+   * - ``channel_snapshot``
+     - 182,084
+     - 2.28, 2.02
+     - 1.94, 1.78
+   * - all twelve
+     - 1,602,950
+     - 19.59, 21.25
+     - 21.01, 20.36
+
+Both releases print the same line for frame 2::
+
+    DROPPED read 1664 times through frame 2: 513 drops found, at most 20 by one read, 18 reads found a drop in every cycle since the previous read
+
+``signoff run signoff/slowtime.toml --only design,bench -j 4`` on release 1.3 with the new bench passed design 14 of 14 and bench 16 of 16 items, with the twelve runs taking 24.4 s (``rtl_simulation_s``) at a machine load of about 10.
+The model's checks (13) pass and each fails with its rule broken, and ``python3 tests/gen_cases.py --check`` finds every case file as generated.
+
+Limits of these tests
+~~~~~~~~~~~~~~~~~~~~~
+
+* Saturation at 0xFFFF is not covered at the ports in either release (see Cases).
+* The line-up of frame 2's reads assumes that two ``host_clk`` periods are a whole number of core periods, which holds at ``+period_ns=8`` (40 ns = 5 periods). At another core period the distance check could be off by one cycle.
+* A host reset before the core has taken a read of DROPPED may leave the read done once or not at all (see :doc:`interface`, Host reset alone). The bench checks only the reset after ``reg_ack`` has risen, where the outcome is certain.
+* The bench cannot tell a debugger's read from the host's, so "any read clears" is covered only as every read of the bench's own.
+* ``scripts/compare_fold.py`` holds for release 1.3's commit. Run on the current sources it fails with 218 differences, all of them in the files that this part changes or adds (the bench, the model, the generator, the ``overflow`` cases and ``tests/faults/``).
+* The ``overflow`` run now takes 185,751 core cycles instead of 78,506, which also lengthens the sign-off's gate-level runs of it.
 
 Limits
 ------

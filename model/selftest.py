@@ -219,6 +219,40 @@ def channel_enable_register(inject):
     return ok, f"reads {[hex(v) for v in seen]}, ID 0x{registers.read(0x00):08x}"
 
 
+@check("dropped_register")
+def dropped_register(inject):
+    """DROPPED saturates and ignores writes in both releases, and from release 1.4 every read clears it."""
+    patch = contextlib.nullcontext()
+    if inject:
+        original = sm.RegisterFile.read
+
+        def read_keeping(self, address):
+            kept = self.dropped
+            value = original(self, address)
+            self.dropped = kept
+            return value
+        patch = mock.patch.object(sm.RegisterFile, "read", read_keeping)
+    seen = {}
+    with patch:
+        for release in ("1.3", "1.4"):
+            registers = sm.RegisterFile(release)
+            values = [registers.read(0x13)]
+            registers.drop(300)
+            registers.write(0x13, 0xFFFFFFFF)
+            registers.write(0x13, 0)
+            values.append(registers.read(0x13))
+            registers.drop()
+            values.append(registers.read(0x13))
+            registers.drop(70000)
+            values.append(registers.read(0x13))
+            registers.drop(5)
+            registers.core_reset()
+            values.append(registers.read(0x13))
+            seen[release] = (values, registers.read(0x00))
+    expected = {"1.3": ([0, 300, 301, 0xFFFF, 0], 0x534C5433), "1.4": ([0, 300, 1, 0xFFFF, 0], 0x534C5434)}
+    return seen == expected, "; ".join(f"release {r}: reads {v}, ID 0x{i:08x}" for r, (v, i) in seen.items())
+
+
 @check("receiver_left_out")
 def receiver_left_out(inject):
     """ECO-1: a receiver left out adds to no sum and sets no mask bit, whether or not it sent its records."""

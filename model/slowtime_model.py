@@ -17,7 +17,8 @@ its peak interface sends them.
 
 process_frames() runs a sequence of frames with the code generator running on from frame to frame.
 RegisterFile holds the configuration registers as the host writes them, and its snapshot() is the
-Config of the frame that starts.
+Config of the frame that starts.  It also holds ID and DROPPED of release 1.3 or 1.4 (RegisterFile("1.4")),
+which differ in that a read of DROPPED clears it from release 1.4.
 process_channel() and detect_frame() return the intermediate values (store contents, shifts, floors,
 CLEAN passes, dropped count) for unit-level comparison.
 """
@@ -35,7 +36,8 @@ CHANNELS = 4
 RECORD_LIMIT = 255
 SUM_LIMIT = (1 << 18) - 1
 ALL_CHANNELS = (1 << CHANNELS) - 1
-ID_VALUE = 0x534C5433
+ID_VALUES = {"1.3": 0x534C5433, "1.4": 0x534C5434}
+DROPPED_LIMIT = 0xFFFF
 
 PeakRecord = namedtuple("PeakRecord", "end range_bin doppler mag floor")
 Target = namedtuple("Target", "range_bin doppler amplitude phase channels",
@@ -111,13 +113,26 @@ REGISTER_FIELDS = {
 
 
 class RegisterFile:
-    """Configuration registers as the host reads and writes them; the status registers are not modelled."""
+    """Configuration registers, ID and DROPPED as the host reads and writes them; STATUS, FRAME_COUNT and
+    TAG_ERRORS are not modelled.
 
-    def __init__(self):
+    DROPPED counts the detections dropped for a full record buffer and saturates at 0xFFFF.  In release
+    1.3 a read leaves it.  In release 1.4 every read returns the count and clears it, and a drop in the
+    cycle of the read is counted after the clear, which is read() followed by drop() here.
+    """
+
+    def __init__(self, release="1.3"):
+        if release not in ID_VALUES:
+            raise ValueError(f"release {release} is not one of {sorted(ID_VALUES)}")
+        self.release = release
         self.core_reset()
 
     def core_reset(self):
         self.config = Config()
+        self.dropped = 0
+
+    def drop(self, count=1):
+        self.dropped = min(self.dropped + count, DROPPED_LIMIT)
 
     def write(self, address, value):
         if address in REGISTER_FIELDS:
@@ -126,7 +141,12 @@ class RegisterFile:
 
     def read(self, address):
         if address == 0x00:
-            return ID_VALUE
+            return ID_VALUES[self.release]
+        if address == 0x13:
+            value = self.dropped
+            if self.release == "1.4":
+                self.dropped = 0
+            return value
         if address in REGISTER_FIELDS:
             name, mask = REGISTER_FIELDS[address]
             return getattr(self.config, name) & mask

@@ -285,11 +285,31 @@ def tune_threshold(frames, index, low, high):
     frames[index].writes.append(("det_threshold", threshold))
 
 
+FILL_BINS = (0, 1, 2, 3)                              # 256 detections, one more than the buffer holds
+BURST_BINS = (12, 13, 28, 29, 44, 45, 60, 61)         # drops in frame 2, which the bench reads meanwhile
+LATE_BINS = (33,)                                     # drops in frames 3 and 4
+
+
+def full_scene(range_bins, seed):
+    """Every Doppler bin of each range bin detects: channel c holds the 16 on-bin tones at k = c mod 4,
+    which its 16 CLEAN passes take one by one, so the detector drops one record a cycle for 64 cycles
+    once the buffer is full."""
+    rng = random.Random(seed)
+    targets = [Target(range_bin=r, doppler=k, amplitude=1500.0, phase=rng.uniform(0, 6.28), phase_step=0.0,
+                      channels=(k % sm.CHANNELS,))
+               for r in range_bins for k in range(sm.POINTS)]
+    return Scene(targets=targets)
+
+
 def overflow_frames():
+    full = [("floor_rank", 1), ("floor_min", 64), ("clean_mult", 0x10), ("det_threshold", 4)]
     frames = [Frame(scene=dense_scene(400, range(64), noise=60, per_bin=(3, 6)),
                     writes=[("chirp_period", 80), ("frame_gap", 16), ("clean_mult", 0x18), ("det_threshold", 4)]),
               Frame(scene=Scene(targets=[Target(33, 7, 5000.0)]),
-                    writes=[("clean_mult", 0x80), ("det_threshold", 0x80)])]
+                    writes=[("clean_mult", 0x80), ("det_threshold", 0x80)]),
+              Frame(scene=full_scene(FILL_BINS + BURST_BINS, 410), writes=full),
+              Frame(scene=full_scene(FILL_BINS + LATE_BINS, 411)),
+              Frame(scene=full_scene(FILL_BINS + LATE_BINS, 412))]
     return frames
 
 
@@ -297,6 +317,15 @@ def overflow_checks(results):
     require(count_of(results[0]["words"]) > 300, f"overflow frame has {count_of(results[0]['words'])} detections")
     require(len(results[0]["words"]) == 256, "overflow frame does not fill the buffer")
     require(count_of(results[1]["words"]) <= 255, "second overflow frame overflows")
+    for index, bins in ((2, FILL_BINS + BURST_BINS), (3, FILL_BINS + LATE_BINS), (4, FILL_BINS + LATE_BINS)):
+        result = results[index]
+        _, detections, dropped = sm.detect_frame(result["records"], result["config"], 0)
+        per_bin = {r: 0 for r in range(sm.RANGE_BINS)}
+        for word in detections:
+            per_bin[fields(word)[0]] += 1
+        require(all(per_bin[r] == (sm.POINTS if r in bins else 0) for r in per_bin),
+                f"frame {index}: range bins other than {bins} detect, or not in every Doppler bin")
+        require(dropped == len(bins) * sm.POINTS - sm.RECORD_LIMIT, f"frame {index} drops {dropped} detections")
 
 
 def tags_frames():
