@@ -294,6 +294,81 @@ def check_top_spacing(blocks):
     return problems
 
 
+def read_base(path, die, level):
+    """The base's layout, checked to be the same level and outline as the input."""
+    base = db.Layout()
+    try:
+        base.read(path)
+    except RuntimeError as error:
+        fail(f"cannot read {path}: {error}")
+    if len(base.top_cells()) != 1 or base.top_cell().name != level:
+        fail(f"{path}: top cells {', '.join(cell.name for cell in base.top_cells())}, not {level} alone")
+    if base.dbu != LAYOUT.dbu:
+        fail(f"{path}: database unit {base.dbu}, not {LAYOUT.dbu}")
+    index = base.find_layer(*BOUNDARY)
+    outlines = [] if index is None else [shape.bbox() for shape in base.top_cell().shapes(index).each()]
+    if outlines != [die]:
+        fail(f"{path}: outline {outlines} differs from the input's {die}")
+    return base
+
+
+def own_shapes(layout, cell, layer, datatype):
+    index = layout.find_layer(layer, datatype)
+    region = db.Region() if index is None else db.Region(cell.shapes(index))
+    region.merged_semantics = False
+    texts = set() if index is None else {shape.text.to_s() for shape in cell.shapes(index).each(db.Shapes.STexts)}
+    return region, texts
+
+
+def instance_keys(layout, cell):
+    keys = {}
+    for instance in cell.each_inst():
+        array = instance.cell_inst
+        key = (layout.cell(instance.cell_index).name, str(array.cplx_trans), str(array.a), str(array.b),
+               array.na, array.nb)
+        keys[key] = keys.get(key, 0) + 1
+    return keys
+
+
+def check_kept(base, kept):
+    """Shapes that a kept layer's fill keeps away from must be those of the base.
+
+    The kept fill was drawn against the base, so it can stand only where the
+    change left those shapes exactly as they were.
+    """
+    base_top = base.top_cell()
+    changed = {}
+    ours, theirs = instance_keys(LAYOUT, TOP), instance_keys(base, base_top)
+    for key in set(ours) | set(theirs):
+        difference = abs(ours.get(key, 0) - theirs.get(key, 0))
+        if difference:
+            changed[key[0]] = changed.get(key[0], 0) + difference
+
+    problems = []
+    for name in kept:
+        plan = PLANS[name]
+        layers = sorted({layer for layer, _ in plan["keepout"]} - {(plan["layer"], FILLER)})
+        for layer, datatype in layers:
+            region, texts = own_shapes(LAYOUT, TOP, layer, datatype)
+            base_region, base_texts = own_shapes(base, base_top, layer, datatype)
+            if (region.count() != base_region.count() or texts != base_texts
+                    or not region.not_in(base_region).is_empty() or not base_region.not_in(region).is_empty()):
+                problems.append(f"{name}: the top's own shapes on {layer}/{datatype} differ from the base's")
+        for cell_name, number in sorted(changed.items()):
+            for layout in (LAYOUT, base):
+                if not layout.has_cell(cell_name):
+                    continue
+                cell = layout.cell(cell_name)
+                hits = [f"{layer}/{datatype}" for layer, datatype in layers
+                        if layout.find_layer(layer, datatype) is not None
+                        and not cell.bbox(layout.find_layer(layer, datatype)).empty()]
+                if hits:
+                    problems.append(f"{name}: {number} instances of {cell_name} differ from the base's, "
+                                    f"with shapes on {', '.join(hits)}")
+                    break
+    return problems
+
+
 def main():
     global LAYOUT, TOP
     parser = argparse.ArgumentParser()
@@ -303,7 +378,11 @@ def main():
     parser.add_argument("--settings", help="default: flow/<level>/fill.toml")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--report")
+    parser.add_argument("--layers", help="comma-separated fill layers to draw again, with --keep-from")
+    parser.add_argument("--keep-from", help="filled GDS whose fill is kept on every layer not in --layers")
     args = parser.parse_args()
+    if bool(args.layers) != bool(args.keep_from):
+        fail("--layers and --keep-from go together")
     started = time.time()
 
     check_rules()
@@ -341,6 +420,46 @@ def main():
         PLANS[name] = plan
         plans.append(plan)
 
+    # KEPT FILL
+    # The base's fill of every layer not drawn again goes into the top before
+    # the tiles are filled, so that the drawn layers keep their distance from it.
+    kept = {}
+    if args.keep_from:
+        listed = [name.strip() for name in args.layers.split(",") if name.strip()]
+        unknown = sorted(set(listed) - set(settings["layers"]))
+        if unknown:
+            fail(f"--layers {', '.join(unknown)}: not among the fill layers of {settings_path}")
+        base = read_base(args.keep_from, die, args.level)
+        base_top = base.top_cell()
+        numbers = {FILLS[name]["layer"]: name for name in FILLS}
+        drawn = {FILLS[name]["layer"] for name in listed}
+        found = set()
+        for index in base.layer_indexes():
+            info = base.get_info(index)
+            if info.datatype == FILLER and base_top.shapes(index).size():
+                found.add(info.layer)
+        for name in settings["layers"]:
+            LAYOUT.layer(FILLS[name]["layer"], FILLER)
+            if name not in listed:
+                kept[name] = 0
+        for number in sorted(found - drawn):
+            if number not in numbers:
+                fail(f"{args.keep_from}: fill on layer {number}, which has no fill rules here")
+            name = numbers[number]
+            if name not in PLANS:
+                PLANS[name] = plan_layer(name, settings.get(name, dict(boxes=[], space=RULES[FILLS[name]["space"]])))
+            shapes = base_top.shapes(base.find_layer(number, FILLER))
+            TOP.shapes(LAYOUT.layer(number, FILLER)).insert(shapes)
+            kept[name] = shapes.size()
+        empty = [name for name, number in kept.items() if not number]
+        if empty:
+            fail(f"{args.keep_from} has no fill of {', '.join(empty)} in {base_top.name}")
+        problems = check_kept(base, kept)
+        if problems:
+            print("\n".join(problems))
+            fail("kept fill would stand against changed shapes; draw those layers again")
+        plans = [plan for plan in plans if plan["name"] in listed]
+
     # Tiles of every layer, filled in parallel and gathered in a fixed order
     tile_size = nm(settings.get("tile", 200.0))
     jobs = [(plan["name"], tile) for plan in plans for tile in tiles_of(die, tile_size)]
@@ -363,11 +482,20 @@ def main():
     options.select_cell(TOP.cell_index())
     LAYOUT.write(args.out, options)
 
+    # Kept layers are counted from the copied shapes, so the report covers every layer.
+    for name, number in kept.items():
+        shapes = TOP.shapes(LAYOUT.find_layer(FILLS[name]["layer"], FILLER))
+        counts[name] = (number, sum(shape.area() for shape in shapes.each()))
     die_area = die.area()
-    lines = [f"{'layer':10s} {'boxes':>8s} {'fill um2':>12s} {'fill %':>7s}"]
-    for plan in plans:
-        number, area = counts.get(plan["name"], (0, 0))
-        lines.append(f"{plan['name']:10s} {number:8d} {area * 1e-6:12.1f} {100.0 * area / die_area:7.2f}")
+    lines = [f"{'layer':10s} {'fill':6s} {'boxes':>8s} {'fill um2':>12s} {'fill %':>7s}"]
+    names = settings["layers"] + sorted(set(kept) - set(settings["layers"]))
+    for name in names:
+        number, area = counts.get(name, (0, 0))
+        source = "kept" if name in kept else "drawn"
+        lines.append(f"{name:10s} {source:6s} {number:8d} {area * 1e-6:12.1f} {100.0 * area / die_area:7.2f}")
+    if kept:
+        lines.append(f"drawn again: {', '.join(plan['name'] for plan in plans) or 'none'}")
+        lines.append(f"kept from {args.keep_from}: {', '.join(sorted(kept, key=list(FILLS).index))}")
     lines.append(f"{args.out}: {TOP.name}, {len(jobs)} tiles, {time.time() - started:.0f} s")
     text = "\n".join(lines + problems) + "\n"
     print(text, end="")
