@@ -1,3 +1,4 @@
+import math
 import os
 import re
 
@@ -35,7 +36,7 @@ def statements(text, section, path):
             yield statement
 
 
-def read_def(path):
+def read_def(path, wiring=False):
     with open(path) as handle:
         text = handle.read()
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
@@ -53,6 +54,7 @@ def read_def(path):
         components[name] = (master, int(x) / scale, int(y) / scale, orient, status)
 
     nets = {}
+    wired = set()
     connection = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
     for statement in statements(text, "NETS", path):
         if not statement.startswith("- "):
@@ -65,6 +67,10 @@ def read_def(path):
             raise Unreadable(f"{path}: unreadable connections of net {fields[0]}: {rest[:120]}")
         use = re.search(r"\+ USE (\w+)", " + " + tail)
         nets[fields[0]] = (pins, use.group(1) if use else "SIGNAL")
+        if re.search(r"\+ (ROUTED|FIXED|COVER|NOSHIELD) ", " + " + tail):
+            wired.add(fields[0])
+    if wiring:
+        return components, nets, wired
     return components, nets
 
 
@@ -87,3 +93,30 @@ def read_lef(path):
     if not masters:
         raise Unreadable(f"{path}: no macros")
     return masters
+
+
+def signal_pins(masters, master):
+    """Signal pins of a master as {pin: direction}."""
+    return {pin: direction for pin, (direction, use) in masters[master][2].items() if use not in ("POWER", "GROUND")}
+
+
+def two_input_gate(masters, master):
+    inputs = [pin for pin, direction in signal_pins(masters, master).items() if direction == "INPUT"]
+    return len(inputs) == 2 and not master.startswith("sg13g2_sdfrb")
+
+
+def block_centroids(components, masters, blocks):
+    """Mean cell centre of each block as [(block, x, y)], blocks without cells left out."""
+    centroids = []
+    for block in blocks:
+        points = [(x + masters[m][0] / 2, y + masters[m][1] / 2) for name, (m, x, y, _, _) in components.items()
+                  if name.startswith(block + ".") and m in masters]
+        if points:
+            centroids.append((block, sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)))
+    return centroids
+
+
+def in_bank(components, masters, name, centroids, reach):
+    master, x, y, _, _ = components[name]
+    x, y = x + masters[master][0] / 2, y + masters[master][1] / 2
+    return bool(centroids) and all(math.hypot(x - cx, y - cy) <= reach for _, cx, cy in centroids)
