@@ -275,11 +275,11 @@ CHECKS_ROOT ?= build/checks
 check-scan:
 	python3 scripts/scan_shift/run.py --netlist slowtime=$(TOP_BUILD)/final.v --build $(CHECKS_ROOT)/scan_shift
 
-check-fourstate:
+check-fourstate: $(TOP_SYNTH)
 	python3 scripts/fourstate/run.py --rtl-root slowtime=$(TOP_RTL_ROOT) --netlist slowtime=$(TOP_SYNTH) \
 	    --build $(CHECKS_ROOT)/fourstate
 
-check-tail:
+check-tail: $(ECO_DIR)/tree.stamp
 	python3 scripts/frame_tail/run.py --rtl-root $(TOP_RTL_ROOT) --build $(CHECKS_ROOT)/frame_tail
 
 # CONTINUOUS INTEGRATION

@@ -78,9 +78,12 @@ start_background() {
     ( step "$name" "$@" > "$log_dir/$name.result" 2>&1 ) &
     background+=("$name:$!")
 }
+eco_function() {
+    make eco-rtl && signoff_only slowtime_eco2 lock,design,bench,coverage,mutants,faults build/ci/signoff_slowtime_eco2_function
+}
 start_background slowtime_function signoff_only slowtime lock,design,bench,coverage,mutants build/ci/signoff_slowtime_function
 start_background rx_channel_function signoff_only rx_channel lock,design,bench,coverage,mutants build/ci/signoff_rx_channel_function
-start_background frame_tail make check-tail
+start_background slowtime_eco2_function eco_function
 
 # FLOW AT FULL SIZE
 step rx_channel_flow make rx_channel-route
@@ -91,15 +94,24 @@ step slowtime_flow make slowtime-route
 step slowtime_finish make build/slowtime/final.odb
 step flow_reports python3 scripts/check_flow_reports.py rx_channel slowtime
 
+# RELEASE 1.4 ON THE BASE
+# Both levels to filled GDS, whose digests must be release 1.3's, then the
+# change on the base top, its GDS against the base's layer by layer, and the
+# frozen base and equivalence of its sign-off.
+step base_gds make slowtime-gds
+step eco_stage make eco
+step eco_gds make build/slowtime_eco2/final.gds
+step eco_gds_comparison make check-eco-gds
+step eco_frozen signoff_only slowtime_eco2 frozen,equiv build/ci/signoff_slowtime_eco2_frozen
+start_background frame_tail make check-tail
+
 # SUPPLY CURRENT DENSITY
 # The sign-off command's IR runs write the supply currents into build/signoff,
-# where the top's run also finds the partition's power. The top's run reads
-# the partition's GDS, and the partition's run comes first. The chain runs
-# beside the checks below.
+# where the change's run also finds the partition's power. The partition's run
+# comes first. The chain runs beside the checks below.
 current_density_chain() {
-    make rx_channel-gds &&
-        signoff run signoff/rx_channel.toml --only ir -j "$jobs" &&
-        signoff run signoff/slowtime.toml --only ir -j "$jobs" &&
+    signoff run signoff/rx_channel.toml --only ir -j "$jobs" &&
+        signoff run signoff/slowtime_eco2.toml --only ir -j "$jobs" &&
         make check-current-density
 }
 start_background current_density current_density_chain
@@ -111,7 +123,7 @@ step slowtime_early signoff run signoff/slowtime.toml --early build/slowtime/pla
 # FLAT TIMING
 # The sign-off command extracts both levels, and the flat check links them.
 step rx_channel_parasitics signoff_only rx_channel parasitics build/ci/flat_inputs/rx_channel
-step slowtime_parasitics signoff_only slowtime parasitics build/ci/flat_inputs/slowtime
+step slowtime_parasitics signoff_only slowtime_eco2 parasitics build/ci/flat_inputs/slowtime_eco2
 step flat_timing listed flat_timing '^mode   corner' env FLAT_SIGNOFF=build/ci/flat_inputs make check-flat FLAT_ROOT=build/ci/flat_timing
 
 # EQUIVALENCE
