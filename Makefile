@@ -72,7 +72,7 @@ eco_edit = python3 scripts/eco/metal_edit.py --def $(ECO_DIR)/eco/connected.def 
 
 $(ECO_DIR)/final.odb: PNR_THREADS = $(ECO_THREADS)
 $(ECO_DIR)/final.odb: build/base_1.3.ok $(ECO_DIR)/spare_patch.txt $(ECO_STAGE) flow/lib/common.tcl flow/slowtime/setup.tcl
-	rm -rf $(ECO_DIR)/eco $(ECO_DIR)/reports $(ECO_DIR)/final.*
+	rm -rf $(ECO_DIR)/eco $(ECO_DIR)/reports $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v
 	mkdir -p $(ECO_DIR)/eco $(ECO_DIR)/reports
 	touch $(ECO_DIR)/eco/avoid.txt
 	round=1; while true; do \
@@ -252,7 +252,15 @@ build/slowtime/congestion.png: build/slowtime/placed.odb scripts/congestion_pict
 build/%/spares.png: build/%/final.odb scripts/layout_picture
 	PICTURE_HIGHLIGHT='spare_*' PICTURE_PIXELS=1200 scripts/layout_picture build/$*/final.def $@ $(if $(filter slowtime,$*),build/rx_channel/rx_channel.lef)
 
-pictures: build/rx_channel/spares.png build/rx_channel/placed.png build/slowtime/placed.png build/rx_channel/routed.png build/slowtime/routed.png
+# The register file's neighbourhood after the change of release 1.4, with the
+# spares that it uses and its new nets marked
+ECO_PICTURE_AREA := 2690 1290 3010 1394
+$(ECO_DIR)/change.png: $(ECO_DIR)/spares.csv scripts/layout_picture
+	PICTURE_HIGHLIGHT="$$(awk -F, '$$8 == "used" {print $$1}' $(ECO_DIR)/spares.csv | tr '\n' ' ')" \
+	PICTURE_AREA='$(ECO_PICTURE_AREA)' PICTURE_NETS='eco2_n*' PICTURE_PIXELS=1400 \
+	    scripts/layout_picture $(ECO_DIR)/final.def $@ build/rx_channel/rx_channel.lef
+
+pictures: $(ECO_DIR)/change.png build/rx_channel/spares.png build/rx_channel/placed.png build/slowtime/placed.png build/rx_channel/routed.png build/slowtime/routed.png
 
 # CHECKS
 # Every step runs, and the target fails if any did. The placed checks read the
