@@ -26,7 +26,6 @@ ECO_LAYERS := Metal1-Metal3
 ECO_CHANGEABLE := Metal1,Via1,Metal2,Via2,Metal3
 ECO_ROUNDS := 5
 ECO_THREADS := 8
-TRIAL_DIR := $(ECO_DIR)
 ECO_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef build/rx_channel/rx_channel.lef
 ECO_CELL_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(ECO_LEFS)
 ECO_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
@@ -122,7 +121,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include tools/flat.mk
 include tools/handoff.mk
-include tools/trial.mk
+include tools/eco.mk
 
 # GRADE 1 SET-UP
 build/grade1/grade1.tcl build/grade1/trunk_ndr.tcl &: scripts/grade1_setup.py
