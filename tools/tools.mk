@@ -110,6 +110,7 @@ EQUIV_FINAL_RTL_SLOWTIME = $(foreach folder,common generated rx_channel slowtime
 # between the registers in 1600 s, and without them it ends in seconds.
 # folder, level, netlist, sources, macro Liberty, extra ref options, clocks, resets, extra job lines, expected exit
 define equiv_final_job
+	test $(EQUIV_FINAL_WALL_S) -ge 900 || { echo "EQUIV_FINAL_WALL_S=$(EQUIV_FINAL_WALL_S): under 900 s eqcheck leaves out its reset-state pass and the top stays undecided"; false; }
 	test -s $(3) || { echo "$(3): no netlist"; false; }
 	ls $(4) > /dev/null || { echo "$(2): reference RTL missing"; false; }
 	rm -rf $(EQUIV_ROOT)/$(1)
