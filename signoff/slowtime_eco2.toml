@@ -120,6 +120,28 @@ sources.VSS = [
 ]
 
 
+# FAULTS OF THE CLEAR
+# Each patch goes onto the change's patched copy of rtl/ and must fail the bench.
+[[fault]]
+name = "dropped_clear_ignored"
+build = "patch -p1 -s -d build/slowtime_eco2/tree < tests/faults/dropped_clear_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name = "dropped_same_cycle_lost"
+build = "patch -p1 -s -d build/slowtime_eco2/tree < tests/faults/dropped_same_cycle_lost.patch"
+fails = "bench"
+
+[[fault]]
+name = "dropped_wrong_address"
+build = "patch -p1 -s -d build/slowtime_eco2/tree < tests/faults/dropped_wrong_address.patch"
+fails = "bench"
+
+[[fault]]
+name = "dropped_clear_on_write"
+build = "patch -p1 -s -d build/slowtime_eco2/tree < tests/faults/dropped_clear_on_write.patch"
+fails = "bench"
+
 # FROZEN TOP
 # Every cell of the base stays where it is, spares and fill included, and only
 # the wiring of the changeable layers may differ.
