@@ -367,6 +367,7 @@ The last two, on the frame tail and on the host side's exit from reset, took the
 * A host reset synchronizer whose first stage misses its reset lets the host side out one ``host_clk`` edge early.
   :doc:`interface` (First cycle after a reset) states that a request waiting at the rise of ``host_rst_n`` is taken at the fifth host edge and acknowledged at the eighth at the earliest, and a monitor now fails an earlier ``reg_ack``.
   The ``reset_sweep`` run catches the fault.
+  The host resets of ``reset_sweep`` at offset 0 rise in the same time step as a ``host_clk`` edge, and the monitor counts that edge as the first whichever process the simulator runs first, because the synchronizer may take the release there.
 
 The three survivors of the full draw change nothing that :doc:`interface` and :doc:`top_units` let a testbench see at the ports.
 
