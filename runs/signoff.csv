@@ -52,3 +52,21 @@ slowtime_eco1,setup_slack_ns,0.434256
 slowtime_eco1,synth_cells,11973
 slowtime_eco1,timed_endpoints,22580
 slowtime_eco1,wire_length_um,1.69439e+06
+slowtime_eco2,bench_frame_cycles,62761
+slowtime_eco2,bench_frame_cycles_all_receivers,62762
+slowtime_eco2,bench_frame_cycles_receiver_left_out,62753
+slowtime_eco2,bench_frame_tail_cycles,92
+slowtime_eco2,bench_lanes,2
+slowtime_eco2,cell_area_um2,410033
+slowtime_eco2,core_area_um2,6.93817e+06
+slowtime_eco2,die_area_um2,6.93817e+06
+slowtime_eco2,excepted_endpoints,888
+slowtime_eco2,exceptions,10
+slowtime_eco2,hold_slack_ns,0.075271
+slowtime_eco2,max_delays_ns,8
+slowtime_eco2,period_ns,8
+slowtime_eco2,power_mw,79.7649
+slowtime_eco2,setup_slack_ns,0.213468
+slowtime_eco2,synth_cells,11979
+slowtime_eco2,timed_endpoints,22580
+slowtime_eco2,wire_length_um,1.71462e+06
