@@ -96,7 +96,7 @@ foreach inst [$block getInsts] {
 if {[dict size $spare_census] == 0} {
     fail "no instance named $spare_prefix* in $stage_input"
 }
-puts "trial: spares in the base, by master: $spare_census"
+puts "eco: spares in the base, by master: $spare_census"
 
 # PATCH
 # Lines: base SYMBOL {INST PIN}..., gate NAME FUNCTION {PIN NET}... {OUTPUT NET},
