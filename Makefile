@@ -256,7 +256,7 @@ build/%/spares.png: build/%/final.odb scripts/layout_picture
 ECO_PICTURE_AREA := 2690 1290 3010 1394
 $(ECO_DIR)/change.png: $(ECO_DIR)/spares.csv scripts/layout_picture
 	PICTURE_HIGHLIGHT="$$(awk -F, '$$8 == "used" {print $$1}' $(ECO_DIR)/spares.csv | tr '\n' ' ')" \
-	PICTURE_AREA='$(ECO_PICTURE_AREA)' PICTURE_NETS='eco2_n*' PICTURE_PIXELS=1400 \
+	PICTURE_AREA='$(ECO_PICTURE_AREA)' PICTURE_NETS='eco2_n*' PICTURE_PIXELS=1000 \
 	    scripts/layout_picture $(ECO_DIR)/final.def $@ build/rx_channel/rx_channel.lef
 
 pictures: $(ECO_DIR)/change.png build/rx_channel/spares.png build/rx_channel/placed.png build/slowtime/placed.png build/rx_channel/routed.png build/slowtime/routed.png
@@ -276,7 +276,7 @@ check-floorplan: build/rx_channel/placed.odb build/rx_channel/final.odb build/sl
 # OWN CHECKS
 # The scan and four-state checks fail when a netlist they need is missing, rather than building it.
 # The top's netlists and RTL come from the ECO, the partition's from its own build and rtl/.
-.PHONY: check-scan check-fourstate check-tail
+.PHONY: check-scan check-fourstate check-tail check-saturation
 CHECKS_ROOT ?= build/checks
 
 check-scan:
@@ -288,6 +288,67 @@ check-fourstate: $(TOP_SYNTH)
 
 check-tail: $(ECO_DIR)/tree.stamp
 	python3 scripts/frame_tail/run.py --rtl-root $(TOP_RTL_ROOT) --build $(CHECKS_ROOT)/frame_tail
+
+# DROPPED AT SATURATION
+# The bench's saturation run, which is not among the sign-off's runs because it would take most of their
+# time budget, on release 1.3's RTL and on release 1.4's patched copy. Each is built as the sign-off
+# builds its bench, with the kit's SRAM models and behavioural clock gate and tie cells. The two builds
+# run side by side, since most of each is one long file, and the runs one after the other.
+SATURATION_DIR := $(CHECKS_ROOT)/saturation
+SATURATION_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SATURATION_MODELS := $(SATURATION_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(SATURATION_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+    $(SATURATION_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SATURATION_DIR)/cells.sv
+SATURATION_BUILD := --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --prefix Vbench --top-module slowtime_tb \
+    -o bench --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000
+SATURATION_JOBS := 2
+SATURATION_SECONDS := 300
+
+check-saturation: $(ECO_DIR)/tree.stamp
+	rm -rf $(SATURATION_DIR)
+	mkdir -p $(SATURATION_DIR)
+	printf '%s\n' \
+	    "module sg13g2_slgcp_1 (output wire GCLK, input wire CLK, input wire GATE, input wire SCE);" \
+	    "    logic enable;" \
+	    "    always_latch if (!CLK) enable = GATE | SCE;" \
+	    "    assign GCLK = CLK & enable;" \
+	    "endmodule" \
+	    "module sg13g2_tiehi (output wire L_HI);" \
+	    "    assign L_HI = 1'b1;" \
+	    "endmodule" \
+	    "module sg13g2_tielo (output wire L_LO);" \
+	    "    assign L_LO = 1'b0;" \
+	    "endmodule" > $(SATURATION_DIR)/cells.sv
+	for release in 1.3 1.4; do \
+	    rtl=rtl; defines=; \
+	    [ $$release = 1.4 ] && { rtl=$(ECO_DIR)/tree/rtl; defines=-DRELEASE_1_4; }; \
+	    out=$(SATURATION_DIR)/release_$$release; \
+	    mkdir -p $$out; \
+	    ( { verilator $(SATURATION_BUILD) $$defines --Mdir $$out/obj -Itb -I$$rtl/common -I$$rtl/generated \
+	            -I$$rtl/rx_channel -I$$rtl/slowtime $(SATURATION_MODELS) $$rtl/*/*.sv tb/slowtime_tb_pkg.sv tb/slowtime_tb.sv && \
+	        $(MAKE) -s -C $$out/obj -f Vbench.mk -j $(SATURATION_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=; } \
+	        > $$out/build.log 2>&1; echo $$? > $$out/build.status ) & \
+	done; \
+	wait
+	status=0; \
+	for release in 1.3 1.4; do \
+	    out=$(SATURATION_DIR)/release_$$release; \
+	    if [ "$$(cat $$out/build.status)" != 0 ]; then \
+	        tail -n 20 $$out/build.log; \
+	        echo "release $$release: FAIL, the bench did not build (see $$out/build.log)"; \
+	        status=1; continue; \
+	    fi; \
+	    timeout $(SATURATION_SECONDS) $$out/obj/bench +verilator+seed+1 +test=saturation +period_ns=8 > $$out/run.log 2>&1; \
+	    code=$$?; \
+	    grep -E 'DROPPED read|saturation:|ERROR|cycles from its start|walltime' $$out/run.log; \
+	    if [ $$code -eq 0 ] && [ "$$(grep -v '^- ' $$out/run.log | grep . | tail -n 1)" = "BENCH PASS" ]; then \
+	        echo "release $$release: PASS"; \
+	    else \
+	        echo "release $$release: FAIL, exit $$code (see $$out/run.log)"; \
+	        status=1; \
+	    fi; \
+	done; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
@@ -449,7 +510,7 @@ check-base:
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := check-floorplan check-spares check-eco-gds check-current-density check-scan check-fourstate check-tail \
-    trunk-report check-flat equiv-final-rx_channel equiv-final-slowtime
+    trunk-report check-flat equiv-final-rx_channel equiv-final-slowtime check-saturation
 .PHONY: signoff layouts
 signoff: build/grade1/grade1.tcl
 	$(MAKE) rx_channel-gds rx_channel-views

@@ -51,7 +51,7 @@ The scenes are synthesized from point targets, which carry the code of their chi
 Every seed is fixed, so a second run of ``python3 tests/gen_cases.py`` rewrites the files identically.
 CI runs ``python3 tests/gen_cases.py --check``, which generates the cases into a temporary folder and exits with 1 if any file in ``tests/cases`` is missing, extra or different.
 The check takes about 70 s, which is the time of a full generation.
-The cases take about 3.8 MB.
+The cases take about 3.9 MB.
 
 Each frame of a case lists the register writes made before it starts.
 The bench writes frame 0's settings before it sets CONTROL.enable and writes those of frame f + 1 while frame f is in its process phase, so every run also checks that a mid-frame write applies only from the next frame.
@@ -933,9 +933,9 @@ With CLEAN_ITER 8 added to frame 2's writes in a local trial, so that each chann
    * - A read of DROPPED after frame 4 with a host reset 1 ns after ``reg_ack`` rises, before the host side samples it, then a read
      - no acknowledge, then the total since the core reset
      - no acknowledge, then 0
-   * - A read at saturation (0xFFFF)
-     - not covered
-     - not covered
+   * - A read at saturation (0xFFFF), see `Saturation`_
+     - 0xFFFF, and every later read 0xFFFF
+     - 0xFFFF in the cycle of a drop, then the drops since, starting with 1 for that drop
 
 The bench cannot see ``record_dropped`` or the cycle in which the core takes a read, so it lines the reads up against the drops from the ports.
 Each request of frame 2's reads rises at an even ``host_clk`` edge, 40 ns or 5 core cycles apart, so every request meets ``core_clk`` in the same phase and the core takes two reads exactly as many core cycles apart as their requests rose, 20 here.
@@ -944,14 +944,52 @@ A read finds 20 only if every cycle from the previous read's to its own, the pre
 On release 1.4 that means the drop in the cycle of the previous read was counted after the clear, so the register held 1, and with that drop lost a read finds at most 19.
 The host reset case relies on the acknowledge crossing a two-stage synchronizer, so once ``reg_ack`` has risen the core has performed the read.
 
-Saturation is not covered, in either release.
+Saturation
+~~~~~~~~~~
+
 DROPPED reaches 0xFFFF only after 65,535 drops.
-A frame drops at most 3,841 detections (4,096 less 255), and only if every Doppler bin of every range bin detects, which takes all 16 CLEAN passes in every range bin.
-Such a frame takes about 68,000 core cycles (the workload's slowest frame, 62,761 cycles from last cell to trailer, and 5,120 cycles of ingest), and 18 of them are needed, about 1.2 million core cycles.
-The twelve runs take 1.6 million core cycles and 19.6 s to 21.3 s one after the other on a loaded machine (see Results), so the saturation would add about 15 s and bring them to about 36 s.
-Under the load in which release 1.3's bench, before these cases, took 25.3 s for its 1.5 million cycles, the total would be about 46 s, over the budget of 40 s.
-The run would also need 18 frames where the bench holds 16, so we left it out.
-The model's check ``dropped_register`` covers saturation in both releases.
+A frame drops at most 3,841 detections (4,096 less 255), and only if every Doppler bin of every range bin detects.
+Eighteen such frames are needed, and the twelve sign-off runs would then go from 1.6 to about 3 million core cycles, too long for the budget of 40 s.
+The case therefore has a run of its own, ``+test=saturation``, which ``make check-saturation`` runs on both releases (see Saturation results).
+
+The case ``saturation`` holds a single frame in which all 64 range bins are full, with the settings of frame 2 of ``overflow`` and a CODE_SEED write.
+Its manifest asks for 20 copies (``copies 20``), and the bench runs the frame 20 times from the one cell file, writing the frame's settings again before each copy.
+The CODE_SEED write reloads the LFSR at every frame start, so every copy takes the same codes and gives the same words, with the frame number of its trailer counting up.
+``tests/gen_cases.py`` checks on the model that every range bin detects in every Doppler bin, that a second copy gives the same codes and words, and that the 18 copies between the first and the last reach 0xFFFF in the last of them (17 give 65,297 drops, 18 give 69,138).
+The bench now holds 20 frames instead of 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Frames
+     - What the bench does
+     - Expected
+   * - 0
+     - reads DROPPED back to back through the frame's drops, as in frame 2 of ``overflow``, and keeps the core cycle of every request from the frame's start
+     - the reads add up to 3,841, and 132 of them find a drop in every cycle since the previous read
+   * - 1 to 18
+     - no read of DROPPED
+     - the trailers give 0xFFFF or more drops since the last read
+   * - 19, ingest
+     - writes 0xFFFFFFFF and 0 to DROPPED
+     - nothing changes
+   * - 19, process phase
+     - one read in the cycle of a drop, then reads back to back until the trailer, and once more
+     - release 1.3: every read 0xFFFF. Release 1.4: the first read 0xFFFF, the second exactly the core cycles since the first, and the later ones add up to the rest of the frame's drops
+
+Every copy takes the same core cycles from its start to its trailer (68,134), so frame 0's reads show where the drops of frame 19 fall.
+The read at saturation goes out 12 cycles before the middle one of three reads of frame 0 in a row, of which the last two found a drop in every cycle since the read before.
+Requests rise only at even ``host_clk`` edges, every 5 core cycles, so the read is taken 8 to 12 cycles into those 40 cycles of drops, and the read after it is taken 20 cycles later, still inside them.
+The bench checks afterwards that both requests lay inside that stretch.
+On release 1.4 the second read then finds 20 drops only if the drop in the cycle of the read at saturation was counted after the clear, so the register held 1.
+The drops of frame 19 before the read at saturation are known from frame 0's reads (14 in the run below), so the reads after it must find the other 3,827.
+
+The bench makes each kind of register access of this run in one place, and loads the case for every run in one place.
+Every task call is inlined into the coroutine of the main block, and with a call per site that function grew from 125,000 to 156,000 lines of C++, whose compile went from about 25 s to about 4 minutes.
+With the changes it has 120,000 lines.
+
+The model's check ``dropped_register`` covers saturation in both releases as well.
 
 Model
 ~~~~~
@@ -1062,10 +1100,60 @@ Both releases print the same line for frame 2::
 ``signoff run signoff/slowtime.toml --only design,bench -j 4`` on release 1.3 with the new bench passed design 14 of 14 and bench 16 of 16 items, with the twelve runs taking 24.4 s (``rtl_simulation_s``) at a machine load of about 10.
 The model's checks (13) pass and each fails with its rule broken, and ``python3 tests/gen_cases.py --check`` finds every case file as generated.
 
+Saturation results
+~~~~~~~~~~~~~~~~~~
+
+``make check-saturation`` builds the bench twice into ``build/checks/saturation/``, as the sign-off builds its bench (Verilator 5.046 with ``--timing``, ``--x-initial unique``, the kit's SRAM models with ``FUNCTIONAL``, and behavioural models of the clock gate and tie cells).
+Release 1.3 is built on ``rtl/`` without a define, release 1.4 on the patched copy with ``-DRELEASE_1_4``.
+Both builds run side by side with two compile jobs each, and then each bench runs ``+test=saturation +period_ns=8``.
+The target fails unless both runs exit with 0 and end with ``BENCH PASS``, and a build that fails or a run over 300 s fails it too.
+The watchdog of the run is 2,000,000 core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Core cycles
+     - Run (s)
+     - Result
+   * - 1.3
+     - 1,357,081
+     - 11.77
+     - pass, every read 0xFFFF
+   * - 1.4
+     - 1,357,081
+     - 12.60
+     - pass, 0xFFFF, then 20, and 3,827 drops in all after the read at saturation
+
+The times are Verilator's wall time of each run, at a machine load of about 1.5, and earlier runs of the same benches took 10.6 s to 13.2 s.
+The whole target took 2 minutes 46 s, most of it in compiling the main block's coroutine.
+Both runs printed::
+
+    DROPPED read 3142 times through frame 0: 3841 drops found, at most 20 by one read, 132 reads found a drop in every cycle since the previous read
+    DROPPED read at saturation 10053 cycles from the start of frame 19, after 14 of its drops, then 2905 times
+
+With the changed bench, ``signoff run signoff/slowtime.toml --only bench -j 4`` passed 16 of 16 items, and each of the twelve runs took exactly the core cycles of the Results table above (``rtl_simulation_s`` 16.0 s, against 19.6 s for the bench before the change at a higher load).
+``signoff run signoff/slowtime_eco2.toml --only bench,coverage -j 4`` passed bench 16 of 16 and coverage 3 of 3 items, with ``rtl_simulation_s`` 16.2 s and line coverage of 96.9%.
+
+To see the target fail, we ran it with ``ECO_DIR`` pointing at copies of the patched tree with one fault each.
+Release 1.3's run passed both times and release 1.4's failed, so the target exited with 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Fault
+     - First mismatch in ``saturation``
+   * - ``dropped_clear_ignored``, a read does not clear
+     - ``read 237 of DROPPED found 22 drops in 20 core cycles`` in frame 0, and no read finds a drop in every cycle, so the read at saturation has nothing to line up with (2,909 errors)
+   * - a count that wraps instead of saturating
+     - ``DROPPED reads 0x00000e20 at saturation, expected 0x0000ffff``, which is 69,138 + 14 drops modulo 65,536
+
 Limits of these tests
 ~~~~~~~~~~~~~~~~~~~~~
 
-* Saturation at 0xFFFF is not covered at the ports in either release (see Cases).
+* Saturation at 0xFFFF is covered by ``make check-saturation`` only, not by the sign-off runs (see Saturation).
+* The read at saturation relies on every copy of the saturation frame taking the same core cycles. A change that moves the drops of the last copy against those of frame 0 fails the run on its alignment check rather than on a wrong value.
 * The line-up of frame 2's reads assumes that two ``host_clk`` periods are a whole number of core periods, which holds at ``+period_ns=8`` (40 ns = 5 periods). At another core period the distance check could be off by one cycle.
 * A host reset before the core has taken a read of DROPPED may leave the read done once or not at all (see :doc:`interface`, Host reset alone). The bench checks only the reset after ``reg_ack`` has risen, where the outcome is certain.
 * The bench cannot tell a debugger's read from the host's, so "any read clears" is covered only as every read of the bench's own.

@@ -62,6 +62,7 @@ slowtime_eco2,core_area_um2,6.93817e+06
 slowtime_eco2,die_area_um2,6.93817e+06
 slowtime_eco2,excepted_endpoints,888
 slowtime_eco2,exceptions,10
+slowtime_eco2,frame_cycles_lanes,125522
 slowtime_eco2,hold_slack_ns,0.075271
 slowtime_eco2,max_delays_ns,8
 slowtime_eco2,period_ns,8

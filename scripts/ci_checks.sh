@@ -104,6 +104,7 @@ step eco_gds make build/slowtime_eco2/final.gds
 step eco_gds_comparison make check-eco-gds
 step eco_frozen signoff_only slowtime_eco2 frozen,equiv build/ci/signoff_slowtime_eco2_frozen
 start_background frame_tail make check-tail
+start_background dropped_saturation make check-saturation
 
 # SUPPLY CURRENT DENSITY
 # The sign-off command's IR runs write the supply currents into build/signoff,

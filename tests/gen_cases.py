@@ -72,6 +72,7 @@ class Frame:
     after_reset: bool = False
     aborted: bool = False
     repeats: list = dataclasses.field(default_factory=list)  # (channel, chirp, bin, I, Q) sent behind that cell
+    copies: int = 1               # frames that the bench runs from this one, each with its writes
 
 
 class CaseError(Exception):
@@ -301,8 +302,11 @@ def full_scene(range_bins, seed):
     return Scene(targets=targets)
 
 
+FULL_SETTINGS = [("floor_rank", 1), ("floor_min", 64), ("clean_mult", 0x10), ("det_threshold", 4)]
+
+
 def overflow_frames():
-    full = [("floor_rank", 1), ("floor_min", 64), ("clean_mult", 0x10), ("det_threshold", 4)]
+    full = list(FULL_SETTINGS)
     frames = [Frame(scene=dense_scene(400, range(64), noise=60, per_bin=(3, 6)),
                     writes=[("chirp_period", 80), ("frame_gap", 16), ("clean_mult", 0x18), ("det_threshold", 4)]),
               Frame(scene=Scene(targets=[Target(33, 7, 5000.0)]),
@@ -318,14 +322,45 @@ def overflow_checks(results):
     require(len(results[0]["words"]) == 256, "overflow frame does not fill the buffer")
     require(count_of(results[1]["words"]) <= 255, "second overflow frame overflows")
     for index, bins in ((2, FILL_BINS + BURST_BINS), (3, FILL_BINS + LATE_BINS), (4, FILL_BINS + LATE_BINS)):
-        result = results[index]
-        _, detections, dropped = sm.detect_frame(result["records"], result["config"], 0)
-        per_bin = {r: 0 for r in range(sm.RANGE_BINS)}
-        for word in detections:
-            per_bin[fields(word)[0]] += 1
-        require(all(per_bin[r] == (sm.POINTS if r in bins else 0) for r in per_bin),
-                f"frame {index}: range bins other than {bins} detect, or not in every Doppler bin")
-        require(dropped == len(bins) * sm.POINTS - sm.RECORD_LIMIT, f"frame {index} drops {dropped} detections")
+        require_full_bins(results[index], index, bins)
+
+
+def require_full_bins(result, index, bins):
+    _, detections, dropped = sm.detect_frame(result["records"], result["config"], 0)
+    per_bin = {r: 0 for r in range(sm.RANGE_BINS)}
+    for word in detections:
+        per_bin[fields(word)[0]] += 1
+    require(all(per_bin[r] == (sm.POINTS if r in bins else 0) for r in per_bin),
+            f"frame {index}: range bins other than {bins} detect, or not in every Doppler bin")
+    require(dropped == len(bins) * sm.POINTS - sm.RECORD_LIMIT, f"frame {index} drops {dropped} detections")
+
+
+# DROPPED AT SATURATION
+# The bench runs this case's one frame SATURATION_FRAMES times with the same writes. Their CODE_SEED
+# write reloads the LFSR at every frame start, so every copy takes the same codes and gives the same
+# words but for the frame number in its trailer. The first copy ends with a read, which clears DROPPED
+# on release 1.4, and the last holds the reads at saturation, so the copies between them must reach it.
+SATURATION_FRAMES = 20
+DROPPED_LIMIT = 0xFFFF
+
+
+def saturation_frames():
+    writes = TIMING + [("code_seed", 0x5A7D0013)] + FULL_SETTINGS
+    return [Frame(scene=full_scene(range(sm.RANGE_BINS), 413), writes=writes, copies=SATURATION_FRAMES)]
+
+
+def saturation_checks(results):
+    result = results[0]
+    bins = tuple(range(sm.RANGE_BINS))
+    require_full_bins(result, 0, bins)
+    again = run_frames(saturation_frames() * 2)[1]
+    require(again["codes"] == result["codes"], "the repeated frame takes other codes")
+    require(again["words"][:-1] == result["words"][:-1] and again["words"][-1] == result["words"][-1] + (1 << 16),
+            "the repeated frame gives other words")
+    dropped = count_of(result["words"]) - sm.RECORD_LIMIT
+    counted = SATURATION_FRAMES - 2
+    require((counted - 1) * dropped < DROPPED_LIMIT <= counted * dropped,
+            f"{counted} frames of {dropped} drops do not reach 0x{DROPPED_LIMIT:X} in their last frame")
 
 
 def tags_frames():
@@ -626,6 +661,7 @@ RUNS = {
     "review_cases": (review_frames, review_checks),
     "channel_enable": (channel_enable_frames, channel_enable_checks),
     "channel_snapshot": (channel_snapshot_frames, channel_snapshot_checks),
+    "saturation": (saturation_frames, saturation_checks),
 }
 
 
@@ -655,6 +691,8 @@ def write_run(cases, name, frames, results):
     lines = [f"frames {len(frames)}"]
     for index, (frame, result) in enumerate(zip(frames, results)):
         lines.append(f"frame {index}")
+        if frame.copies > 1:
+            lines.append(f"copies {frame.copies}")
         for setting, value in frame.writes:
             lines.append(f"write {ADDRESS[setting]:02x} {value & 0xFFFFFFFF:08x}")
         for token, writes in (("early", frame.early_writes), ("late", frame.late_writes)):
@@ -701,6 +739,9 @@ CHANNEL sends nothing more until a core reset, and ``early INDEX VALUE`` or ``la
 write that the bench lands in the core cycle before the frame's start or in the cycle of the start. A late
 write applies from the next frame. ``receivers MASK`` (hexadecimal) gives the frame's CHANNEL_ENABLE
 snapshot where it is not 0xF.
+
+``copies N`` makes the bench run a frame N times in a row, each time with its writes and cells. Only the
+frame number in the trailer changes from one copy to the next.
 """
 
 
