@@ -266,3 +266,34 @@ The reviewer also checked and found holding the partition's utilization with the
      - medium
      - Spare gates and ties are marked dont_touch at insertion and spare flops only after the tree is built. The spare flops' clock pins are tied low, so they are not sinks.
      - the tree stage builds at both levels with the spares in and keeps the sink counts, and the spare check passes on both routed layouts (runs/spares_1.rst)
+
+Release 1.4: DROPPED cleared by a read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan's section on release 1.4, a metal-only change on the base of release 1.3, was given with the requirements and the released base to one reviewer who had no part in it, and gave MET-1 to MET-3.
+The reviewer also checked and found holding the next state with the clear's priority over a drop and saturation, the register port's crossing, scan shift with the spares off the chains, revision bits 0 to 2, the transition and fan-out of the new nets, hold at the D pins, the top's worst path untouched, the Metal2 density margin, antenna on short lower-layer nets, the abstract's obstructions, the frozen keep list and the zero cell goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - MET-1
+     - About 40 base nets gain or lose a pin. Held whole, their wires still land on pins that now belong to other nets; rerouted whole, their Metal4 shapes change a reused mask and the rerouted-net goal fails.
+     - high
+     - Each touched net is edited in place: shapes on Metal1 to Metal3 that touch a leaving pin go with the dead branch that led to them, new branches are drawn on Metal1 to Metal3 from the net's nearest wire or its driver, and every other shape is kept, with every untouched net held as special wiring while the router works. A routed trial on the released base gives the changed layers and the rerouted-net goal. The tie nets of the three used spare clusters, which lie wholly on Metal1 to Metal3, are routed again whole, because cut in place they left violations at the spares' pins in four rounds out of four.
+     - routed trial: 81 nets rerouted (38 new, 43 edited), Metal1 to Metal3 and Via1 to Via2 only, no dangling piece (runs/metal_change_1.rst); the GDS comparison with the base, LVS and the frozen check pass on the release run (runs/whole_signoff_6.rst)
+   * - MET-2
+     - A clear on a write loses every drop between the read and the write, at least about 25 core cycles in which ``record_dropped`` can be high in every cycle, and the drop in the write's own cycle.
+     - medium
+     - A read of DROPPED clears the counter in the core cycle in which the register port takes its value, and a drop in that cycle leaves 1 (one MUX2 on bit 0).
+     - ``+test=overflow``: reads through a burst of 513 drops sum to 513, a read that finds 20 drops in 20 cycles shows the drop in the read's cycle counted, writes change nothing, a read lost to a host reset loses its count; the four faults of the clear fail the bench (doc/verification.rst, Release 1.4). A read at saturation is not covered by the bench.
+   * - MET-3
+     - The trial's equivalence job matched no registers and stayed undecided, while the same job proves the unchanged base top in 18 s.
+     - medium
+     - The job's set-up was run on the unchanged base: it stays undecided with a budget of 300 s or less, where the checker leaves out its reset-state pass, and on a netlist written before the clock tree stage. The routed equivalence now refuses a budget under 900 s, and release 1.4 starts from the routed base.
+     - runs/equivalence_trial_1.rst: the routed change proved against its patched RTL in 20 s; sign-off's equivalence of the change decided (runs/whole_signoff_6.rst)

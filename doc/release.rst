@@ -11,6 +11,10 @@ The repository holds no tags.
      - commit
      - sign-off run
      - open rows
+   * - 1.4
+     - f2c7438
+     - whole sign-off 6 and hand-off 7
+     - none
    * - 1.3
      - 5d222f5
      - whole sign-off 5 and hand-off 6
@@ -27,6 +31,95 @@ The repository holds no tags.
      - 48b34e8
      - whole sign-off 2 and hand-off 2
      - ``rx_channel_utilization``, ``handoff_model_host_inputs``
+
+Release 1.4
+-----------
+
+Release 1.4 clears DROPPED on a read, so that software can read how many detection records were dropped since it last looked, without a core reset (see the Interface note, Dropped detections).
+ID reads 0x534C5434.
+It is the first change made in metal alone on the base of release 1.3: every front-end mask and the masks of Metal4, Via3 and every layer above are those of release 1.3, and the partition, its views and its GDS are release 1.3's.
+
+The change is a patch (``eco/dropped_clear/rtl.patch``) that the build applies to a copy of ``rtl/``, which stays as released in 1.3 because the base is rebuilt from it.
+``make`` rebuilds the partition and the base top of release 1.3 and checks their final DEF and GDS against ``eco/base_1.3/layouts.sha256`` before the change starts from the base top's final layout (``make eco``).
+The change maps the patched synthesis onto 38 spare cells by logical function, moves three revision loads to the other tie cell of their pairs, edits the wiring of the 43 touched nets in place and routes 38 new nets on Metal1 to Metal3, with every other wire held (runs/metal_change_1.rst).
+No cell is added, removed, resized or moved.
+
+Its layouts, views and sign-off runs were made from a clean checkout of commit f2c7438 with an empty build folder, in one ``make signoff SIGNOFF_FLAGS=--release`` followed by ``make handoff``, ``make check-handoff`` and ``make check-handoff-lef`` (runs/whole_signoff_6.rst, runs/handoff_7.rst).
+The partition, the base top and the change each pass the sign-off command with the release bars and the kit's density rules, every project check of the run passes, every hand-off check passes, and ``signoff/pending`` is empty, but ``make check-handoff-lef`` fails: the change's abstract lists VDD and VSS pin shapes on TopMetal2 that release 1.3's does not (run record Hand-off 7), which stays open.
+A first release run of commit 93843d7 gave the same layouts and failed only the change's ``record`` check, because the record runs had left out one goal figure (``frame_cycles_lanes``); the record was completed, and the run was made again on the next commit with the saturation run of the bench added.
+The base's digests matched those of release 1.3 at both levels before the change started, and the change's final DEF and GDS equal those of the routed trial byte for byte.
+
+Masks
+~~~~~
+
+.. list-table:: Masks of release 1.4 against release 1.3 (``make check-eco-gds``, whole sign-off 6)
+   :header-rows: 1
+
+   * - mask
+     - state
+     - shapes added, removed (flattened top)
+   * - Metal1
+     - new, with its fill
+     - 166, 106 (fill 3, 2)
+   * - Via1
+     - new
+     - 104, 68
+   * - Metal2
+     - new, with its fill
+     - 980, 292 (fill 80, 132)
+   * - Via2
+     - new
+     - 342, 62
+   * - Metal3
+     - new, with its fill
+     - 632, 103 (fill 9, 22)
+   * - front-end layers, Metal4 to TopMetal2, Via3 to TopVia2
+     - reused
+     - 0, 0
+
+Every other layer of the merged GDS, front-end layers and their fill included, is the same as release 1.3's shape for shape, and so is every cell of the GDS but the top's own wiring.
+Five masks are ordered new: Metal1, Via1, Metal2, Via2 and Metal3.
+
+Changes from 1.3
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - why
+     - record
+   * - A read of DROPPED returns the count and clears it in the core cycle in which the register port takes the value; a drop in that cycle leaves 1. Writes to DROPPED change nothing. ID 0x534C5434.
+     - Software needs the drops since its last read. A clear on a write loses every drop between the read and the write (MET-2).
+     - doc/interface.rst, doc/design_review.rst
+   * - The specification, interface, model and testbench describe both releases, and the base and the change each run the whole bench at their own release (bench define ``RELEASE_1_4``). The overflow run gains reads through a burst of drops, a drop in the read's cycle, writes to DROPPED and a read lost to a host reset; four faults of the clear must fail the bench in sign-off.
+     - Each behaviour is tested at its own release.
+     - doc/verification.rst
+   * - The ECO stage: mapping onto spares by logical function (a MUX2 for bit 0), in-place wiring edit on Metal1 to Metal3, new nets routed with every other wire held, spares beside a violation left out of the next round, the tie nets of the used clusters routed again whole on Metal1 to Metal3.
+     - Only the spares and the revision ties may change, and only the masks that the change needs (MET-1).
+     - runs/metal_change_1.rst
+   * - Fill drawn again on Metal1 to Metal3 alone, kept from release 1.3 on every other layer; a project check compares the merged GDS with release 1.3's layer by layer.
+     - The reused masks must be those of the base.
+     - ``make check-eco-gds``
+   * - The spare table of the change marks the used spares with their connections, and the spare check holds the change to it and to the base's places.
+     - The next change must know which spares are left.
+     - doc/integration.rst, Release 1.4
+   * - The routed equivalence refuses a budget under 900 s, and the placed trial of the write clear is retired.
+     - The trial's job stayed undecided on its set-up, not on the change (MET-3).
+     - runs/equivalence_trial_1.rst
+   * - The testbench's reset-exit check counts a release that falls on a host clock edge in either order of its blocks.
+     - The coverage build reported a legal acknowledge as early.
+     - doc/verification.rst
+
+Known limits
+~~~~~~~~~~~~
+
+* The tie nets of the three spare clusters that the change uses were routed again whole on Metal1 to Metal3 rather than cut in place.
+* The clear's first NOR2 stands 190 um west of the bank, and an edited net's branch to it has the change's worst slew, 0.713 ns.
+* The top's setup slack stays about +0.21 ns on the core reset's recovery path, and sign-off extracts without fill.
+* The density margins stay thin (Metal2 0.12 points at the top), and the kit gives no current-density derating for the Grade 1 profile.
+* The tops' DRC and LVS take ``rx_channel`` as a black box.
+* The bank's inverters and MUX2 are used or unreachable, so a next change takes its inverters from NAND2 or NOR2.
 
 Release 1.3
 -----------

@@ -72,3 +72,6 @@ spare_trial_1,2026-12-24,slowtime,place,,,,,,,,release 1.4 change mapped onto 36
 whole_signoff_5,2026-12-24,both,signoff,0.214,0.000,0.075,0,0,410033,18923,release 1.3 (commit 5d222f5) clean checkout with release bars and density; both levels SIGNOFF PASS; every project check; trial PASS; base digests recorded; partition 0.619/0.096 at 64.23%
 handoff_6,2026-12-24,slowtime,handoff,,,,,,,,views of the release 1.3 base; every check passes; abstract's pins and outline equal release 1.2's (antenna figures of 203 pins changed)
 ci_rehearsal_6,2026-12-24,both,ci,,,,,,,,clean clone of a10b3f2 with empty HOME; 26 passed 0 failed in 782 s (spare and current-density checks included)
+metal_change_1,2026-12-24,slowtime,eco,0.212,0.000,0.075,0,0,,18923,routed trial of release 1.4 on the 1.3 base; 3 rounds; 38 spares; 81 nets rerouted; Metal1 to Metal3 only
+whole_signoff_6,2026-12-24,both,signoff,0.2135,0.000,0.075,0,0,410033,18923,release 1.4 (commit f2c7438) clean checkout; partition base top and change SIGNOFF PASS; every project check; base digests matched
+handoff_7,2026-12-24,slowtime,handoff,,,,,,,,views of the release 1.4 change; check-handoff passes; check-handoff-lef FAILS (supply pin shapes in the abstract); open
