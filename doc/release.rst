@@ -14,7 +14,7 @@ The repository holds no tags.
    * - 1.4
      - f2c7438
      - whole sign-off 6 and hand-off 7
-     - none
+     - none in ``signoff/pending``; ``make check-handoff-lef`` fails
    * - 1.3
      - 5d222f5
      - whole sign-off 5 and hand-off 6
