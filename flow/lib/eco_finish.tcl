@@ -20,6 +20,47 @@ if {$step eq "db"} {
         read_lef $view
     }
     read_def $edited_def
+
+    # A DEF read creates the supply pins first, where the base's database
+    # has them after the netlist's ports. The
+    # abstract lists pins in the database's order, so the supply pins are
+    # made again, with the same shapes and status, to keep release 1.3's
+    # abstract. The DEF that the check step writes is unchanged by it.
+    set block [ord::get_db_block]
+    set supply_bterms [lmap bterm [$block getBTerms] {
+        expr {[$bterm getSigType] in {POWER GROUND} ? $bterm : [continue]}
+    }]
+    set supply_names [lmap bterm $supply_bterms {$bterm getName}]
+    foreach bterm $supply_bterms {
+        set name [$bterm getName]
+        set net [$bterm getNet]
+        set sig_type [$bterm getSigType]
+        set io_type [$bterm getIoType]
+        set special [$bterm isSpecial]
+        set pins {}
+        foreach bpin [$bterm getBPins] {
+            set boxes [lmap box [$bpin getBoxes] {
+                list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }]
+            lappend pins [list [$bpin getPlacementStatus] $boxes]
+        }
+        odb::dbBTerm_destroy $bterm
+        set bterm [odb::dbBTerm_create $net $name]
+        $bterm setSigType $sig_type
+        $bterm setIoType $io_type
+        if {$special} {
+            $bterm setSpecial
+        }
+        foreach pin $pins {
+            lassign $pin status boxes
+            set bpin [odb::dbBPin_create $bterm]
+            foreach box $boxes {
+                odb::dbBox_create $bpin {*}$box
+            }
+            $bpin setPlacementStatus $status
+        }
+    }
+    puts "supply pins made again after the signal pins: [join $supply_names {, }]"
     write_db $build_dir/final.odb
     exit
 }
