@@ -12,9 +12,9 @@ The repository holds no tags.
      - sign-off run
      - open rows
    * - 1.4
-     - f2c7438
-     - whole sign-off 6 and hand-off 7
-     - none in ``signoff/pending``; ``make check-handoff-lef`` fails
+     - 9cea832
+     - whole sign-off 7 and hand-off 8
+     - none
    * - 1.3
      - 5d222f5
      - whole sign-off 5 and hand-off 6
@@ -44,15 +44,20 @@ The change is a patch (``eco/dropped_clear/rtl.patch``) that the build applies t
 The change maps the patched synthesis onto 38 spare cells by logical function, moves three revision loads to the other tie cell of their pairs, edits the wiring of the 43 touched nets in place and routes 38 new nets on Metal1 to Metal3, with every other wire held (runs/metal_change_1.rst).
 No cell is added, removed, resized or moved.
 
-Its layouts, views and sign-off runs were made from a clean checkout of commit f2c7438 with an empty build folder, in one ``make signoff SIGNOFF_FLAGS=--release`` followed by ``make handoff``, ``make check-handoff`` and ``make check-handoff-lef`` (runs/whole_signoff_6.rst, runs/handoff_7.rst).
-The partition, the base top and the change each pass the sign-off command with the release bars and the kit's density rules, every project check of the run passes, every hand-off check passes, and ``signoff/pending`` is empty, but ``make check-handoff-lef`` fails: the change's abstract lists VDD and VSS pin shapes on TopMetal2 that release 1.3's does not (run record Hand-off 7), which stays open.
-A first release run of commit 93843d7 gave the same layouts and failed only the change's ``record`` check, because the record runs had left out one goal figure (``frame_cycles_lanes``); the record was completed, and the run was made again on the next commit with the saturation run of the bench added.
+Its layouts, views and sign-off runs were made from a clean checkout of commit 9cea832 with an empty build folder, in one ``make signoff SIGNOFF_FLAGS=--release`` (74.6 minutes) followed by ``make handoff``, ``make check-handoff`` and ``make check-handoff-lef`` (runs/whole_signoff_7.rst, runs/handoff_8.rst).
+The partition, the base top and the change each pass the sign-off command with the release bars and the kit's density rules, every project check of the run passes, every hand-off check passes, the top's abstract is release 1.3's byte for byte, and ``signoff/pending`` is empty.
 The base's digests matched those of release 1.3 at both levels before the change started, and the change's final DEF and GDS equal those of the routed trial byte for byte.
+
+Two release runs came before it.
+The first, of commit 93843d7, failed only the change's ``record`` check, because the record runs had left out one goal figure (``frame_cycles_lanes``); the record was completed, and the run was made again on commit f2c7438 with the saturation run of the bench added (whole sign-off 6).
+That run passed, but ``make check-handoff-lef`` failed (run record Hand-off 7): the change's database, read from its edited DEF, listed the supply pins before the signal pins, so its abstract did too.
+Commit 9cea832 makes the supply pins again after the signal pins in the ECO stage's database step; nothing else in the build changed.
+The three runs gave the same final DEF and GDS at every level, and whole sign-off 7's sign-off figures equal whole sign-off 6's but for the simulation's run time.
 
 Masks
 ~~~~~
 
-.. list-table:: Masks of release 1.4 against release 1.3 (``make check-eco-gds``, whole sign-off 6)
+.. list-table:: Masks of release 1.4 against release 1.3 (``make check-eco-gds``, whole sign-off 7)
    :header-rows: 1
 
    * - mask
@@ -104,6 +109,9 @@ Changes from 1.3
    * - The spare table of the change marks the used spares with their connections, and the spare check holds the change to it and to the base's places.
      - The next change must know which spares are left.
      - doc/integration.rst, Release 1.4
+   * - The ECO stage's database step makes the supply pins again after the signal pins.
+     - The top's abstract must stay release 1.3's; read from the DEF, the supply pins came first.
+     - runs/handoff_8.rst
    * - The routed equivalence refuses a budget under 900 s, and the placed trial of the write clear is retired.
      - The trial's job stayed undecided on its set-up, not on the change (MET-3).
      - runs/equivalence_trial_1.rst

@@ -13,3 +13,5 @@ Hand-off 7 (release 1.4)
 A diff of the two abstracts with the antenna lines left out shows the first difference: the change's abstract lists ``PIN VDD`` (and VSS) with shapes on TopMetal2, which release 1.3's does not.
 The change's database is read from its edited DEF, while the base's came from the flow's own database, so the abstract writer may see the supply nets' special wiring differently; this was not checked, and the cause stays open.
 The signal pins, the outline and the GDS are unchanged (``make check-eco-gds``, sign-off's frozen check of pins, pin order and outline).
+
+The cause was found later: the pins' order in the change's database, not their shapes (run record Hand-off 8).

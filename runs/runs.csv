@@ -75,3 +75,5 @@ ci_rehearsal_6,2026-12-24,both,ci,,,,,,,,clean clone of a10b3f2 with empty HOME;
 metal_change_1,2026-12-24,slowtime,eco,0.212,0.000,0.075,0,0,,18923,routed trial of release 1.4 on the 1.3 base; 3 rounds; 38 spares; 81 nets rerouted; Metal1 to Metal3 only
 whole_signoff_6,2026-12-24,both,signoff,0.2135,0.000,0.075,0,0,410033,18923,release 1.4 (commit f2c7438) clean checkout; partition base top and change SIGNOFF PASS; every project check; base digests matched
 handoff_7,2026-12-24,slowtime,handoff,,,,,,,,views of the release 1.4 change; check-handoff passes; check-handoff-lef FAILS (supply pin shapes in the abstract); open
+whole_signoff_7,2026-12-24,both,signoff,0.2135,0.000,0.075,0,0,410033,18923,release 1.4 (commit 9cea832) clean checkout; partition base top and change SIGNOFF PASS; every project check; layouts those of whole_signoff_6 byte for byte
+handoff_8,2026-12-24,slowtime,handoff,,,,,,,,views of the release 1.4 change; check-handoff and check-handoff-lef pass; abstract equal to release 1.3's byte for byte (cause of handoff_7's miss: supply pin order in the database)

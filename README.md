@@ -8,45 +8,45 @@ Release 1.4 clears DROPPED on a read (ID 0x534C5434), made in metal alone on the
 
 ![The register file's neighbourhood in the top after the change of release 1.4: the 38 used spares in orange, in the bank beside the register file and two clusters, and the new nets in green](doc/slowtime_eco2_change.png)
 
-Release 1.4 (commit f2c7438, doc/release.rst) is signed off: one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit rebuilds the partition and the base top of release 1.3, checks their layouts against the digests recorded at release 1.3, makes the change and gives SIGNOFF PASS for the partition, the base top and the change; every project check passes, every hand-off check passes, and `signoff/pending` is empty (runs/whole_signoff_6.rst, runs/handoff_7.rst).
+Release 1.4 (commit 9cea832, doc/release.rst) is signed off: one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit rebuilds the partition and the base top of release 1.3, checks their layouts against the digests recorded at release 1.3, makes the change and gives SIGNOFF PASS for the partition, the base top and the change; every project check passes, every hand-off check passes, the top's abstract is release 1.3's byte for byte, and `signoff/pending` is empty (runs/whole_signoff_7.rst, runs/handoff_8.rst).
 
 ## Targets and measured results
 
-All figures come from whole sign-off 6, the release run of commit f2c7438, unless the last column names another run.
+All figures come from whole sign-off 7, the release run of commit 9cea832, unless the last column names another run. Its layouts and every sign-off figure but the simulation's run time are those of whole sign-off 6 (commit f2c7438), the first release run, whose abstract check failed.
 The partition and the base top are release 1.3's layouts, byte for byte; the change is the top that release 1.4 hands over.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at the slow corner with 5% OCV, 4% aging and 240 ps setup uncertainty | 8.0 ns | partition setup +0.619 ns, hold +0.096 ns; base top +0.214 ns, +0.075 ns; change +0.213 ns, +0.075 ns; both modes, slow, typical and fast | whole sign-off 6 |
-| Flat timing across both levels, the change | 8.0 ns | setup +0.212 ns, hold +0.075 ns; both modes at the slow and fast corners | whole sign-off 6 (`make check-flat`) |
+| Core clock at the slow corner with 5% OCV, 4% aging and 240 ps setup uncertainty | 8.0 ns | partition setup +0.619 ns, hold +0.096 ns; base top +0.214 ns, +0.075 ns; change +0.213 ns, +0.075 ns; both modes, slow, typical and fast | whole sign-off 7 |
+| Flat timing across both levels, the change | 8.0 ns | setup +0.212 ns, hold +0.075 ns; both modes at the slow and fast corners | whole sign-off 7 (`make check-flat`) |
 | Frame time x lanes | at most 144,000 | 62,761 x 2 = 125,522; with one receiver left out 62,753 against 62,762 | bench `+test=workload`, `+test=channel_enable` |
 | Frame tail, last `rfft_ready` rise to first `det_valid` | at most 97 cycles (specification, Cycle budget) | 92 in the bench; 97 in the sweep with one peak per range bin | bench, `make check-tail` |
 | Lanes P | 2 to 4 | 2 (P = 4 is 48% over the partition's area budget) | runs/trial_synthesis.rst |
-| Partition utilization | 66% | 64.23% routed, spares in, in the 1236.00 x 1236.06 um outline | whole sign-off 6 |
-| Cells | about 28,000 a partition and 18,000 in the top (the specification plans the measured counts, see its Levels and sizes) | synthesized 19,926 and 12,024 (11,979 for the change's patched RTL); routed 25,049 (888 spares) and 18,923 (764 spares), so 119,119 in all | whole sign-off 6 |
-| Die area | at most 7 mm2 | 4974.24 x 1394.82 um = 6.938 mm2, outline and pins of release 1.2 | whole sign-off 6 |
+| Partition utilization | 66% | 64.23% routed, spares in, in the 1236.00 x 1236.06 um outline | whole sign-off 7 |
+| Cells | about 28,000 a partition and 18,000 in the top (the specification plans the measured counts, see its Levels and sizes) | synthesized 19,926 and 12,024 (11,979 for the change's patched RTL); routed 25,049 (888 spares) and 18,923 (764 spares), so 119,119 in all | whole sign-off 7 |
+| Die area | at most 7 mm2 | 4974.24 x 1394.82 um = 6.938 mm2, outline and pins of release 1.2 | whole sign-off 7 |
 | Channels between partitions | at most 30 um | 10.08 um | floorplan check |
-| Static IR drop per rail, partition | 2% | VDD 0.08%, VSS 0.07% | whole sign-off 6 |
-| Static IR drop per rail, the change's top, fed at the TopMetal2 strap ends | 1% | VDD 0.29%, VSS 0.27%, as in the base top | whole sign-off 6 |
-| Static IR drop per rail, both levels added | 3% | VDD 0.36%, VSS 0.35% | whole sign-off 6 |
-| Supply current density | DC limit of each layer in the technology LEF | worst 0.22 of the limit (the change's top, a Metal1 rail stub); partition 0.15 | `make check-current-density`, whole sign-off 6 |
-| Metal and front-end density | the kit's density rules | pass at both levels and on the change with no waiver; the change's layers Metal1 41.46%, Metal2 35.12%, Metal3 35.76% against 35 to 60%; lowest margins Activ 35.22% (partition) and Metal2 35.12% (top) | whole sign-off 6 |
-| Maximum transition | 1.0 ns data, 0.5 ns clock | no pin over at any level | whole sign-off 6 |
-| DRC and LVS | clean | 0 markers, density included, and LVS passing for the partition, the base top and the change; the tops' DRC and LVS take `rx_channel` as a black box that passed in its own run | whole sign-off 6 |
-| Change in metal alone | no cell added, removed, resized or moved; the base's placement, clock tree, ports, pins and outline | 0, 0, 0, 0; every kept item unchanged (sign-off's frozen check against the base top) | whole sign-off 6 |
-| Nets rerouted by the change | new and edited nets only, bounded by the routed trial | 81: 38 new, 43 edited (goal 81) | whole sign-off 6, runs/metal_change_1.rst |
+| Static IR drop per rail, partition | 2% | VDD 0.08%, VSS 0.07% | whole sign-off 7 |
+| Static IR drop per rail, the change's top, fed at the TopMetal2 strap ends | 1% | VDD 0.29%, VSS 0.27%, as in the base top | whole sign-off 7 |
+| Static IR drop per rail, both levels added | 3% | VDD 0.36%, VSS 0.35% | whole sign-off 7 |
+| Supply current density | DC limit of each layer in the technology LEF | worst 0.22 of the limit (the change's top, a Metal1 rail stub); partition 0.15 | `make check-current-density`, whole sign-off 7 |
+| Metal and front-end density | the kit's density rules | pass at both levels and on the change with no waiver; the change's layers Metal1 41.46%, Metal2 35.12%, Metal3 35.76% against 35 to 60%; lowest margins Activ 35.22% (partition) and Metal2 35.12% (top) | whole sign-off 7 |
+| Maximum transition | 1.0 ns data, 0.5 ns clock | no pin over at any level | whole sign-off 7 |
+| DRC and LVS | clean | 0 markers, density included, and LVS passing for the partition, the base top and the change; the tops' DRC and LVS take `rx_channel` as a black box that passed in its own run | whole sign-off 7 |
+| Change in metal alone | no cell added, removed, resized or moved; the base's placement, clock tree, ports, pins and outline | 0, 0, 0, 0; every kept item unchanged (sign-off's frozen check against the base top) | whole sign-off 7 |
+| Nets rerouted by the change | new and edited nets only, bounded by the routed trial | 81: 38 new, 43 edited (goal 81) | whole sign-off 7, runs/metal_change_1.rst |
 | Masks changed | those that the change needs | Metal1, Via1, Metal2, Via2, Metal3 and the Metal1 to Metal3 fill; every other layer the same as release 1.3's shape for shape | `make check-eco-gds` |
 | New nets | transition within 1.0 ns | longest 188 um; worst slew 0.375 ns on a new net and 0.713 ns on an edited one; hold at least 0.327 ns at the new endpoints | runs/metal_change_1.rst |
 | Spare cells | every logic cell within 150 um of a cluster; 20 two-input gates within 300 um of the register file and frame sequencer | base: farthest cell 110.3 um (partition) and 129.1 um (top); change: 38 spares used and connected as its table says, every free spare tied and open, revision 0x34, 23 free two-input gates left in reach | `make check-spares` |
 | Top wiring over the partitions | none on Metal1 to Metal5 | 0 top nets inside a partition outline | floorplan check |
-| RTL to final netlist | equal | sign-off's comparisons pass at every level, the change's against its patched synthesis; the routed change proved equal to its patched RTL | whole sign-off 6 |
-| Clock trunks on Metal4/Metal5 at double width and spacing | every trunk net | trunk report passes at both levels | whole sign-off 6 (`make trunk-report`) |
-| Hand-off models against the routed block | 0.025 ns optimism at most | every port check of `make check-handoff` passes | hand-off 7 |
-| Top's abstract against release 1.3 | same pins, outline and obstructions | FAIL: the change's abstract carries VDD and VSS pin shapes on TopMetal2 that release 1.3's does not, so the digest of pins, outline and obstructions differs (cause not yet found; open) | hand-off 7 (`make check-handoff-lef`) |
-| Power (workload, typical) | | 16.16 mW each partition, 79.76 mW in all (base top and change alike to 0.01 mW) | whole sign-off 6 |
-| Coverage, lines and branches | 90% | 95.2% and 90.9% (partition), 96.9% and 93.7% (base top and change) | whole sign-off 6 |
-| Mutants, all and control | 85% and 70% | partition 28 of 30 and 20 of 20; base top and change each 27 of 30 and 19 of 20 | whole sign-off 6 |
-| Faults of the clear (clear ignored, same-cycle drop lost, wrong address, clear on write) | each fails the bench | 4 of 4 | whole sign-off 6 |
+| RTL to final netlist | equal | sign-off's comparisons pass at every level, the change's against its patched synthesis; the routed change proved equal to its patched RTL | whole sign-off 7 |
+| Clock trunks on Metal4/Metal5 at double width and spacing | every trunk net | trunk report passes at both levels | whole sign-off 7 (`make trunk-report`) |
+| Hand-off models against the routed block | 0.025 ns optimism at most | every port check of `make check-handoff` passes | hand-off 8 |
+| Top's abstract against release 1.3 | same pins, outline and obstructions | release 1.3's abstract byte for byte (sha256 ba9512f70d777779); hand-off 7 had failed on the order of the supply pins, now fixed | hand-off 8 (`make check-handoff-lef`) |
+| Power (workload, typical) | | 16.16 mW each partition, 79.76 mW in all (base top and change alike to 0.01 mW) | whole sign-off 7 |
+| Coverage, lines and branches | 90% | 95.2% and 90.9% (partition), 96.9% and 93.7% (base top and change) | whole sign-off 7 |
+| Mutants, all and control | 85% and 70% | partition 28 of 30 and 20 of 20; base top and change each 27 of 30 and 19 of 20 | whole sign-off 7 |
+| Faults of the clear (clear ignored, same-cycle drop lost, wrong address, clear on write) | each fails the bench | 4 of 4 | whole sign-off 7 |
 
 ## Status
 
@@ -57,14 +57,14 @@ Closed:
 - The three review findings of release 1.4 (doc/design_review.rst, MET-1 to MET-3) each have their run.
 - Release 1.3 stays the base: `make` rebuilds its partition and top and stops unless their final DEF and GDS match `eco/base_1.3/layouts.sha256`.
 
-Open: nothing stands in `signoff/pending`, but `make check-handoff-lef` fails on the change's abstract: it lists VDD and VSS pin shapes on TopMetal2 that release 1.3's abstract does not have (runs/handoff_7.rst). The abstract is written from the change's database, which is read from its DEF; why its supply pins differ was not found in this session.
+Open: nothing stands in `signoff/pending`, and no project check fails. The abstract check that failed in hand-off 7 found the supply pins listed before the signal pins, because the change's database is read from its DEF; the ECO stage now makes them again after the signal pins, and the abstract is release 1.3's byte for byte (runs/handoff_8.rst).
 
 Weaknesses that are not misses:
 
 - The tie nets of the three spare clusters that the change uses were routed again whole on Metal1 to Metal3 rather than cut in place, because the wires left after the cut hemmed in the pins of the used spares in four rounds out of four (runs/metal_change_1.rst). They lie wholly on the changed layers, so no reused mask moves, and they count among the 43 edited nets.
 - The clear's first NOR2 stands in cluster `c07`, 190 um west of the bank, which gives an edited net a 160 um branch and the worst slew of the change (0.713 ns against 1.0 ns).
-- The bench does not reach DROPPED's saturation at 0xFFFF (about 1.2 million core cycles); only the model covers a read there (doc/verification.rst).
-- Sign-off extracts parasitics from the DEF without fill, so the fill's effect is estimated, with the fill grounded (the change's top from +0.212 to +0.069 ns at the slow corner, the partition's by 82 ps; `make fill-timing` on the build of the first release run, whose layouts are this run's).
+- The read of DROPPED at saturation (0xFFFF) is tested by a run of its own (`+test=saturation`, 1.36 million core cycles, `make check-saturation` on both releases), outside sign-off's twelve bench runs, so sign-off's mutants and coverage do not see it (doc/verification.rst, Saturation).
+- Sign-off extracts parasitics from the DEF without fill, so the fill's effect is estimated, with the fill grounded (the change's top from +0.212 to +0.069 ns at the slow corner, the partition's by 82 ps; `make fill-timing` on the build of the first release attempt of whole sign-off 6, whose layouts are this run's).
 - The density margins are thin (Activ 0.22 points in the partition, Metal2 0.12 points at the top), and the partition reaches the Activ minimum only with the fill-to-fill spacing that the kit's extra rules check (runs/fill_1.rst).
 - The kit states its current-density limits for 11 years at 105 C and gives no derating for the 15-year Grade 1 profile, so none is applied (runs/current_density_1.rst).
 - The tops' DRC and LVS treat the partition as a black box; density is judged on the merged GDS.
