@@ -49,9 +49,9 @@ The partition, the base top and the change each pass the sign-off command with t
 The base's digests matched those of release 1.3 at both levels before the change started, and the change's final DEF and GDS equal those of the routed trial byte for byte.
 
 Two release runs came before it.
-The first, of commit 93843d7, failed only the change's ``record`` check, because the record runs had left out one goal figure (``frame_cycles_lanes``); the record was completed, and the run was made again on commit f2c7438 with the saturation run of the bench added (whole sign-off 6).
+The first, of commit 93843d7, failed only the change's ``record`` check, because the record runs had left out one goal figure (``frame_cycles_lanes``). The record was completed, and the run was made again on commit f2c7438 with the saturation run of the bench added (whole sign-off 6).
 That run passed, but ``make check-handoff-lef`` failed (run record Hand-off 7): the change's database, read from its edited DEF, listed the supply pins before the signal pins, so its abstract did too.
-Commit 9cea832 makes the supply pins again after the signal pins in the ECO stage's database step; nothing else in the build changed.
+Commit 9cea832 makes the supply pins again after the signal pins in the ECO stage's database step, and nothing else in the build changed.
 The three runs gave the same final DEF and GDS at every level, and whole sign-off 7's sign-off figures equal whole sign-off 6's but for the simulation's run time.
 
 Masks

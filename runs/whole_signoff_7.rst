@@ -23,7 +23,7 @@ Result
    * - base digests before the change
      - ``the layouts and spare tables are those of release 1.3``
    * - ECO stage
-     - 3 rounds (3, 1 and 0 violations), 38 spares, 81 nets rerouted; each round's database step printed ``supply pins made again after the signal pins: VDD, VSS``
+     - 3 rounds (3, 1 and 0 violations), 38 spares, 81 nets rerouted. Each round's database step printed ``supply pins made again after the signal pins: VDD, VSS``
    * - ``rx_channel``, release bars
      - SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, levels, faults
    * - ``slowtime`` (base top), release bars

@@ -42,7 +42,7 @@ The partition and the base top are release 1.3's layouts, byte for byte; the cha
 | RTL to final netlist | equal | sign-off's comparisons pass at every level, the change's against its patched synthesis; the routed change proved equal to its patched RTL | whole sign-off 7 |
 | Clock trunks on Metal4/Metal5 at double width and spacing | every trunk net | trunk report passes at both levels | whole sign-off 7 (`make trunk-report`) |
 | Hand-off models against the routed block | 0.025 ns optimism at most | every port check of `make check-handoff` passes | hand-off 8 |
-| Top's abstract against release 1.3 | same pins, outline and obstructions | release 1.3's abstract byte for byte (sha256 ba9512f70d777779); hand-off 7 had failed on the order of the supply pins, now fixed | hand-off 8 (`make check-handoff-lef`) |
+| Top's abstract against release 1.3 | same pins, outline and obstructions | release 1.3's abstract byte for byte (sha256 ba9512f70d777779), after a fix of the supply pins' order, on which hand-off 7 failed | hand-off 8 (`make check-handoff-lef`) |
 | Power (workload, typical) | | 16.16 mW each partition, 79.76 mW in all (base top and change alike to 0.01 mW) | whole sign-off 7 |
 | Coverage, lines and branches | 90% | 95.2% and 90.9% (partition), 96.9% and 93.7% (base top and change) | whole sign-off 7 |
 | Mutants, all and control | 85% and 70% | partition 28 of 30 and 20 of 20; base top and change each 27 of 30 and 19 of 20 | whole sign-off 7 |
@@ -57,7 +57,7 @@ Closed:
 - The three review findings of release 1.4 (doc/design_review.rst, MET-1 to MET-3) each have their run.
 - Release 1.3 stays the base: `make` rebuilds its partition and top and stops unless their final DEF and GDS match `eco/base_1.3/layouts.sha256`.
 
-Open: nothing stands in `signoff/pending`, and no project check fails. The abstract check that failed in hand-off 7 found the supply pins listed before the signal pins, because the change's database is read from its DEF; the ECO stage now makes them again after the signal pins, and the abstract is release 1.3's byte for byte (runs/handoff_8.rst).
+Open: nothing stands in `signoff/pending`, and no project check fails. The abstract check of hand-off 7 failed because the change's database, read from its DEF, listed the supply pins before the signal pins. The ECO stage now makes them again after the signal pins, and the abstract is release 1.3's byte for byte (runs/handoff_8.rst).
 
 Weaknesses that are not misses:
 
