@@ -20,13 +20,13 @@ RTL_SLOWTIME := $(sort $(wildcard rtl/slowtime/*.sv))
 synth-rx_channel: $(SYNTH_ROOT)/rx_channel/synth.v
 synth-slowtime: $(SYNTH_ROOT)/slowtime/synth.v
 
-$(SYNTH_ROOT)/rx_channel/synth.v: $(RTL_SHARED) $(RTL_RX_CHANNEL) constraints/rx_channel_func.sdc constraints/rx_channel_common.sdc tools/synth.tcl $(GRADE1_TCL)
+$(SYNTH_ROOT)/rx_channel/synth.v: $(RTL_SHARED) $(RTL_RX_CHANNEL) constraints/grade_140.sdc constraints/rx_channel_func.sdc constraints/rx_channel_common.sdc tools/synth.tcl $(GRADE1_TCL)
 	mkdir -p $(@D)
 	gatesyn tools/synth.tcl level=rx_channel out=$(@D) threads=$(TOOL_THREADS) effort=$(SYNTH_EFFORT_RX_CHANNEL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
 	cat $(@D)/synth_figures.txt
 
 # The partition stays a black box until its placed timing view exists.
-$(SYNTH_ROOT)/slowtime/synth.v: $(RTL_SHARED) $(RTL_RX_CHANNEL) $(RTL_SLOWTIME) constraints/slowtime_func.sdc constraints/slowtime_common.sdc tools/synth.tcl $(GRADE1_TCL) $(wildcard $(RX_CHANNEL_SLOW_LIB))
+$(SYNTH_ROOT)/slowtime/synth.v: $(RTL_SHARED) $(RTL_RX_CHANNEL) $(RTL_SLOWTIME) constraints/grade_140.sdc constraints/slowtime_func.sdc constraints/slowtime_common.sdc tools/synth.tcl $(GRADE1_TCL) $(wildcard $(RX_CHANNEL_SLOW_LIB))
 	mkdir -p $(@D)
 	gatesyn tools/synth.tcl level=slowtime out=$(@D) threads=$(TOOL_THREADS) effort=$(SYNTH_EFFORT) $(if $(wildcard $(RX_CHANNEL_SLOW_LIB)),block_lib=$(RX_CHANNEL_SLOW_LIB)) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
 	cat $(@D)/synth_figures.txt
