@@ -133,10 +133,10 @@ build/grade1/grade1.tcl build/grade1/trunk_ndr.tcl &: scripts/grade1_setup.py
 FLOW_LIB := flow/lib/common.tcl flow/lib/read_design.tcl flow/lib/scan.tcl flow/lib/tracks.tcl tools/pnr_hooks.tcl
 GRADE1 := $(wildcard build/grade1/*.tcl)
 
-inputs_rx_channel_floorplan = build/rx_channel/synth.v $(wildcard constraints/rx_channel_*.sdc) $(GRADE1) \
+inputs_rx_channel_floorplan = build/rx_channel/synth.v constraints/grade_140.sdc $(wildcard constraints/rx_channel_*.sdc) $(GRADE1) \
     $(FLOW_LIB) flow/lib/floorplan.tcl flow/rx_channel/setup.tcl flow/rx_channel/floorplan.tcl flow/rx_channel/pdn.tcl
 inputs_rx_channel_place = build/rx_channel/floorplan.odb $(FLOW_LIB) flow/lib/place.tcl flow/lib/spares.tcl flow/rx_channel/setup.tcl
-inputs_slowtime_floorplan = build/slowtime/synth.v $(wildcard constraints/slowtime_*.sdc) $(GRADE1) \
+inputs_slowtime_floorplan = build/slowtime/synth.v constraints/grade_140.sdc $(wildcard constraints/slowtime_*.sdc) $(GRADE1) \
     $(FLOW_LIB) flow/lib/floorplan.tcl flow/slowtime/setup.tcl flow/slowtime/floorplan.tcl flow/slowtime/pdn.tcl \
     build/rx_channel/rx_channel.lef build/rx_channel/rx_channel_slow.lib
 inputs_slowtime_place = build/slowtime/floorplan.odb $(FLOW_LIB) flow/lib/place.tcl flow/lib/spares.tcl flow/slowtime/setup.tcl

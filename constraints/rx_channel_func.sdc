@@ -1,5 +1,9 @@
 # CORE CLOCK
-create_clock -name core_clk -period 8.0 [get_ports core_clk]
+# The period is the grade's (constraints/grade_125.sdc or constraints/grade_140.sdc, read first).
+if {![info exists core_period_ns]} {
+    source constraints/grade_140.sdc
+}
+create_clock -name core_clk -period $core_period_ns [get_ports core_clk]
 source constraints/rx_channel_common.sdc
 
 # TEST PINS

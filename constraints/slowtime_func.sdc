@@ -1,5 +1,9 @@
 # CLOCKS
-create_clock -name core_clk -period 8.0 [get_ports core_clk]
+# The core period is the grade's (constraints/grade_125.sdc or constraints/grade_140.sdc, read first).
+if {![info exists core_period_ns]} {
+    source constraints/grade_140.sdc
+}
+create_clock -name core_clk -period $core_period_ns [get_ports core_clk]
 create_clock -name host_clk -period 20.0 [get_ports host_clk]
 source constraints/slowtime_common.sdc
 
@@ -56,6 +60,6 @@ set_output_delay {*}$host -min 0.0 [get_ports {scan_out[19]}]
 
 # RESET PINS
 # In this mode the raw resets only reach the asynchronous clears of the reset_sync stages, whose
-# release is synchronized, so each pin is bounded at one core period with no hold check.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {core_rst_n host_rst_n}]
+# release is synchronized, so each pin is bounded at one core period (the limits' crossing bound) with no hold check.
+set_max_delay $core_period_ns -ignore_clock_latency -from [get_ports {core_rst_n host_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n host_rst_n}]

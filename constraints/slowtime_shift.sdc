@@ -1,3 +1,10 @@
+# GRADE
+# The crossing bound in slowtime_common.sdc is the grade's core period (constraints/grade_125.sdc or
+# constraints/grade_140.sdc, read first), in this mode too.
+if {![info exists core_period_ns]} {
+    source constraints/grade_140.sdc
+}
+
 # CLOCKS
 create_clock -name core_clk -period 40.0 [get_ports core_clk]
 create_clock -name host_clk -period 40.0 [get_ports host_clk]

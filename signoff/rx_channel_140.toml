@@ -1,0 +1,14 @@
+include = ["signoff/rx_channel_140.limits.toml", "signoff/parts/rx_channel.toml"]
+design = "designs/rx_channel_140.json"
+
+# rx_channel against the 140 MHz grade. Both grades judge one layout; the func SDC takes its
+# core period from the grade's file.
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/grade_140.sdc", "constraints/rx_channel_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grade_140.sdc", "constraints/rx_channel_shift.sdc"]
