@@ -77,3 +77,4 @@ whole_signoff_6,2026-12-24,both,signoff,0.2135,0.000,0.075,0,0,410033,18923,rele
 handoff_7,2026-12-24,slowtime,handoff,,,,,,,,views of the release 1.4 change; check-handoff passes; check-handoff-lef FAILS (supply pin shapes in the abstract); open
 whole_signoff_7,2026-12-24,both,signoff,0.2135,0.000,0.075,0,0,410033,18923,release 1.4 (commit 9cea832) clean checkout; partition base top and change SIGNOFF PASS; every project check; layouts those of whole_signoff_6 byte for byte
 handoff_8,2026-12-24,slowtime,handoff,,,,,,,,views of the release 1.4 change; check-handoff and check-handoff-lef pass; abstract equal to release 1.3's byte for byte (cause of handoff_7's miss: supply pin order in the database)
+fold_comparison_2,2026-12-24,slowtime,function,,,,,,,,rtl/ against release 1.4's patched copy (commit 9cea832); all 32 files identical; seen failing on eight bad inputs; the four fault patches apply to rtl/
