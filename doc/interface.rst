@@ -367,7 +367,7 @@ CHANNEL_ENABLE is the one exception, since a write can only clear its bits (see 
      - ID
      - RO
      - [31:8] 0x534C54, [7:0] revision
-     - 0x534C5433 (1.3), 0x534C5434 (1.4)
+     - 0x534C5434
      - identification (see `Revision`_)
    * - 0x01
      - CONTROL
@@ -449,7 +449,7 @@ CHANNEL_ENABLE is the one exception, since a write can only clear its bits (see 
      - {ch3, ch2, ch1, ch0}, 8-bit saturating counts of discarded cells
    * - 0x13
      - DROPPED
-     - RO (1.3), RO and cleared by a read (1.4)
+     - RO, cleared by a read
      - [15:0]
      - 0
      - detections dropped for a full buffer, saturating at 0xFFFF (see `Dropped detections`_)
@@ -460,7 +460,7 @@ Clearing CONTROL.enable during a frame lets that frame finish, trailer included,
 Revision
 ~~~~~~~~
 
-The low byte of ID is the revision of the mask set.
+The low byte of ID is the revision, which tells software the register map and its behaviour.
 
 .. list-table::
    :header-rows: 1
@@ -474,30 +474,27 @@ The low byte of ID is the revision of the mask set.
    * - 0x33
      - 1.3, the production base
    * - 0x34
-     - 1.4, metal-only change on the base, a read of DROPPED clears it
+     - 1.4, a metal-only change on the base of 1.3 in which a read of DROPPED clears it, and 2.0, a new base with the function of 1.4
 
-Each later metal-only change on the base raises the revision by one.
-From release 1.3 every revision bit is driven by its own tie cell, with a tie cell of the other value beside it, so that a metal-only change flips a bit by moving one wire.
 Software can tell a block that has CHANNEL_ENABLE by a revision of 0x32 or more, and one whose reads clear DROPPED by 0x34 or more.
+
+Release 2.0 reads 0x534C5434, as release 1.4 does, because its register map and the registers' behaviour are those of release 1.4.
+It is laid out again as a new base and also serves a 140 MHz grade, and the chip's part number, not the block, tells the base and the grade apart.
+
+Every revision bit is driven by its own tie cell, with a tie cell of the other value beside it, so that a metal-only change flips a bit by moving one wire.
+Release 1.4 read 0x34 because its metal change had moved bits 0, 1 and 2 of release 1.3's 0x33 to their other cells.
+From release 2.0 the RTL sets the revision to 0x34, so synthesis wires each bit to the cell of its value.
+Each later metal-only change on a base raises the revision by one.
 
 Dropped detections
 ~~~~~~~~~~~~~~~~~~
 
 DROPPED counts the detections that a frame drops because its record buffer already holds 255 (see :doc:`specification`, Combiner and detector).
 The count is 0 after a core reset, saturates at 0xFFFF, and a host reset leaves it.
-A write to DROPPED changes nothing in either release.
+A read returns the count since the previous read, or since the core reset, and sets it to 0.
+A write to DROPPED changes nothing.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Release
-     - A read of DROPPED
-   * - 1.3
-     - returns the count since the core reset and leaves it
-   * - 1.4
-     - returns the count since the previous read and sets it to 0
-
-In release 1.4 the count is cleared in the core cycle in which the register port takes the value for the host, so no drop falls between the value read and the clear.
+The count is cleared in the core cycle in which the register port takes the value for the host, so no drop falls between the value read and the clear.
 A drop in that same cycle is counted after the clear, and the register then holds 1.
 Software therefore adds up the values that it reads, and the sum is exactly the number of drops.
 Two rules follow from the clear, and software must keep to them:
@@ -505,7 +502,10 @@ Two rules follow from the clear, and software must keep to them:
 * Every read clears the count, whoever makes it, a debugger's included, so only one agent should read DROPPED.
 * A read whose answer is lost to a host reset loses that count. Once the core has taken the request, the read completes there and clears the count while the host never sees the value (see `Host reset alone`_).
 
-Release 1.4 clears on a read rather than on a write of DROPPED (review finding MET-2).
+Up to release 1.3 a read left the count, which then ran from the core reset.
+Release 1.4 brought the clear as a metal-only change on the base of release 1.3, and from release 2.0 it is part of the RTL.
+
+The count is cleared on a read rather than on a write of DROPPED (review finding MET-2).
 A read followed by a clearing write would lose every drop between the two accesses.
 The read's acknowledge and the write's request each cross a two-stage synchronizer at the 50 MHz host clock, so the two accesses are at least about 25 core cycles apart in the core, and in an overflow a detection can be dropped in every one of those cycles.
 
@@ -585,9 +585,9 @@ Requests that meet
      - the frame starts and runs to its trailer
    * - STATUS write of 1 to start_delayed in the cycle the flag sets
      - set wins, the flag stays 1
-   * - host read of FRAME_COUNT or TAG_ERRORS in the cycle it increments, or of DROPPED in release 1.3
+   * - host read of FRAME_COUNT or TAG_ERRORS in the cycle it increments
      - either the old or the new value, order free
-   * - host read of DROPPED in the cycle of a drop, release 1.4
+   * - host read of DROPPED in the cycle of a drop
      - the read returns the count without that drop, and DROPPED holds 1 afterwards
    * - host read of STATUS in the cycle a bit changes
      - either the old or the new value, order free
@@ -630,7 +630,7 @@ After the reset the partitions wait for a chirp-0 broadcast, and the first frame
      - order free, with read data either the value read before the reset or the reset value, and the written register holding either the written value or its reset value (``reg_ack`` rises once)
 
 Every register that the access does not address holds its reset value after a core reset.
-Every write is idempotent, and the one read with a side effect, a read of DROPPED in release 1.4, clears a count that the core reset has cleared as well.
+Every write is idempotent, and the one read with a side effect, a read of DROPPED, clears a count that the core reset has cleared as well.
 An access that the core repeats after the reset therefore leaves the same state as one run.
 
 Host reset alone
@@ -652,7 +652,7 @@ The core domain and any frame in flight are not affected, and CHANNEL_ENABLE kee
      - the access is taken again and acknowledged once
 
 No register other than the one addressed changes.
-In release 1.4 a read of DROPPED that the core has taken clears the count although its value never reaches the host, and a read that is taken again then returns only the drops since the first one.
+A read of DROPPED that the core has taken clears the count although its value never reaches the host, and a read that is taken again then returns only the drops since the first one.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~

@@ -199,7 +199,7 @@ Combiner and detector
 14. A record buffer holds up to 255 detections and the trailer.
     Detections beyond 255 in one frame are dropped and counted in DROPPED, the trailer's overflow bit is set and its count includes them.
     The detector visits one Doppler bin a cycle, so an overflowing frame can drop a detection in every cycle of a range bin's scan.
-    In release 1.3 DROPPED counts from the core reset. From release 1.4 every read returns the count and clears it (see :doc:`interface`, Dropped detections).
+    Every read of DROPPED returns the count and clears it (see :doc:`interface`, Dropped detections).
 
 For example, four channels each recording one peak on the same bin at mag = 100 floor give four ratios of 100.0 (1600 in 12.4), a sum of 6400 and an amplitude field of 1600, which reads 400.0.
 
@@ -457,14 +457,17 @@ A receiver whose CHANNEL_ENABLE snapshot bit is 0 counts as in while the frame i
 The records are dropped at the strip rather than at the combiner's skid buffer, so that no register of the skid buffers changes its next-state function.
 The receiver enable came in release 1.2 as a change of the routed top, which added nine registers and changed the next-state function of 13 (see :doc:`top_units`, Receiver enable).
 From release 1.3 it is part of the RTL, the model, the testbench and the cases, with no change of function.
-Release 1.4 is a metal-only change on the base of release 1.3 that touches the register file alone.
-A read of DROPPED clears the count, and ID reads 0x534C5434.
-The clear had first been planned on a write of DROPPED, which review finding MET-2 turned down because it loses the drops between the read and the write (see :doc:`interface`, Dropped detections).
 The detector writes into one record buffer while the DMA drains the other.
 If the other buffer is still being drained when a frame's detections begin, the detector waits, and the back-pressure reaches the partitions through ``peak_ready`` and then the front end through ``rfft_ready``.
 No frame is dropped for lack of a buffer.
 A ``det_ready`` stall of about two frame periods keeps ``rfft_ready`` low into the next frame, which is intended.
 ``det_data`` comes from a register, never straight from an SRAM's A_DOUT.
+
+The register file clears DROPPED in the core cycle in which it performs a read of it.
+The clear came in release 1.4 as a metal-only change on the routed top of release 1.3, which touched the register file alone and raised the revision to 0x34.
+From release 2.0 it is part of the RTL, which at the fold was release 1.4's patched copy file for file (run record Fold comparison 2).
+A clear on a write of DROPPED had been planned first and was turned down by review finding MET-2, because it loses the drops between the read and the write (see :doc:`interface`, Dropped detections).
+ID keeps release 1.4's value, 0x534C5434, for the reason given in :doc:`interface`, Revision.
 
 Configuration sampling
 ----------------------

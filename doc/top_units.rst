@@ -165,6 +165,16 @@ A reset of one domain alone has this effect on an access in flight:
   the reset, and a write that was performed is cleared by the reset, even when its acknowledge had not yet
   reached the host.
 
+Register file
+-------------
+
+The register file performs an access in the core cycle in which the register port presents it
+(``access_valid``). A read of DROPPED in that cycle loads the counter with that cycle's drop, 0 or 1, and
+otherwise a drop adds 1 until the count reaches 0xFFFF. The clear therefore takes priority over the
+increment and over saturation, and a write of DROPPED leaves the counter alone. The clear came in release
+1.4 as a metal-only change of the routed top, mapped onto 38 spare cells with a MUX2 on bit 0 (whole sign-off
+7), and from release 2.0 it is part of the RTL.
+
 Receiver enable
 ---------------
 
@@ -219,23 +229,25 @@ change can move the bit's wire to the other cell without a new cell.
      - 2
      - 1
      - 0
-   * - Revision 0x33 (release 1.3)
+   * - Revision 0x34
      - 0
      - 0
      - 1
      - 1
      - 0
+     - 1
      - 0
-     - 1
-     - 1
+     - 0
    * - Cell with the load
      - low
      - low
      - high
      - high
      - low
+     - high
      - low
-     - high
-     - high
+     - low
 
-The step to 0x34 moves the wires of bits 0, 1 and 2.
+The base of release 1.3 was laid out with 0x33, and the metal change of release 1.4 moved the wires of bits
+0, 1 and 2 to their other cells to read 0x34. From release 2.0 the RTL's ``REVISION`` is 0x34, so synthesis
+connects each bit as the table shows. A next metal-only change to 0x35 moves bit 0 to its tie-high cell.
