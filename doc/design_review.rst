@@ -268,7 +268,7 @@ The reviewer also checked and found holding the partition's utilization with the
      - the tree stage builds at both levels with the spares in and keeps the sink counts, and the spare check passes on both routed layouts (runs/spares_1.rst)
 
 Release 1.4: DROPPED cleared by a read
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The plan's section on release 1.4, a metal-only change on the base of release 1.3, was given with the requirements and the released base to one reviewer who had no part in it, and gave MET-1 to MET-3.
 The reviewer also checked and found holding the next state with the clear's priority over a drop and saturation, the register port's crossing, scan shift with the spares off the chains, revision bits 0 to 2, the transition and fan-out of the new nets, hold at the D pins, the top's worst path untouched, the Metal2 density margin, antenna on short lower-layer nets, the abstract's obstructions, the frozen keep list and the zero cell goals.
@@ -297,3 +297,54 @@ The reviewer also checked and found holding the next state with the clear's prio
      - medium
      - The job's set-up was run on the unchanged base: it stays undecided with a budget of 300 s or less, where the checker leaves out its reset-state pass, and on a netlist written before the clock tree stage. The routed equivalence now refuses a budget under 900 s, and release 1.4 starts from the routed base.
      - runs/equivalence_trial_1.rst: the routed change proved against its patched RTL in 20 s; sign-off's equivalence of the change decided (runs/whole_signoff_6.rst)
+
+Release 2.0: a 140 MHz grade on a new base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 closes the block at 7.14 ns (140 MHz) at the slow corner on a new base, with the function of release 1.4 and every other target of the specification unchanged.
+The plan for it was given with the requirements, the new limits and the figures of release 1.4 to one reviewer who had no part in it, and gave GRADE-1 to GRADE-5.
+The work has two steps.
+The first takes release 1.4's function into the RTL, makes the testbench run whole at 8.0 ns and at 7.14 ns, and measures both levels at 7.14 ns in a trial.
+The second changes the RTL, constraints and flow for the grade, with the testbench locked as the first step leaves it.
+
+Every setup slack at 8 ns loses 0.86 ns at 7.14 ns.
+The 8 ns figures below come from whole sign-off 7 (commit 9cea832), from the sign-off timing of the top and the partition at the slow corner in ``func`` and from the flat timing of that run, unless another run is named.
+
+The reviewer also checked and found holding the store read with 0.9 to 1.1 ns of early clock on the four banks, the paths into the bank inputs once the macro's setup and the clock's OCV are counted, power at 140 MHz (about 89 mW, scaled from the 79.76 mW of whole sign-off 7), IR drop and current density, and the two new limits files, which differ from the 125 MHz files only in the core period and the crossing bound.
+The review counted the record SRAM's read as holding too, with +0.42 ns at 7.14 ns.
+Whole sign-off 7 gives that read +0.878 ns at 8 ns (``A_DOUT[0]`` of ``u_record_buffer.g_buffer[0]`` into its capture register), about +0.02 ns at 7.14 ns, so the trial measures it with the other path classes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - GRADE-1
+     - The top's worst data path runs from a combiner skid buffer's read pointer to the divider's saturation flag (``u_combiner.g_channel[3].u_skid.read_pointer[0]`` to ``u_combiner.u_divider.stage_saturated[0]``) at +0.304 ns, and at +0.215 ns with the grounded-fill estimate (run record Fill 1, Release 1.3 base, on the base layout that whole sign-off 7 rebuilt), so about -0.56 ns at 7.14 ns. It lies on the frame tail, which the sweep puts at 97 cycles against a limit of 97, so a register stage there fails the testbench. The plan had named another path and offered only placement.
+     - high
+     - Each skid buffer's head becomes a register, loaded straight from the strip register when the buffer is empty, so that a record still reaches the head in the same cycle. The saturation test (magnitude at least 4096 x floor) is made as the record enters the buffer and kept as one bit, so the divider starts from flops and the tail gains no cycle.
+     - placed and signed-off timing of that path at 7.14 ns, and the frame tail sweep at 97 cycles or less: open until the second step. The path at 7.14 ns before the change: open: the 7.14 ns trial (runs/grade_trial_1.rst)
+   * - GRADE-2
+     - A CLEAN subtract pass writes each word back D = 3 cycles after reading it, and sweep step j lies in bank j mod 4, so only an odd D keeps the read and the write of a cycle in different banks. One register between the read data and the write-back, a select stage in the store or a stage in CLEAN, makes D = 4, and at P = 2 the write of step j then lands in the bank that step j + 4 reads in that cycle, all through the pass. The store keeps the write and loses the read. The plan also started from the cycle budget's 9-cycle CLEAN turnaround, where the RTL takes 7, and bound the FFT's pass turnaround (14 cycles at P = 2) by the 10-cycle limit, which applies to CLEAN alone.
+     - high
+     - A register between the read data and the write-back always comes with a second one, so D stays odd (3 to 5). The turnaround budget starts from 7 cycles. Every change of a read or write latency gets the specification's collision table again, for the three FFT strides, the CLEAN sweep and every pass boundary.
+     - the collision table in the specification and a testbench run with no collision on the changed RTL: open until the second step. Partly closed by this step: the testbench fails on any cycle in which a bank is both read and written (at the store's bank interface where the gate-level runs cannot see the banks), seen failing once on a planted collision (see :doc:`verification`)
+   * - GRADE-3
+     - Three kinds of path are not registered at a boundary and lose the whole 0.86 ns. ``scan_in`` and ``scan_out`` are timed in ``func`` at 4.0 ns by the locked limits and cross 1 to 2.5 mm of strip between the top's fixed pins and the outer partitions. The worst is ``scan_in[12]`` into ``u_channel3`` at +0.790 ns in flat timing, about -0.07 ns at 7.14 ns (the review's +0.466 and +0.433 ns come from the earlier layouts of run records Flat timing 4 and 5). ``det_ready`` into the DMA streamer has +0.543 ns (to ``u_record_buffer.u_dma.entry_data[1][2]``), about -0.32 ns at 7.14 ns. The partition's own port budgets were derived for 8 ns.
+     - medium
+     - Each scan chain starts and ends on a flop next to its partition's north scan pins, with a retiming flop per chain beside the top's scan ports if the strip wire still does not fit, which the scan shift simulation counts. ``det_ready`` only selects between next states computed ahead. The partition's port budgets are derived again for 7.14 ns from the top's wire and buffer delays and written in the specification, and flat timing checks the sums at both grades.
+     - flat timing at 7.14 ns at both corners in both modes, and the scan shift simulation: open until the second step. The ports and the budgets at 7.14 ns before the change: open: the 7.14 ns trial (runs/grade_trial_1.rst)
+   * - GRADE-4
+     - The interface set the core reset's minimum at 8 core cycles because the host domain needs 60 ns to see the core in reset. 8 x 8 ns covers that, but 8 x 7.14 ns is 57.1 ns, and the testbench reset for 8 cycles at either period. The distributed third reset stage planned for the top also moves some of its regions from the second to the third edge, while the interface gave two.
+     - medium
+     - The minimum is derived again for both grades, with the cycles for which the core's reset state stays visible to the host side after the pin rises counted, and becomes 9 cycles at both grades if 8 no longer suffice. The release edge of each region of the top goes into the interface's first-cycle rules. The testbench runs whole at both periods before it is locked.
+     - the testbench's reset runs at 7.14 ns and at 8.0 ns: closed by this step, with the minimum and the release edges in :doc:`interface` (Minimum reset lengths, First cycle after a reset) and the testbench at both periods (see :doc:`verification`)
+   * - GRADE-5
+     - The partition routes at 64.23% of its 1,527,770 um2 (whole sign-off 5, whose partition layout whole sign-off 7 rebuilt byte for byte), which leaves about 27,100 um2 to 66% in an outline that cannot change. An FFT stage (about 4,000 um2), a CLEAN stage with its second write-delay register (about 9,000 um2) and the upsizing for an 11% faster clock (about 5% of the cell area, 19,000 um2) would reach 66.1 to 66.3%.
+     - medium
+     - The register removals tried on a copy before release 1.1 (run record rx_channel area 5, 62.33% routed with all eight) are taken first, all but change 6, which alters the FFT's read order and would need the specification reviewed. The specification gains an area budget for the grade's changes that stays within 66%.
+     - the floorplan check's routed utilization on the release layout: open until the second step. Headroom and budget: open: the 7.14 ns trial (runs/grade_trial_1.rst)
