@@ -24,6 +24,7 @@ report_wns -digits 3
 report_tns -digits 3
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 3 \
     > $build_dir/reports/placed_setup_unrepaired.rpt
+write_db $build_dir/placed_unrepaired.odb
 
 # Timing repair with ideal clocks, so that the placed database shows what the
 # logic can reach. Its slack before this step is printed above.

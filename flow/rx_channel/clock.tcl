@@ -1,7 +1,7 @@
 # TREE SETTINGS
 set clock_fanout 8
 set clock_max_skew 0.25
-set sram_lead_window {0.5 0.8}     ;# SRAM clock ahead of the logic's mean arrival, ns
+set sram_lead_window {0.9 1.1}     ;# SRAM clock ahead of the logic's mean arrival, ns
 set clock_tap_tolerance 0.1
 
 # REGIONS
@@ -15,7 +15,9 @@ set east_splits {372.0 616.0 859.0}
 # TRUNK
 # The spine runs on Metal4 down the east region from the pin at x = 1010.40 um.
 # Each level buffer feeds the taps of its part of the block, on Metal5 where
-# they lie in a pin channel or band to the west.
+# they lie in a pin channel or band to the west. The bank nodes hang on the
+# root, because a level buffer's branch reached the banks only 0.73 ns ahead
+# of the registers, short of the lead that a read needs at 7.14 ns.
 set spine_x 1010.40
 set clock_trunks [list core_clk [list \
     [list root        ""          trunk sg13g2_buf_16 $spine_x 1226.34] \
@@ -28,11 +30,11 @@ set clock_trunks [list core_clk [list \
     [list channel_high level_high tap   sg13g2_buf_8  sinks sinks] \
     [list east_4      level_high  tap   sg13g2_buf_8  sinks sinks] \
     [list east_3      level_high  tap   sg13g2_buf_8  sinks sinks] \
-    [list banks_high  level_high  sram  sg13g2_buf_4  sinks sinks] \
+    [list banks_high  root        sram  sg13g2_buf_8  sinks sinks] \
     [list channel_low level_low   tap   sg13g2_buf_8  sinks sinks] \
     [list east_2      level_low   tap   sg13g2_buf_8  sinks sinks] \
     [list east_1      level_low   tap   sg13g2_buf_8  sinks sinks] \
-    [list banks_low   level_low   sram  sg13g2_buf_4  sinks sinks] \
+    [list banks_low   root        sram  sg13g2_buf_8  sinks sinks] \
     [list south_west  level_south tap   sg13g2_buf_8  sinks sinks] \
     [list south_east  level_south tap   sg13g2_buf_8  sinks sinks] \
 ]]
