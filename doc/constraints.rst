@@ -14,7 +14,15 @@ File                        Content
 ``rx_channel_func.sdc``     partition, functional mode
 ``rx_channel_shift.sdc``    partition, scan shift
 ``rx_channel_common.sdc``   partition, uncertainty, Grade 1 set-up, drivers and loads
+``grade_125.sdc``           core period of the 125 MHz grade, 8.0 ns
+``grade_140.sdc``           core period of the 140 MHz grade, 7.14 ns
 ==========================  ================================================
+
+The two grades share every file but the grade file. Sign-off of a grade lists its grade file
+before the level's mode file, and a mode file that is read with no grade before it sources
+``grade_140.sdc``, the grade at which synthesis, the flow and the partition's views close both
+levels. The core period and the crossing bound derive from ``core_period_ns``, and every other
+figure is in ns and the same at both grades.
 
 The files are read from the repository root, as sign-off and the flow do. They source the port
 budget helper of the sign-off installation (``/opt/signoff/sdc.tcl``) and the generated Grade 1
@@ -27,7 +35,7 @@ Clocks and modes
 =========  ==========  ===========  =============================================
 Clock      ``func``    ``shift``    Registers
 =========  ==========  ===========  =============================================
-core_clk   8.0 ns      40.0 ns      everything but the host side of the register port
+core_clk   8.0, 7.14   40.0 ns      everything but the host side of the register port
 host_clk   20.0 ns     40.0 ns      host side of the register port (top only)
 =========  ==========  ===========  =============================================
 
@@ -134,17 +142,15 @@ reach the registers directly.
 Partition
 ~~~~~~~~~
 
-Every partition port but clock, reset, test and scan is registered at its pin, so the split of the
-period between the levels is mostly a question of wire. We give the partition:
+The partition's budgets are derived in the specification (Partition port budgets) from the top's
+delays to each pin group on the 7.14 ns layouts, and are the same at both grades:
 
-* south edge (``rfft_*``): 3.6 ns, which is the top's 3.2 ns plus up to 0.4 ns for the top's port
-  buffer and the wire down to the partition's south pins
-* north edge (``seq_*``, ``cfg_*``, ``peak_*``, ``stat_*``, ``test_mode``, ``scan_en``,
-  ``scan_in``, ``scan_out``): 5.0 ns each way, which leaves the partition 3.0 ns for its pin
-  register, its pin buffer and the setup time, and gives the strip register and the wire across
-  the strip the rest
+* south inputs (``rfft_*``): 4.5 ns, and ``rfft_ready``: 4.4 ns
+* north inputs (``seq_*``, ``cfg_*``, ``peak_ready``): 3.3 ns, and north outputs (``peak_*``,
+  ``stat_*``): 3.7 ns
+* ``test_mode``, ``scan_en`` and ``scan_in``: 5.8 ns, and ``scan_out``: 5.7 ns
 * ``core_rst_n``: 3.0 ns. It is driven by the top's third reset stage, which is placed at the pin,
-  so the partition's reset tree gets 4.76 ns for recovery once the setup uncertainty is taken off
+  so the partition's reset tree gets the rest of the cycle for recovery
 * shift mode, every port: 12.0 ns, which is the top's 10.0 ns plus up to 2.0 ns for the top's
   buffers and wires to the partition
 
@@ -167,22 +173,22 @@ Exceptions
    * - ``set_case_analysis 1`` on ``test_mode`` and ``scan_en``
      - shift, both levels
      - reset synchronizers bypassed and every scan flop shifting
-   * - ``set_max_delay 8.0 -ignore_clock_latency`` and ``set_false_path -hold`` from
+   * - ``set_max_delay`` of one core period ``-ignore_clock_latency`` and ``set_false_path -hold`` from
        ``u_register_port.host_request`` and ``u_register_port.hold_*`` to core_clk
      - both modes, top
      - the request and the held write, address and data registers cross from host_clk into core_clk
-   * - ``set_max_delay 8.0 -ignore_clock_latency`` and ``set_false_path -hold`` from
+   * - ``set_max_delay`` of one core period ``-ignore_clock_latency`` and ``set_false_path -hold`` from
        ``u_register_port.core_ack``, ``core_alive`` and ``core_read_data`` to host_clk
      - both modes, top
      - the acknowledge, core-alive and read-data registers cross back into host_clk
-   * - ``set_max_delay 8.0 -ignore_clock_latency`` and ``set_false_path -hold`` from
+   * - ``set_max_delay`` of one core period ``-ignore_clock_latency`` and ``set_false_path -hold`` from
        ``core_rst_n`` and ``host_rst_n``
      - func, top
      - the raw reset pins only reach the clears of the ``reset_sync`` stages in this mode
 
 The crossing bound is one core period, which is the specification's longest bound on a crossing or
 an asynchronous input. It is safe because a held word is not used before the level that qualifies
-it has passed two synchronizer stages (16 ns in the core, 40 ns in the host). The hold checks are
+it has passed two synchronizer stages (two core periods in the core, 40 ns in the host). The hold checks are
 removed because the receiving register is either a synchronizer's first stage or is loaded only
 after the synchronized level arrives. The synchronizers are listed under the crossings of the
 top's sign-off configuration.

@@ -492,7 +492,7 @@ Clocks, resets and modes
      - Logic
    * - ``core_clk``
      - ``core_clk``
-     - 8.0 ns
+     - 8.0 ns (125 MHz grade), 7.14 ns (140 MHz grade)
      - 40 ns
      - all but the host side of the register port
    * - ``host_clk``
@@ -529,6 +529,63 @@ Registers with a common enable are gated as a group (unit pipelines while idle, 
 SRAMs, clock gates and synchronizers sit behind wrappers (``sram_512x64``, ``sram_256x32``, ``clock_gate``, ``sync_2ff``, ``reset_sync``).
 SRAM inputs A_DLY are tied to 1 and the BIST inputs to 0.
 Scan flops are swapped in by the flow after the floorplan, and the RTL uses plain flops.
+
+Partition port budgets
+----------------------
+
+Every partition port but clock, reset, test and scan is registered at its pin, so a port budget only splits the cycle between the top's wire and buffers and the partition's pin register.
+We set each budget from the top's own delay to or from its pin group, measured flat on the first 7.14 ns layouts of both levels, and add about 0.3 ns for the changes of the grade's second step and for fill.
+The top's delay is counted from the mean clock arrival at the partition's registers, at the slow corner with both derates: the latest data arrival at an input pin, or for an output the time that the top needs between the pin and its capture edge.
+It contains the top's own port budget where a top port feeds the pin, and the difference between the top's reference register (2.90 ns) and the partition's registers (2.58 to 2.66 ns).
+The budgets are the same at both grades, since they are delays of one layout, and the partition keeps the rest of the cycle less the 0.24 ns setup uncertainty.
+
+.. list-table:: Partition port budgets, ``func``
+   :header-rows: 1
+
+   * - Pins
+     - Top's delay, worst pin
+     - Budget
+     - Partition's share at 7.14 ns
+     - At 8.0 ns
+   * - ``rfft_*`` inputs
+     - 4.16 ns (``rfft_valid`` of ``u_channel2``)
+     - 4.5 ns
+     - 2.40 ns
+     - 3.26 ns
+   * - ``rfft_ready``
+     - 4.03 ns (``u_channel3``)
+     - 4.4 ns
+     - 2.50 ns
+     - 3.36 ns
+   * - ``seq_code*``, ``cfg_*``, ``peak_ready``
+     - 2.94 ns (``peak_ready`` of ``u_channel0``)
+     - 3.3 ns
+     - 3.60 ns
+     - 4.46 ns
+   * - ``peak_*``, ``stat_*`` outputs
+     - 3.36 ns (``peak_doppler[0]`` of ``u_channel0``)
+     - 3.7 ns
+     - 3.20 ns
+     - 4.06 ns
+   * - ``test_mode``, ``scan_en``, ``scan_in``
+     - 5.40 ns (``scan_in[1]`` of ``u_channel3``)
+     - 5.8 ns
+     - 1.10 ns
+     - 1.96 ns
+   * - ``scan_out``
+     - 5.32 ns (``scan_out[1]`` of ``u_channel2``)
+     - 5.7 ns
+     - 1.20 ns
+     - 2.06 ns
+   * - ``core_rst_n``
+     - 0.91 ns (``u_channel1``)
+     - 3.0 ns
+     - 3.90 ns of recovery
+     - 4.76 ns
+
+Releases up to 1.4 gave the south pins 3.6 ns and every north pin 5.0 ns, which the top's delays to ``rfft_*``, ``rfft_ready`` and the scan pins had outgrown while flat timing still passed on the partition's short pin paths.
+``peak_range`` and ``stat_busy`` are read by no top register, so they have no delay to measure, and they keep the north output budget.
+``make port-delays`` repeats the measurement, and flat timing at both grades checks the sums (:doc:`checks`).
 
 Floorplan
 ---------
@@ -581,7 +638,8 @@ The top's trunk is an H-tree in the strip on Metal5 with drops on Metal4 to each
 Inside a partition the trunk runs on Metal4 down the east region and on Metal5 into the pin channels and bands.
 Every trunk net, from the top's root down to the last buffer level, is routed on Metal4 and Metal5 at twice minimum width and spacing, and leaf nets use default rules.
 The top balances its own registers against the partition latency that the partitions' timing views give.
-Inside a partition the SRAM clock pins hang on an earlier branch, 0.5 to 0.8 ns ahead of the logic, which pays for the SRAM's 6.5 ns clock-to-output at the capture register and for up to 1.0 ns of hold at the SRAM inputs.
+Inside a partition the SRAM clock pins hang on their own branch from the root, 0.9 to 1.1 ns ahead of the logic, which pays for the SRAM's 6.4 to 6.6 ns clock-to-output at the capture register within 7.14 ns, and leaves the paths into the SRAM inputs the rest of the cycle after the macro's own setup (up to 0.56 ns on A_MEN in the trial layout).
+Releases up to 1.4 gave the SRAMs 0.5 to 0.8 ns, which served 8.0 ns.
 ``host_clk`` has a small local tree at the register port.
 
 Grade 1 set-up
