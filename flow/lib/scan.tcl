@@ -136,6 +136,23 @@ proc scan_stitch {chain_specs no_chain_end} {
         set flops [dict get $by_clock $clock]
         set count [llength $ports]
 
+        # Chain ends at the pins
+        # Where the level asks for it, each chain starts on the flop nearest its
+        # scan_in pin and ends on the one nearest its scan_out pin, so that the
+        # port paths stay short in func mode. Only shift mode times the two
+        # long hops that this leaves inside the chain.
+        set ends {}
+        if {[info exists ::scan_ends_at_pins] && $::scan_ends_at_pins} {
+            foreach chain_ports $ports {
+                lassign $chain_ports in_port out_port
+                set head [nearest_flop $flops [port_centre $block $in_port] {}]
+                set flops [lsearch -all -inline -not -exact $flops $head]
+                set tail [nearest_flop $flops [port_centre $block $out_port] $no_chain_end]
+                set flops [lsearch -all -inline -not -exact $flops $tail]
+                lappend ends [list $head $tail]
+            }
+        }
+
         set bands [expr {$count * 4}]
         set band_height [expr {double([$core dy]) / $bands}]
         set keyed {}
@@ -158,6 +175,10 @@ proc scan_stitch {chain_specs no_chain_end} {
         for {set chain 0} {$chain < $count} {incr chain} {
             set last [expr {($chain + 1) * $total / $count - 1}]
             set members [lrange $ordered $first $last]
+            if {[llength $ends] > 0} {
+                lassign [lindex $ends $chain] head tail
+                set members [list $head {*}$members $tail]
+            }
             set members [move_end_away $members $no_chain_end]
             lassign [lindex $ports $chain] in_port out_port
             connect_chain $block $members $in_port $out_port
@@ -198,6 +219,35 @@ proc remove_load_tree {net} {
 
 # A synchronizer's first stage must not drive a scan output, so such a flop is
 # moved off the end of its chain.
+proc port_centre {block name} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "no port $name"
+    }
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc nearest_flop {flops point patterns} {
+    lassign $point x y
+    set best ""
+    foreach inst $flops {
+        if {[matches_any [$inst getName] $patterns]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "no flop for a chain end near $point"
+    }
+    return $best
+}
+
 proc move_end_away {members patterns} {
     set last [lindex $members end]
     if {![matches_any [$last getName] $patterns]} {

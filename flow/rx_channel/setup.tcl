@@ -40,6 +40,7 @@ set scan_enable scan_en
 set scan_chain_ports [list core_clk [lmap chain {0 1 2 3} {list "scan_in\[$chain\]" "scan_out\[$chain\]"}]]
 set scan_exclude {*reset_sync* *u_reset*stage* spare_*}
 set scan_no_chain_end {*stage1*}
+set scan_ends_at_pins 1         ;# chains start and end beside the north scan pins
 
 # PLACEMENT
 set place_density 0.62
