@@ -6,122 +6,21 @@ export PDK_ROOT ?= /opt/pdk
 .PHONY: rx_channel-cts rx_channel-route rx_channel-gds slowtime-cts slowtime-route slowtime-gds trunk-report
 all: layouts
 
-# Inputs of the top's checks: the change of release 1.4 on the base top
-TOP_BUILD := build/slowtime_eco2
-TOP_RTL_ROOT := build/slowtime_eco2/tree
-TOP_SYNTH := build/slowtime_eco2/synth/synth.v
-TOP_SIGNOFF := slowtime_eco2
+# A dry run (make -n) still runs each recipe line that calls $(MAKE). A line
+# that also starts a simulation or a sign-off run begins with dry_run_stop, so
+# that a dry run prints it and stops there.
+dry_run_stop = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),exit 0; )
 
-# RELEASE 1.4
-# DROPPED cleared by a read, as a metal-only change on the routed top of release
-# 1.3. The patch goes onto a copy of rtl/, which is synthesized with the base's
-# script and mapped onto spare cells by logical function. The change starts
-# from the base's final layout, once its digests match those of the release.
-ECO_NAME := dropped_clear
-BASE_FILES := build/rx_channel/final.def build/rx_channel/final.gds build/slowtime/final.def build/slowtime/final.gds
-BASE_DIGESTS := eco/base_1.3/layouts.sha256
-ECO_DIR := build/slowtime_eco2
-ECO_BASE := build/slowtime
-ECO_LAYERS := Metal1-Metal3
-ECO_CHANGEABLE := Metal1,Via1,Metal2,Via2,Metal3
-ECO_ROUNDS := 5
-ECO_THREADS := 8
-ECO_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef build/rx_channel/rx_channel.lef
-ECO_CELL_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(ECO_LEFS)
-ECO_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-
-$(ECO_DIR)/tree.stamp: eco/$(ECO_NAME)/rtl.patch $(shell find rtl -type f)
-	rm -rf $(ECO_DIR)/tree
-	mkdir -p $(ECO_DIR)/tree
-	cp -r rtl $(ECO_DIR)/tree/
-	patch -p1 --no-backup-if-mismatch -s -d $(ECO_DIR)/tree < eco/$(ECO_NAME)/rtl.patch
-	! find $(ECO_DIR)/tree -name '*.rej' -o -name '*.orig' | grep .
-	touch $@
-
-.PHONY: eco-rtl
-eco-rtl: $(ECO_DIR)/tree.stamp
-
-# The mapping is simulated against the patched synthesis before it is written.
-$(ECO_DIR)/spare_patch.txt: $(ECO_BASE)/synth.v $(ECO_DIR)/synth/synth.v eco/$(ECO_NAME)/changed_registers.txt \
-        scripts/eco/spare_logic.py
-	python3 scripts/eco/spare_logic.py --frozen $(ECO_BASE)/synth.v --patched $(ECO_DIR)/synth/synth.v \
-	    --liberty $(STDCELL_SLOW_LIB) --lef $(ECO_LEFS) --changed eco/$(ECO_NAME)/changed_registers.txt \
-	    --out $@.new > $(ECO_DIR)/spare_logic.txt || { cat $(ECO_DIR)/spare_logic.txt; false; }
-	cat $(ECO_DIR)/spare_logic.txt
-	mv $@.new $@
-
-# The base is checked once its layouts are built, and a mismatch stops the change.
-build/base_1.3.ok: $(BASE_FILES) build/rx_channel/spares.csv build/slowtime/spares.csv $(BASE_DIGESTS)
-	$(MAKE) --no-print-directory check-base
-	touch $@
-
-# ECO STAGE
-# Each round maps the patch onto free spares, cuts the touched nets beside the
-# pins that leave them, routes the new nets and branches on $(ECO_LAYERS) with
-# every other wire held, splices the new wiring into the base's DEF and checks
-# the result. Spares beside a violation are left out of the next round. The
-# edited tie nets of the spare clusters lie wholly on the changeable layers and
-# are routed again whole, because their remaining wires hem in the pins of the
-# spares beside them.
-ECO_STAGE := flow/slowtime/eco_connect.tcl flow/lib/eco_route.tcl flow/lib/eco_finish.tcl \
-    scripts/eco/metal_edit.py scripts/eco/avoid_spares.py
-eco_env = BUILD_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) ECO_LAYERS=$(ECO_LAYERS)
-eco_edit = python3 scripts/eco/metal_edit.py --def $(ECO_DIR)/eco/connected.def --changes $(ECO_DIR)/eco/changes.txt \
-    --tech-lef $(ECO_TECH_LEF) --lef $(ECO_CELL_LEFS) --layers $(ECO_CHANGEABLE) --reroute 'spare_*_net'
-
-$(ECO_DIR)/final.odb: PNR_THREADS = $(ECO_THREADS)
-$(ECO_DIR)/final.odb: build/base_1.3.ok $(ECO_DIR)/spare_patch.txt $(ECO_STAGE) flow/lib/common.tcl flow/slowtime/setup.tcl
-	rm -rf $(ECO_DIR)/eco $(ECO_DIR)/reports $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v
-	mkdir -p $(ECO_DIR)/eco $(ECO_DIR)/reports
-	touch $(ECO_DIR)/eco/avoid.txt
-	round=1; while true; do \
-	    echo "ECO round $$round"; \
-	    $(eco_env) $(call pnr_run,slowtime,flow/slowtime/eco_connect.tcl,$(ECO_DIR)/eco/connect_$$round.log) || exit 1; \
-	    $(eco_edit) --scratch $(ECO_DIR)/eco/scratch.def --route-list $(ECO_DIR)/eco/route.txt \
-	        --report $(ECO_DIR)/eco/cut.rpt > /dev/null || { cat $(ECO_DIR)/eco/cut.rpt; exit 1; }; \
-	    $(eco_env) $(call pnr_run,slowtime,flow/lib/eco_route.tcl,$(ECO_DIR)/eco/route_$$round.log) || exit 1; \
-	    $(eco_edit) --routed $(ECO_DIR)/eco/scratch_routed.def --out $(ECO_DIR)/eco/edited.def \
-	        --report $(ECO_DIR)/eco/splice.rpt > /dev/null || { cat $(ECO_DIR)/eco/splice.rpt; exit 1; }; \
-	    ECO_FINISH_STEP=db $(eco_env) $(call pnr_run,slowtime,flow/lib/eco_finish.tcl,$(ECO_DIR)/eco/db_$$round.log) || exit 1; \
-	    ECO_FINISH_STEP=check $(eco_env) $(call pnr_run,slowtime,flow/lib/eco_finish.tcl,$(ECO_DIR)/eco/check_$$round.log) || exit 1; \
-	    python3 scripts/eco/avoid_spares.py --drc $(ECO_DIR)/reports/final_drc.rpt --def $(ECO_DIR)/final.def \
-	        --lef $(ECO_CELL_LEFS) --avoid $(ECO_DIR)/eco/avoid.txt; status=$$?; \
-	    [ $$status -eq 0 ] && break; \
-	    [ $$status -eq 3 ] && [ $$round -lt $(ECO_ROUNDS) ] || exit 1; \
-	    round=$$((round + 1)); \
-	done
-	ECO_FINISH_STEP=report $(eco_env) $(call pnr_run,slowtime,flow/lib/eco_finish.tcl,$(ECO_DIR)/finish.log)
-	@grep -E '^worst slack' $(ECO_DIR)/finish.log
-	cat $(ECO_DIR)/eco/cut.rpt $(ECO_DIR)/eco/splice.rpt > $(ECO_DIR)/reports/eco_edit.rpt
-
-$(ECO_DIR)/final.def $(ECO_DIR)/final.v: $(ECO_DIR)/final.odb
-
-.PHONY: eco
-eco: $(ECO_DIR)/final.odb
-
-$(ECO_DIR)/routed.gds: $(ECO_DIR)/final.odb build/rx_channel/final.gds scripts/def_to_gds.py
-	python3 scripts/def_to_gds.py --def $(ECO_DIR)/final.def --out $@ \
-	    --lef build/rx_channel/rx_channel.lef --block build/rx_channel/final.gds $(KIT_GDS)
-
-# Fill is drawn again on the metals that the routed trial changed, and kept from
-# the base's GDS on every other layer.
-ECO_FILL_LAYERS := Metal1,Metal2,Metal3
-FILL_SCRIPT := scripts/fill/fill.py
-$(ECO_DIR)/final.gds: $(ECO_DIR)/routed.gds build/slowtime/final.gds $(FILL_SCRIPT) flow/slowtime/fill.toml
-	python3 $(FILL_SCRIPT) --in $< --out $@ --level slowtime --threads 4 --report $(ECO_DIR)/fill.rpt \
-	    --layers $(ECO_FILL_LAYERS) --keep-from build/slowtime/final.gds
-
-# The change's merged GDS against the released base, layer by layer.
-.PHONY: check-eco-gds
-check-eco-gds: $(ECO_DIR)/final.gds
-	python3 scripts/eco/compare_gds.py --base build/slowtime/final.gds --change $(ECO_DIR)/final.gds \
-	    --allow $(ECO_CHANGEABLE) --report $(ECO_DIR)/reports/gds_compare.rpt
+# Inputs of the top's checks
+TOP_BUILD := build/slowtime
+TOP_RTL_ROOT := .
+TOP_SYNTH := build/slowtime/synth.v
+TOP_SIGNOFF := slowtime
 
 include tools/tools.mk
 include tools/pnr.mk
 include tools/flat.mk
 include tools/handoff.mk
-include tools/eco.mk
 
 # GRADE 1 SET-UP
 build/grade1/grade1.tcl build/grade1/trunk_ndr.tcl &: scripts/grade1_setup.py
@@ -203,6 +102,7 @@ build/slowtime/routed.gds: build/slowtime/final.odb build/rx_channel/final.gds s
 	    --lef build/rx_channel/rx_channel.lef --block build/rx_channel/final.gds $(KIT_GDS)
 
 # FILL
+FILL_SCRIPT := scripts/fill/fill.py
 
 build/%/final.gds: build/%/routed.gds $(FILL_SCRIPT) flow/%/fill.toml
 	python3 $(FILL_SCRIPT) --in build/$*/routed.gds --out $@ --level $* --threads 4 --report build/$*/fill.rpt
@@ -251,20 +151,10 @@ build/slowtime/congestion.png: build/slowtime/placed.odb scripts/congestion_pict
 build/%/spares.png: build/%/final.odb scripts/layout_picture
 	PICTURE_HIGHLIGHT='spare_*' PICTURE_PIXELS=1200 scripts/layout_picture build/$*/final.def $@ $(if $(filter slowtime,$*),build/rx_channel/rx_channel.lef)
 
-# The register file's neighbourhood after the change of release 1.4, with the
-# spares that it uses and its new nets marked
-ECO_PICTURE_AREA := 2690 1290 3010 1394
-$(ECO_DIR)/change.png: $(ECO_DIR)/spares.csv scripts/layout_picture
-	PICTURE_HIGHLIGHT="$$(awk -F, '$$8 == "used" {print $$1}' $(ECO_DIR)/spares.csv | tr '\n' ' ')" \
-	PICTURE_AREA='$(ECO_PICTURE_AREA)' PICTURE_NETS='eco2_n*' PICTURE_PIXELS=1000 \
-	    scripts/layout_picture $(ECO_DIR)/final.def $@ build/rx_channel/rx_channel.lef
-
-pictures: $(ECO_DIR)/change.png build/rx_channel/spares.png build/rx_channel/placed.png build/slowtime/placed.png build/rx_channel/routed.png build/slowtime/routed.png
+pictures: build/rx_channel/spares.png build/rx_channel/placed.png build/slowtime/placed.png build/rx_channel/routed.png build/slowtime/routed.png
 
 # CHECKS
-# Every step runs, and the target fails if any did. The placed checks read the
-# frozen placed DEFs, which the ECO leaves as they are, since it works on a copy
-# of the routed top. The ECO's chains are traced by the scan shift check.
+# Every step runs, and the target fails if any did.
 check-floorplan: build/rx_channel/placed.odb build/rx_channel/final.odb build/slowtime/placed.odb
 	status=0; \
 	python3 scripts/check_floorplan.py rx_channel build/rx_channel/placed.def || status=1; \
@@ -275,26 +165,27 @@ check-floorplan: build/rx_channel/placed.odb build/rx_channel/final.odb build/sl
 
 # OWN CHECKS
 # The scan and four-state checks fail when a netlist they need is missing, rather than building it.
-# The top's netlists and RTL come from the ECO, the partition's from its own build and rtl/.
+# The top's netlists and RTL are those that TOP_BUILD, TOP_SYNTH and TOP_RTL_ROOT select.
 .PHONY: check-scan check-fourstate check-tail check-saturation
 CHECKS_ROOT ?= build/checks
 
 check-scan:
 	python3 scripts/scan_shift/run.py --netlist slowtime=$(TOP_BUILD)/final.v --build $(CHECKS_ROOT)/scan_shift
 
-check-fourstate: $(TOP_SYNTH)
+check-fourstate:
 	python3 scripts/fourstate/run.py --rtl-root slowtime=$(TOP_RTL_ROOT) --netlist slowtime=$(TOP_SYNTH) \
 	    --build $(CHECKS_ROOT)/fourstate
 
-check-tail: $(ECO_DIR)/tree.stamp
+check-tail:
 	python3 scripts/frame_tail/run.py --rtl-root $(TOP_RTL_ROOT) --build $(CHECKS_ROOT)/frame_tail
 
 # DROPPED AT SATURATION
 # The bench's saturation run, which is not among the sign-off's runs because it would take most of their
-# time budget, on release 1.3's RTL and on release 1.4's patched copy. Each is built as the sign-off
-# builds its bench, with the kit's SRAM models and behavioural clock gate and tie cells. The two builds
-# run side by side, since most of each is one long file, and the runs one after the other.
+# time budget. The bench is built from rtl/ as the sign-off builds it, with the kit's SRAM models and
+# behavioural clock gate and tie cells, and run at the core period of each grade's design file, which
+# is the period that the sign-off gives the bench of that grade.
 SATURATION_DIR := $(CHECKS_ROOT)/saturation
+SATURATION_DESIGNS := designs/slowtime.json designs/slowtime_140.json
 SATURATION_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SATURATION_MODELS := $(SATURATION_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(SATURATION_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
     $(SATURATION_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SATURATION_DIR)/cells.sv
@@ -303,8 +194,9 @@ SATURATION_BUILD := --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -W
     -o bench --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000
 SATURATION_JOBS := 2
 SATURATION_SECONDS := 300
+core_period = python3 -c 'import json, sys; print(next(clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "core_clk"))'
 
-check-saturation: $(ECO_DIR)/tree.stamp
+check-saturation:
 	rm -rf $(SATURATION_DIR)
 	mkdir -p $(SATURATION_DIR)
 	printf '%s\n' \
@@ -319,32 +211,21 @@ check-saturation: $(ECO_DIR)/tree.stamp
 	    "module sg13g2_tielo (output wire L_LO);" \
 	    "    assign L_LO = 1'b0;" \
 	    "endmodule" > $(SATURATION_DIR)/cells.sv
-	for release in 1.3 1.4; do \
-	    rtl=rtl; defines=; \
-	    [ $$release = 1.4 ] && { rtl=$(ECO_DIR)/tree/rtl; defines=-DRELEASE_1_4; }; \
-	    out=$(SATURATION_DIR)/release_$$release; \
-	    mkdir -p $$out; \
-	    ( { verilator $(SATURATION_BUILD) $$defines --Mdir $$out/obj -Itb -I$$rtl/common -I$$rtl/generated \
-	            -I$$rtl/rx_channel -I$$rtl/slowtime $(SATURATION_MODELS) $$rtl/*/*.sv tb/slowtime_tb_pkg.sv tb/slowtime_tb.sv && \
-	        $(MAKE) -s -C $$out/obj -f Vbench.mk -j $(SATURATION_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=; } \
-	        > $$out/build.log 2>&1; echo $$? > $$out/build.status ) & \
-	done; \
-	wait
+	$(dry_run_stop){ verilator $(SATURATION_BUILD) --Mdir $(SATURATION_DIR)/obj -Itb -Irtl/common -Irtl/generated -Irtl/rx_channel -Irtl/slowtime \
+	    $(SATURATION_MODELS) rtl/*/*.sv tb/slowtime_tb_pkg.sv tb/slowtime_tb.sv && \
+	  $(MAKE) -s -C $(SATURATION_DIR)/obj -f Vbench.mk -j $(SATURATION_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=; } \
+	    > $(SATURATION_DIR)/build.log 2>&1 || { tail -n 20 $(SATURATION_DIR)/build.log; echo "FAIL, the bench did not build"; false; }
 	status=0; \
-	for release in 1.3 1.4; do \
-	    out=$(SATURATION_DIR)/release_$$release; \
-	    if [ "$$(cat $$out/build.status)" != 0 ]; then \
-	        tail -n 20 $$out/build.log; \
-	        echo "release $$release: FAIL, the bench did not build (see $$out/build.log)"; \
-	        status=1; continue; \
-	    fi; \
-	    timeout $(SATURATION_SECONDS) $$out/obj/bench +verilator+seed+1 +test=saturation +period_ns=8 > $$out/run.log 2>&1; \
+	for design in $(SATURATION_DESIGNS); do \
+	    period=$$($(core_period) $$design) || { echo "$$design: no core_clk period"; status=1; continue; }; \
+	    log=$(SATURATION_DIR)/run_$$period.log; \
+	    timeout $(SATURATION_SECONDS) $(SATURATION_DIR)/obj/bench +verilator+seed+1 +test=saturation +period_ns=$$period > $$log 2>&1; \
 	    code=$$?; \
-	    grep -E 'DROPPED read|saturation:|ERROR|cycles from its start|walltime' $$out/run.log; \
-	    if [ $$code -eq 0 ] && [ "$$(grep -v '^- ' $$out/run.log | grep . | tail -n 1)" = "BENCH PASS" ]; then \
-	        echo "release $$release: PASS"; \
+	    grep -E 'DROPPED read|saturation:|ERROR|cycles from its start|walltime' $$log; \
+	    if [ $$code -eq 0 ] && [ "$$(grep -v '^- ' $$log | grep . | tail -n 1)" = "BENCH PASS" ]; then \
+	        echo "period $$period ns ($$design): PASS"; \
 	    else \
-	        echo "release $$release: FAIL, exit $$code (see $$out/run.log)"; \
+	        echo "period $$period ns ($$design): FAIL, exit $$code (see $$log)"; \
 	        status=1; \
 	    fi; \
 	done; \
@@ -360,7 +241,7 @@ ci: build/grade1/grade1.tcl
 # prerequisites, because their own rules lead back to the floorplan.
 FILL_TIMING_DIR ?= build/fill_timing
 FILL_TIMING_THREADS ?= 2
-FILL_LEVELS := rx_channel slowtime slowtime_eco2
+FILL_LEVELS := rx_channel slowtime
 FILL_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 FILL_CELL_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 FILL_SRAM_LIBS := $(KIT_LIBS)/sg13g2_sram/lib
@@ -377,10 +258,6 @@ fill_layout_rx_channel := build/rx_channel/final.def build/rx_channel/final.gds
 fill_layout_slowtime := build/slowtime/final.def build/slowtime/final.gds build/rx_channel/rx_channel.lef \
     $(fill_block_libs_slow_1p08V_125C) $(fill_block_libs_fast_1p32V_m40C)
 fill_lefs_slowtime := build/rx_channel/rx_channel.lef
-fill_layout_slowtime_eco2 := $(ECO_DIR)/final.def $(ECO_DIR)/final.gds build/rx_channel/rx_channel.lef \
-    $(fill_block_libs_slow_1p08V_125C) $(fill_block_libs_fast_1p32V_m40C)
-fill_lefs_slowtime_eco2 := build/rx_channel/rx_channel.lef
-fill_top = $(if $(filter slowtime%,$(1)),slowtime,$(1))
 .PRECIOUS: $(FILL_TIMING_DIR)/%/fill_boxes.txt
 
 $(FILL_TIMING_DIR)/%/layout.hash: FORCE
@@ -402,8 +279,8 @@ $(FILL_TIMING_DIR)/%/fill.spef: $(FILL_TIMING_DIR)/%/fill_boxes.txt scripts/fill
 
 # TIMING
 # $(call fill_sta,LEVEL,CORNER,SPEF,OUT)
-fill_sta = FILL_LIBS="$(fill_libs_$(2)) $(if $(filter slowtime%,$(1)),$(fill_block_libs_$(2)))" \
-    FILL_NETLIST=build/signoff/$(1)/layout/final.v FILL_TOP=$(call fill_top,$(1)) \
+fill_sta = FILL_LIBS="$(fill_libs_$(2)) $(if $(filter slowtime,$(1)),$(fill_block_libs_$(2)))" \
+    FILL_NETLIST=build/signoff/$(1)/layout/final.v FILL_TOP=$(1) \
     FILL_SDC=build/signoff/$(1)/timing/func/$(2)/effective.sdc FILL_SPEF=$(3) FILL_OUT=$(4) \
     $(call pnr_run,$(1),scripts/fill/fill_timing.tcl,$(basename $(4)).log) || { rm -f $(4); false; }
 
@@ -443,19 +320,15 @@ fill-timing: $(FILL_TIMING_RESULTS)
 build/%/spares.csv: build/%/placed.odb scripts/spares/table.py scripts/spares/layout.py
 	python3 scripts/spares/table.py --def build/$*/placed.def --level $* --out $@
 
-# The change's table marks the spares that it uses, and the check holds the
-# change to it and to the base's places, with the revision that the ties read.
-$(ECO_DIR)/spares.csv: $(ECO_DIR)/final.odb scripts/spares/table.py scripts/spares/layout.py
-	python3 scripts/spares/table.py --def $(ECO_DIR)/final.def --level slowtime --change --out $@
+# The top's revision ties must read the revision that rtl/ ties.
+SPARE_REVISION := 0x34
 
 .PHONY: check-spares
-check-spares: build/rx_channel/spares.csv build/slowtime/spares.csv $(ECO_DIR)/spares.csv
+check-spares: build/rx_channel/spares.csv build/slowtime/spares.csv
 	status=0; \
-	for level in rx_channel slowtime; do \
-	    python3 scripts/spares/check.py --level $$level --table build/$$level/spares.csv --def build/$$level/final.def || status=1; \
-	done; \
-	python3 scripts/spares/check.py --level slowtime --table $(ECO_DIR)/spares.csv --base-table eco/base_1.3/spares_slowtime.csv \
-	    --def $(ECO_DIR)/final.def --revision 0x34 || status=1; \
+	python3 scripts/spares/check.py --level rx_channel --table build/rx_channel/spares.csv --def build/rx_channel/final.def || status=1; \
+	python3 scripts/spares/check.py --level slowtime --table build/slowtime/spares.csv --def build/slowtime/final.def \
+	    --revision $(SPARE_REVISION) || status=1; \
 	exit $$status
 
 # CURRENT DENSITY
@@ -484,55 +357,54 @@ check-current-density-slowtime:
 	    --cell-lef build/rx_channel/rx_channel.lef --block rx_channel
 
 # BASE DIGESTS
-# Release 1.3 is the base of later metal-only changes, which must start from
-# exactly its layouts. base-digests writes the digests of a build, and
-# check-base compares a build with those recorded at the release, and its
-# spare tables with the release's, which a metal change draws its spares from.
-.PHONY: base-digests check-base
+# A release records the digests of its layouts, because a later metal-only
+# change must start from exactly those layouts.
+BASE_FILES := build/rx_channel/final.def build/rx_channel/final.gds build/slowtime/final.def build/slowtime/final.gds
+
+.PHONY: base-digests
 base-digests: build/rx_channel/final.gds build/slowtime/final.gds
 	sha256sum $(BASE_FILES) > build/base.sha256
 	cat build/base.sha256
 
-check-base:
-	sha256sum -c $(BASE_DIGESTS)
-	for level in rx_channel slowtime; do \
-	    cmp build/$$level/spares.csv eco/base_1.3/spares_$$level.csv || exit 1; \
-	done
-	@echo "the layouts and spare tables are those of release 1.3"
-
 # SIGN-OFF
-# Both levels to GDS, the change of release 1.4 on the base top, the sign-off
-# command on the partition, the base top and the change, then every project
-# check. The partition's run goes on while the top and the change are laid out,
-# since they need only its views. Each step runs even when one before it
-# fails, and the target fails if any did. SIGNOFF_FLAGS=--release gives the
-# release bars.
+# Both levels to GDS, the sign-off command on the partition and on the top at
+# both grades, then every project check. Both grades judge the same layouts.
+# The partition's two runs go on, one after the other, while the top is laid
+# out, since the top needs only the partition's views. Only one whole run is
+# under way at any time. Each step runs even when one before it fails, and the
+# target fails if any did. SIGNOFF_FLAGS=--release gives the release bars.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := check-floorplan check-spares check-eco-gds check-current-density check-scan check-fourstate check-tail \
+SIGNOFF_PARTITION := rx_channel rx_channel_140
+SIGNOFF_TOP := slowtime slowtime_140
+SIGNOFF_CHECKS := check-floorplan check-spares check-current-density check-scan check-fourstate check-tail \
     trunk-report check-flat equiv-final-rx_channel equiv-final-slowtime check-saturation
 .PHONY: signoff layouts
 signoff: build/grade1/grade1.tcl
 	$(MAKE) rx_channel-gds rx_channel-views
-	status=0; \
-	{ signoff run signoff/rx_channel.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_rx_channel.log 2>&1; \
-	  echo $$? > build/signoff_rx_channel.status; } & \
+	rm -f $(foreach config,$(SIGNOFF_PARTITION),build/signoff_$(config).status)
+	$(dry_run_stop)status=0; \
+	{ for config in $(SIGNOFF_PARTITION); do \
+	      signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_$$config.log 2>&1; \
+	      echo $$? > build/signoff_$$config.status; \
+	  done; } & \
 	$(MAKE) slowtime-gds || status=1; \
-	$(MAKE) $(ECO_DIR)/final.gds || status=1; \
 	wait; \
-	tail -n 3 build/signoff_rx_channel.log; \
-	[ "$$(cat build/signoff_rx_channel.status)" = 0 ] || status=1; \
-	signoff run signoff/slowtime.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/slowtime_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	for config in $(SIGNOFF_PARTITION); do \
+	    tail -n 3 build/signoff_$$config.log; \
+	    [ "$$(cat build/signoff_$$config.status)" = 0 ] || status=1; \
+	done; \
+	for config in $(SIGNOFF_TOP); do \
+	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) $$check || status=1; \
 	done; \
 	$(MAKE) base-digests || status=1; \
 	exit $$status
 
-# Both layouts and the change without sign-off. Each level is its own make, so
-# that the top reads the views that the partition's run wrote.
+# Both layouts without sign-off. Each level is its own make, so that the top
+# reads the views that the partition's run wrote.
 layouts: build/grade1/grade1.tcl
 	$(MAKE) rx_channel-gds rx_channel-views
 	$(MAKE) slowtime-gds
-	$(MAKE) $(ECO_DIR)/final.gds
