@@ -5,9 +5,9 @@
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
 
-HANDOFF_TOP_BUILD ?= build/slowtime_eco2
-HANDOFF_TOP_SIGNOFF ?= build/signoff/slowtime_eco2
-HANDOFF_TOP_EQUIV ?= build/equiv/final-slowtime_eco2
+HANDOFF_TOP_BUILD ?= $(TOP_BUILD)
+HANDOFF_TOP_SIGNOFF ?= build/signoff/$(TOP_SIGNOFF)
+HANDOFF_TOP_EQUIV ?= build/equiv/final-$(TOP_SIGNOFF)
 HANDOFF_PARTITION_SIGNOFF ?= build/signoff/rx_channel
 HANDOFF_PARTITION_EQUIV ?= build/equiv/final-rx_channel
 HANDOFF_INPUTS = --top-build $(HANDOFF_TOP_BUILD) --top-signoff $(HANDOFF_TOP_SIGNOFF) --partition-signoff $(HANDOFF_PARTITION_SIGNOFF)
