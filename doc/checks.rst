@@ -357,7 +357,8 @@ Flat timing
 
 Sign-off times the top with the partition as its Liberty view, so paths inside ``rx_channel`` and the real loads on its pins are never seen together with the top.
 The flat check links both levels' routed netlists and times the whole chip with the extracted parasitics of each level.
-It runs with ``make check-flat``, writes only under ``build/flat/``, and exits non-zero on any negative slack, any unconstrained endpoint, a partition that is not the one placed in the top, or any run that did not finish.
+It runs with ``make check-flat`` at both grades, 125 and 140 MHz, or at one with ``FLAT_GRADE=125`` or ``FLAT_GRADE=140``.
+It writes only under ``build/flat/grade_GRADE/``, and exits non-zero on any negative slack, any unconstrained endpoint, a partition that is not the one placed in the top, a run of another grade or of none, or any run that did not finish.
 
 Inputs
 ~~~~~~
@@ -380,10 +381,15 @@ Every input is read from the sign-off run folders and the partition's views, and
    * - Partition views
      - ``build/rx_channel/rx_channel_ROLE.lib`` for the session of the top alone, and ``build/rx_channel/views.sha256``
    * - Constraints
-     - ``constraints/slowtime_func.sdc`` or ``constraints/slowtime_shift.sdc``, which source the Grade 1 derates and the sign-off helper
+     - ``constraints/grade_GRADE.sdc`` for the core period, then ``constraints/slowtime_func.sdc`` or ``constraints/slowtime_shift.sdc``, which source the Grade 1 derates and the sign-off helper
 
 The cells are timed with the same Liberty as in the flow and in the sign-off of both levels.
 The PDK's own ``sg13g2_stdcell`` Liberty is a later revision (0.1.4 against 0.1.3) whose input pin capacitances are ranges rather than single values. Read in its place, it took 0.25 ns off the worst setup path on the layouts of release 1.2 (flat probe of release 1.2, revision 0.1.4), so a flat figure would no longer be comparable with the top's sign-off. ``FLAT_CELL_LIB_DIR`` selects another folder of cell Liberty for such a probe.
+
+Both grades time the same layouts, netlists and parasitics, because one layout serves both grades.
+They differ only in the core period that the grade's file sets and in the crossing bound that the top's SDC derives from it, as in the sign-off configurations of the two grades.
+The partition has no constraints of its own in the flat run. It is timed through its netlist under the top's clocks, so the grade file that is read first sets the period for the whole linked design.
+A run with no grade fails before it reads anything, since the mode files alone would take the flow's period.
 
 Each mode is run at two corners, so that the Grade 1 cell derate follows the corner role (``SIGNOFF_ROLE``) as it does in sign-off.
 
@@ -425,12 +431,14 @@ Sign-off copies the DEF into that folder unchanged, which we have seen for both 
 Reports
 ~~~~~~~
 
-Each run writes ``build/flat/MODE/CORNER/`` with ``top.tsv``, ``summary.tsv``, ``setup.rpt`` and ``hold.rpt`` (the 20 worst endpoints), ``crossing_setup.rpt``, ``crossing_hold.rpt`` and ``unconstrained.rpt``.
+Each run writes ``build/flat/grade_GRADE/MODE/CORNER/`` with ``top.tsv``, ``summary.tsv``, ``setup.rpt`` and ``hold.rpt`` (the 20 worst endpoints), ``crossing_setup.rpt``, ``crossing_hold.rpt`` and ``unconstrained.rpt``.
+Both summaries record the grade and the core period that the session read.
 A path crosses the boundary when it starts outside a partition instance and ends inside it, or the reverse.
 Ports count as outside, so a port timed straight into a partition register is a crossing.
 For each instance and direction the worst setup and hold path is recorded.
 Unconstrained endpoints are counted from ``check_setup -unconstrained_endpoints``, and any one fails the run.
-``scripts/flat_summary.py`` prints one table of all four runs, the reason of each failed run and the worst crossings.
+``scripts/flat_summary.py`` prints, for one grade, the grade and core period, one table of all four runs, the reason of each failed run and the worst crossings, and ends with ``grade GRADE: PASS`` or ``FAIL``.
+It fails a run that recorded another grade or none, and a grade whose runs read more than one core period.
 
 Seen to fail
 ~~~~~~~~~~~~
@@ -456,6 +464,20 @@ The faults below were run on the layouts of flat run 4 from files under ``build/
 
 The 2 ns fault of flat run 3 no longer fails, because the present layouts leave about 2.5 ns of setup margin on those inputs (worst crossing +0.458 ns with the fault).
 A Tcl error in a run leaves no status line, and the summary counts that run as failed.
+
+The grade's checks were seen to fail without layouts, each exiting 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - What the check reported
+   * - session of the top alone started with no ``FLAT_GRADE``
+     - ``FAIL: no grade given (FLAT_GRADE)``, and ``top.tsv`` ends with that status
+   * - four summaries that record grade 140, summarized as grade 125
+     - ``func/slow: timed at grade '140', not 125`` and the same for the other three runs, ``grade 125: FAIL``
+   * - the same four as grade 140, with one run's core period changed to 8.0 ns
+     - ``core periods read: 7.14, 8.0, not one``, ``grade 140: FAIL``; unchanged, they gave ``grade 140: PASS``
 
 Not covered
 ~~~~~~~~~~~
@@ -497,7 +519,7 @@ What it holds
    * - bank (top)
      - fewer than 20 two-input spare gates have their centre within 300 um of both the register file's and the frame sequencer's centroid
    * - revision ties (top)
-     - there are not exactly 8 pairs, or a pair is not one tie-high and one tie-low cell abutting in one row in the same orientation
+     - there are not exactly 8 pairs, a pair is not one tie-high and one tie-low cell abutting in one row in the same orientation, or the pairs do not read the revision that ``rtl/`` ties (0x34, ``SPARE_REVISION`` in the Makefile)
 
 A missing file stops the check with exit 1, and so does a table, DEF or LEF that it cannot read (no generated-by line or header, a wrong field count, a component or net that it does not parse).
 It prints the farthest logic cell, the bank count, the revision pairs and the spares by type, then one line per miss and ``PASS`` or ``FAIL``.
@@ -505,7 +527,8 @@ It prints the farthest logic cell, the bank count, the revision pairs and the sp
 Results
 ~~~~~~~
 
-The check was run on the layouts of whole sign-off 5 as ``python3 scripts/spares/check.py --level LEVEL --table build/LEVEL/spares.csv --def build/LEVEL/final.def``, which is the command that ``make check-spares`` runs, and both levels pass.
+The check was run on the layouts of whole sign-off 5 as ``python3 scripts/spares/check.py --level LEVEL --table build/LEVEL/spares.csv --def build/LEVEL/final.def``, which was then the command that ``make check-spares`` ran, and both levels pass.
+``make check-spares`` now adds ``--revision 0x34`` for the top.
 
 .. list-table::
    :header-rows: 1
@@ -561,6 +584,8 @@ Each run exited 1.
    * - ``missing.def``
      - no such file
      - ``No such file or directory``
+
+The revision test was seen to fail on release 1.3's routed top (the build of whole sign-off 5) with ``--revision 0x34``: it printed ``MISS revision reads 0x33, expected 0x34`` and ``FAIL (1 misses)`` and exited 1.
 
 The stitching guard of the place stage was seen to fail on a placed database in which the ``SCD`` pin of ``spare_c05_sdfrbpq_1`` had been moved onto ``scan_en``.
 It printed ``spare_c05_sdfrbpq_1/SCD is not on a spare tie`` and ``1 spare pins changed by scan stitching``, and the unchanged database passed.

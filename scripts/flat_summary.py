@@ -1,14 +1,21 @@
 #!/usr/bin/env python3
-"""Gather the flat timing runs into one table and fail on any missing run or negative slack."""
+"""Gather the flat timing runs of one grade into one table and fail on any missing run or negative slack."""
+import argparse
 import sys
 from pathlib import Path
 
-root = Path(sys.argv[1] if len(sys.argv) > 1 else "build/flat")
+parser = argparse.ArgumentParser()
+parser.add_argument("root", help="folder of one grade's runs, as build/flat/grade_140")
+parser.add_argument("--grade", required=True, help="grade that every run must have timed, 125 or 140")
+args = parser.parse_args()
+
+root = Path(args.root)
 failed = False
 rows = []
 crossings = []
 reasons = []
 tops = set()
+periods = set()
 
 for mode in ("func", "shift"):
     for corner in ("slow", "fast"):
@@ -23,6 +30,13 @@ for mode in ("func", "shift"):
                     fields[key] = values[0] if values else ""
                 if key == "status" and len(values) > 1:
                     reasons.append(f"{mode}/{corner}: {values[1]}")
+            # A run of another grade, or one that recorded none, is not this grade's run.
+            grade = fields.get("grade", "")
+            if grade != args.grade:
+                reasons.append(f"{mode}/{corner}: timed at grade '{grade}', not {args.grade}")
+                fields["status"] = "FAIL"
+            if fields.get("core_period_ns"):
+                periods.add(fields["core_period_ns"])
         # A session of the top alone that failed leaves its reason in top.tsv only.
         alone = root / mode / corner / "top.tsv"
         if not path.exists() and alone.exists():
@@ -41,6 +55,10 @@ for mode in ("func", "shift"):
                      fields.get("hold_wns", "-"), fields.get("hold_tns", "-"),
                      fields.get("unconstrained", "-"), status if path.exists() else "FAIL (no run)"))
 
+print(f"grade: {args.grade} MHz, core period {', '.join(sorted(periods)) or 'not recorded'} ns")
+if len(periods) != 1:
+    failed = True
+    reasons.append(f"core periods read: {', '.join(sorted(periods)) or 'none'}, not one")
 for top in sorted(tops):
     print(f"top: {top}")
 print(f"{'mode':6} {'corner':6} {'setup':>8} {'tns':>8} {'hold':>8} {'tns':>8} {'uncons':>6}  status")
@@ -58,5 +76,5 @@ for check in ("setup", "hold"):
         print(f"  {check:5} {slack:>7} {mode}/{corner} {direction} {partition}: {start} -> {end}")
 
 print()
-print("FAIL" if failed else "PASS")
+print(f"grade {args.grade}: {'FAIL' if failed else 'PASS'}")
 sys.exit(1 if failed else 0)

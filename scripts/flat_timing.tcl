@@ -1,5 +1,6 @@
 # SETTINGS
 set level [expr {[info exists ::env(FLAT_LEVEL)] ? $::env(FLAT_LEVEL) : "flat"}]
+set grade [expr {[info exists ::env(FLAT_GRADE)] ? $::env(FLAT_GRADE) : ""}]
 set mode $::env(FLAT_MODE)
 set role $::env(FLAT_CORNER)
 set out $::env(FLAT_OUT)
@@ -35,9 +36,13 @@ proc need {path} {
 }
 
 record level $level
+record grade $grade
 record mode $mode
 record corner $corner
 record top $signoff/$top_run
+
+# Without a grade file the mode files would take the flow's period.
+if {$grade eq ""} { fail "no grade given (FLAT_GRADE)" }
 
 # LIBRARIES
 # The cells come from the platform's Liberty, which the flow and the sign-off of both levels read.
@@ -124,8 +129,12 @@ if {$level eq "flat"} {
 }
 
 # CONSTRAINTS
-# The mode files take the Grade 1 cell derate from the role and place the port budgets on the
-# mean clock arrival only once the tree is marked as built.
+# The grade's file sets the core period, from which the mode files derive the clock and the
+# crossing bound, as the sign-off configuration of that grade reads them. The mode files take the
+# Grade 1 cell derate from the role and place the port budgets on the mean clock arrival only once
+# the tree is marked as built.
+source [need constraints/grade_$grade.sdc]
+record core_period_ns $core_period_ns
 set ::env(SIGNOFF_ROLE) $role
 set ::clock_tree_built 1
 source [need constraints/slowtime_$mode.sdc]
@@ -220,6 +229,6 @@ foreach delay {max min} {
 }
 record status [expr {$failed ? "FAIL" : "PASS"}]
 close $summary
-puts "flat timing $mode $corner: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns,\
+puts "flat timing, grade $grade, $mode $corner: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns,\
       $unconstrained unconstrained, [expr {$failed ? "FAIL" : "PASS"}]"
 exit $failed
