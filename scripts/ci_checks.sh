@@ -68,9 +68,11 @@ step roms_current python3 model/gen_roms.py --check
 step cases_current python3 tests/gen_cases.py --check
 
 # FUNCTION
-# The benches, coverage and mutants of both levels, and the frame tail sweep,
-# need only sources. They run beside the flow, three threads each, and are
-# joined before the summary.
+# The benches, coverage and mutants of both levels at both grades, with the
+# planted faults on the 125 MHz configurations, need only sources. The four
+# runs are the longest steps, so they start first and go on beside the flow,
+# with CI_FUNCTION_JOBS threads each, and are joined before the summary.
+function_jobs="${CI_FUNCTION_JOBS:-3}"
 background=()
 start_background() {
     local name=$1
@@ -78,14 +80,18 @@ start_background() {
     ( step "$name" "$@" > "$log_dir/$name.result" 2>&1 ) &
     background+=("$name:$!")
 }
-eco_function() {
-    make eco-rtl && signoff_only slowtime_eco2 lock,design,bench,coverage,mutants,faults build/ci/signoff_slowtime_eco2_function
+function_run() {
+    local config=$1
+    local checks=$2
+    signoff run "signoff/$config.toml" --only "$checks" -j "$function_jobs" --out "build/ci/signoff_${config}_function"
 }
-start_background slowtime_function signoff_only slowtime lock,design,bench,coverage,mutants build/ci/signoff_slowtime_function
-start_background rx_channel_function signoff_only rx_channel lock,design,bench,coverage,mutants build/ci/signoff_rx_channel_function
-start_background slowtime_eco2_function eco_function
+start_background slowtime_function function_run slowtime lock,design,bench,coverage,mutants,faults
+start_background slowtime_140_function function_run slowtime_140 lock,design,bench,coverage,mutants
+start_background rx_channel_function function_run rx_channel lock,design,bench,coverage,mutants,faults
+start_background rx_channel_140_function function_run rx_channel_140 lock,design,bench,coverage,mutants
 
 # FLOW AT FULL SIZE
+# The flow closes both levels at the 140 MHz grade.
 step rx_channel_flow make rx_channel-route
 # The top's synthesis reads the partition's timing view when it exists, as the
 # release build's does, so the views come first.
@@ -93,39 +99,42 @@ step rx_channel_views make rx_channel-views
 step slowtime_flow make slowtime-route
 step slowtime_finish make build/slowtime/final.odb
 step flow_reports python3 scripts/check_flow_reports.py rx_channel slowtime
+step filled_gds make slowtime-gds
 
-# RELEASE 1.4 ON THE BASE
-# Both levels to filled GDS, whose digests must be release 1.3's, then the
-# change on the base top, its GDS against the base's layer by layer, and the
-# frozen base and equivalence of its sign-off.
-step base_gds make slowtime-gds
-step eco_stage make eco
-step eco_gds make build/slowtime_eco2/final.gds
-step eco_gds_comparison make check-eco-gds
-step eco_frozen signoff_only slowtime_eco2 frozen,equiv build/ci/signoff_slowtime_eco2_frozen
+# The frame tail sweep and the saturation run need only sources too, and start
+# once the flow's threads are free.
 start_background frame_tail make check-tail
 start_background dropped_saturation make check-saturation
 
 # SUPPLY CURRENT DENSITY
 # The sign-off command's IR runs write the supply currents into build/signoff,
-# where the change's run also finds the partition's power. The partition's run
-# comes first. The chain runs beside the checks below.
+# where the top's run also finds the partition's power. The top's run reads
+# the partition's GDS, and the partition's run comes first. The chain runs
+# beside the checks below.
 current_density_chain() {
     signoff run signoff/rx_channel.toml --only ir -j "$jobs" &&
-        signoff run signoff/slowtime_eco2.toml --only ir -j "$jobs" &&
+        signoff run signoff/slowtime.toml --only ir -j "$jobs" &&
         make check-current-density
 }
 start_background current_density current_density_chain
 
 # CONSTRAINTS ON THE PLACED DESIGNS
-step rx_channel_early signoff run signoff/rx_channel.toml --early build/rx_channel/placed.def -j "$jobs" --out build/ci/signoff_rx_channel_early
-step slowtime_early signoff run signoff/slowtime.toml --early build/slowtime/placed.def -j "$jobs" --out build/ci/signoff_slowtime_early
+# Each grade's configuration on the same placed layouts.
+for config in rx_channel rx_channel_140 slowtime slowtime_140; do
+    level=${config%_140}
+    step "${config}_early" signoff run "signoff/$config.toml" --early "build/$level/placed.def" -j "$jobs" \
+        --out "build/ci/signoff_${config}_early"
+done
 
 # FLAT TIMING
-# The sign-off command extracts both levels, and the flat check links them.
+# The sign-off command extracts both levels once, and the flat check links them
+# at each grade's core period.
 step rx_channel_parasitics signoff_only rx_channel parasitics build/ci/flat_inputs/rx_channel
-step slowtime_parasitics signoff_only slowtime_eco2 parasitics build/ci/flat_inputs/slowtime_eco2
-step flat_timing listed flat_timing '^mode   corner' env FLAT_SIGNOFF=build/ci/flat_inputs make check-flat FLAT_ROOT=build/ci/flat_timing
+step slowtime_parasitics signoff_only slowtime parasitics build/ci/flat_inputs/slowtime
+for grade in 125 140; do
+    step "flat_timing_$grade" listed "flat_timing_$grade" '^mode   corner' \
+        env FLAT_SIGNOFF=build/ci/flat_inputs make check-flat FLAT_GRADE=$grade FLAT_ROOT=build/ci/flat_timing
+done
 
 # EQUIVALENCE
 # The synthesized partition, then the routed netlists of both levels, each
