@@ -1,8 +1,13 @@
 Releases
 ========
 
-Each release names its commit, and that commit is the reference: a clean checkout of it with an empty build folder rebuilds every view with ``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff``.
+Each release names its commit, and that commit is the reference: a clean checkout of it with an empty build folder rebuilds every view with ``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff``, and ``make check-handoff`` and ``make check-handoff-lef`` check the views.
 The repository holds no tags.
+
+A later commit does not rebuild an earlier release, because it builds from its own ``rtl/``.
+After release 1.4 the clear of DROPPED is folded into ``rtl/``. The change's patch, ECO stage and sign-off configuration leave the build, and so do the layout digests and spare tables of the release 1.3 base.
+Release 1.4 is therefore rebuilt from commit 9cea832, release 1.3 from 5d222f5 and release 1.2 from 00b18ec, each in the way above.
+The ECO flow library stays in the repository for a later metal-only change.
 
 .. list-table::
    :header-rows: 1
@@ -39,8 +44,8 @@ Release 1.4 clears DROPPED on a read, so that software can read how many detecti
 ID reads 0x534C5434.
 It is the first change made in metal alone on the base of release 1.3: every front-end mask and the masks of Metal4, Via3 and every layer above are those of release 1.3, and the partition, its views and its GDS are release 1.3's.
 
-The change is a patch (``eco/dropped_clear/rtl.patch``) that the build applies to a copy of ``rtl/``, which stays as released in 1.3 because the base is rebuilt from it.
-``make`` rebuilds the partition and the base top of release 1.3 and checks their final DEF and GDS against ``eco/base_1.3/layouts.sha256`` before the change starts from the base top's final layout (``make eco``).
+In commit 9cea832 the change is a patch (``eco/dropped_clear/rtl.patch``) that the build applies to a copy of ``rtl/``, which there stays as released in 1.3 because the base is rebuilt from it.
+The build of that commit rebuilds the partition and the base top of release 1.3 and checks their final DEF and GDS against ``eco/base_1.3/layouts.sha256`` before the change starts from the base top's final layout (``make eco``).
 The change maps the patched synthesis onto 38 spare cells by logical function, moves three revision loads to the other tie cell of their pairs, edits the wiring of the 43 touched nets in place and routes 38 new nets on Metal1 to Metal3, with every other wire held (runs/metal_change_1.rst).
 No cell is added, removed, resized or moved.
 
@@ -140,7 +145,7 @@ The outline, the partition's pins and the top's pins are those of release 1.2, a
 Its layouts, views and sign-off runs were made from a clean checkout of commit 5d222f5 with an empty build folder, in one ``make signoff SIGNOFF_FLAGS=--release`` followed by ``make handoff``, ``make check-handoff`` and ``make check-handoff-lef`` (runs/whole_signoff_5.rst, runs/handoff_6.rst).
 Both levels pass the sign-off command with the release bars and the kit's density rules (46.5 minutes), every project check of the run passes, every hand-off check passes, and ``signoff/pending`` is empty.
 The abstract check of the release commit held the top's LEF to release 1.2's byte for byte and failed on the antenna figures of 203 pins, which follow the new wiring. It now compares the pins, outline and obstructions with release 1.2's, and passes on the release build (run record Hand-off 6).
-The digests of both levels' final DEF and GDS from that run are in ``eco/base_1.3/layouts.sha256``, and ``make check-base`` compares a build with them.
+The digests of both levels' final DEF and GDS from that run were recorded in ``eco/base_1.3/layouts.sha256``, which the build of release 1.4 (commit 9cea832) checks with ``make check-base`` before its change starts.
 A CI rehearsal from a clean clone of commit a10b3f2 (the release commit with its records) and an empty ``HOME`` gave 26 passed and 0 failed in 782 s.
 The hand-off manifest names commit 5d222f5 with an unchanged work tree, both sign-off runs and the layout checksums (``final.def`` 930726f1..., ``final.gds`` 8b7c6f8c... by sha256).
 

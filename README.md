@@ -73,10 +73,18 @@ Weaknesses that are not misses:
 - The top's IR run draws each partition's current at the middle of its TopMetal1 pins, so the top's figure at the partition pins is an estimate (runs/ir_hierarchy_1.rst).
 - The frame tail sweep models the CLEAN engines rather than running the partitions, and ties every receiver on (doc/verification.rst).
 
-## Release 1.3 and earlier
+## Rebuilding a release
 
-Release 1.3 is rebuilt by this commit too: `make layouts` (or `make signoff`) lays out its partition and base top from `rtl/` and checks them against the release digests before the change starts (`make check-base`). Its own views come from a clean checkout of 5d222f5 with an empty build folder, then `make signoff SIGNOFF_FLAGS=--release` and `make handoff`.
-Release 1.2 (the receiver enable as a functional ECO on the routed top of release 1.1) is rebuilt in the same way from 00b18ec, as doc/release.rst says.
+Each release is rebuilt from its own commit, not from this one: a clean checkout of the commit, an empty build folder, then `make signoff SIGNOFF_FLAGS=--release` for the layouts, the release sign-off and every project check of that release, and `make handoff` for its views (`make check-handoff` and `make check-handoff-lef` check them).
+
+| Release | Commit | What the commit's build makes |
+|---|---|---|
+| 1.4 | 9cea832 | the base of release 1.3 from its `rtl/`, checked against the base's layout digests, then the clear of DROPPED as a metal-only change on the base top |
+| 1.3 | 5d222f5 | the production base, both levels laid out from `rtl/` with spare cells, revision ties and fill |
+| 1.2 | 00b18ec | the frozen top of release 1.1, rebuilt bit for bit, and the receiver enable as a functional ECO on it |
+
+doc/release.rst names the sign-off run and hand-off of each release.
+This commit builds no release 1.4 change: its function is part of `rtl/`, and the ECO flow library stays for a later metal-only change.
 
 ## Hand-off views
 
@@ -90,11 +98,17 @@ Test command (CI runs it through `.ci/run`):
 
     make ci
 
-It runs the model's self-checks, the case check, `signoff run --only lock,design,bench,coverage,mutants` for both levels and for the change (with the faults of the clear) beside the flow, the flow at full size at both levels, the flow report check against `signoff/pending`, both levels to filled GDS with the base digests checked, the ECO stage of release 1.4, the change's GDS against the base's, the change's frozen and equivalence checks, `signoff run --early` on both placed designs, the flat timing check, equivalence of the synthesized partition and of both routed netlists, the floorplan, spare, scan shift, four-state, frame tail and trunk checks, and the sign-off IR runs with the current-density check, and ends with one line of passes and failures.
-The flow report check fails on any negative slack, router marker or gcell over capacity that `signoff/pending` does not list.
+It runs the model's self-checks and the case check, then `signoff run --only lock,design,bench,coverage,mutants` on both levels at both grades (`rx_channel`, `rx_channel_140`, `slowtime`, `slowtime_140`), with the planted faults added on `rx_channel` and `slowtime`.
+These four runs are the longest steps, so they start first and go on beside the flow.
+The flow lays out both levels at full size, closing at 7.14 ns, to the final database and the filled GDS.
+Then come the flow report check, `signoff run --early` on both placed designs with each grade's configuration, flat timing at each grade, equivalence of the synthesized partition and of both routed netlists (each with a broken copy that must fail), the floorplan, spare, scan shift, four-state, frame tail and trunk checks, the saturation run at 8.0 and 7.14 ns, and the sign-off IR runs with the current-density check.
+It ends with one line of passes and failures.
 
-Other targets: `make` (both layouts and the change to filled GDS), `make signoff` (layouts, the change, the sign-off command on the partition, the base top and the change, every project check and the base digests), `make handoff`, `make check-handoff`, `make check-handoff-lef`, `make rx_channel-gds slowtime-gds`, `make eco` (the change's routed layout), `make check-eco-gds`, `make pictures`, `make check-floorplan`, `make check-spares`, `make check-current-density`, `make check-scan`, `make check-fourstate`, `make check-tail`, `make trunk-report`, `make check-flat`, `make equiv-final-rx_channel equiv-final-slowtime`, `make fill-timing`, `make base-digests`, `make check-base`.
-The top's checks read the change (`build/slowtime_eco2`, sign-off run `slowtime_eco2`).
+The flow report check fails on any negative slack, router marker or gcell over capacity that `signoff/pending` does not list.
+The flat timing steps and the trunk report pass while the misses listed under `flat_timing_125`, `flat_timing_140` and `trunk_report` in `signoff/pending` remain, and with no row they must pass outright.
+
+Other targets: `make` (both layouts to filled GDS), `make signoff` (the layouts, the sign-off command on `rx_channel` and `rx_channel_140`, then on `slowtime` and `slowtime_140`, one whole run at a time, every project check and the layout digests), `make handoff`, `make check-handoff`, `make check-handoff-lef`, `make rx_channel-gds slowtime-gds`, `make pictures`, `make check-floorplan`, `make check-spares`, `make check-current-density`, `make check-scan`, `make check-fourstate`, `make check-tail`, `make check-saturation`, `make trunk-report`, `make check-flat` (both grades, or one with `FLAT_GRADE=125` or `FLAT_GRADE=140`), `make equiv-final-rx_channel equiv-final-slowtime`, `make fill-timing`, `make base-digests`.
+Both grades judge the same layouts, `build/rx_channel` and `build/slowtime`, and the top's checks read `build/slowtime` and its sign-off run `slowtime`.
 
 ## Layout of the repository
 
