@@ -408,3 +408,33 @@ signoff: build/grade1/grade1.tcl
 layouts: build/grade1/grade1.tcl
 	$(MAKE) rx_channel-gds rx_channel-views
 	$(MAKE) slowtime-gds
+
+# PATH CLASSES
+# The worst path of each class of the 140 MHz plan at the slow corner, from a
+# stage's database and the flow's extraction (PATH_STAGE: placed_unrepaired,
+# route or final). PATH_SPEF_<level> reads another extraction instead, such as
+# a sign-off run's or the fill estimate's.
+PATH_STAGE ?= route
+.PHONY: path-classes
+path-classes:
+	status=0; \
+	for level in rx_channel slowtime; do \
+	    spef=$$(eval echo \$${PATH_SPEF_$$level}); \
+	    PATH_STAGE=$(PATH_STAGE) PATH_SPEF=$$spef PATH_OUT=build/$$level/reports/path_classes_$(PATH_STAGE)$${spef:+_spef}.tsv \
+	        $(call pnr_run,$$level,scripts/path_classes.tcl,build/$$level/reports/path_classes_$(PATH_STAGE).log) || status=1; \
+	    cat build/$$level/reports/path_classes_$(PATH_STAGE)$${spef:+_spef}.tsv || status=1; \
+	done; \
+	exit $$status
+
+# PARTITION PORT DELAYS
+# The top's delays to each partition pin, flat at the slow corner from the
+# sign-off runs of both levels, counted from the partition registers' mean
+# clock arrival. The top's port budgets count from the register that check-flat's
+# session of the top alone chose, so check-flat runs first.
+PORT_SIGNOFF ?= build/signoff
+.PHONY: port-delays
+port-delays:
+	PORT_TOP_SIGNOFF=$(PORT_SIGNOFF)/$(TOP_SIGNOFF) PORT_PARTITION_SIGNOFF=$(PORT_SIGNOFF)/rx_channel \
+	PORT_TOP_REFERENCE=$(FLAT_ROOT)/grade_140/func/slow/top.tsv PORT_OUT=build/port_delays.tsv \
+	    $(call pnr_run,slowtime,scripts/partition_port_delays.tcl,build/port_delays.log)
+	python3 scripts/port_delay_summary.py build/port_delays.tsv
