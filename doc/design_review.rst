@@ -250,7 +250,7 @@ The reviewer also checked and found holding the partition's utilization with the
      - Release 1.4's [frozen] table compares with the base that the same run rebuilds, so a changed flow script or router version moves start and end together. The partition is one cell at the top and front-end fill lives only in the GDS, so base_layers sees neither.
      - high
      - Digests of both levels' final DEF and GDS are recorded at release 1.3 and checked by the build of release 1.4 before the change. Release 1.3's RTL and scripts are kept, and a project check compares the merged top GDS of release 1.4 with the released base on every front-end layer and fill datatype.
-     - digests of the release run in ``eco/base_1.3/layouts.sha256``, and ``make check-base`` passing on that build (runs/whole_signoff_5.rst); the build of release 1.4 checks them again
+     - digests of the release run in ``eco/base_1.3/layouts.sha256``, and ``make check-base`` passing on that build (runs/whole_signoff_5.rst); the build of release 1.4 (commit 9cea832) checks them again
    * - BASE-3
      - A cluster of the first mix has about 33 inputs to tie, so with two tie cells one drives 17 or more against the kit's fanout limit of 8, and repair may not touch spares.
      - medium
