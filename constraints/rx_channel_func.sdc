@@ -19,26 +19,26 @@ set core [at_mean_arrival core_clk]
 
 # SOUTH EDGE, RANGE FFT STREAM
 # Budgets are the top's own delays to and from each pin group, measured flat on
-# the 7.14 ns layouts, plus about 0.3 ns (specification, Partition port budgets).
+# the 7.14 ns layouts, plus about 0.4 ns (specification, Partition port budgets).
 set south_inputs [get_ports {rfft_valid rfft_i[*] rfft_q[*] rfft_chirp[*] rfft_bin[*]}]
-set_input_delay {*}$core -max 4.5 $south_inputs
+set_input_delay {*}$core -max 5.0 $south_inputs
 set_input_delay {*}$core -min 0.0 $south_inputs
-set_output_delay {*}$core -max 4.4 [get_ports rfft_ready]
+set_output_delay {*}$core -max 4.6 [get_ports rfft_ready]
 set_output_delay {*}$core -min 0.0 [get_ports rfft_ready]
 
 # NORTH EDGE, CODES, CONFIGURATION AND PEAK RECORDS
 set north_inputs [get_ports {seq_code_valid seq_code_chirp[*] seq_code[*] cfg_* peak_ready}]
 set north_outputs [get_ports {peak_valid peak_end peak_range[*] peak_doppler[*] peak_mag[*] peak_floor[*] stat_*}]
-set_input_delay {*}$core -max 3.3 $north_inputs
+set_input_delay {*}$core -max 3.6 $north_inputs
 set_input_delay {*}$core -min 0.0 $north_inputs
-set_output_delay {*}$core -max 3.7 $north_outputs
+set_output_delay {*}$core -max 3.8 $north_outputs
 set_output_delay {*}$core -min 0.0 $north_outputs
 
 # NORTH EDGE, TEST AND SCAN
 set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
-set_input_delay {*}$core -max 5.8 $test_inputs
+set_input_delay {*}$core -max 5.9 $test_inputs
 set_input_delay {*}$core -min 0.0 $test_inputs
-set_output_delay {*}$core -max 5.7 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 5.8 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
 # RESET

@@ -19,7 +19,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # PORT BUDGETS
-# The top's delays to each pin group plus about 0.3 ns (specification, Partition port budgets).
+# The top's delays to each pin group plus about 0.4 ns (specification, Partition port budgets).
 # The reset pin is driven by the top's third reset stage placed at the pin.
 [[timing.port]]
 name = "core_rst_n"
@@ -31,31 +31,31 @@ load_ff = 20
 [[timing.port]]
 name = "rfft*"
 modes = ["func"]
-input_ns = [0.0, 4.5]
-output_ns = [0.0, 4.4]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 4.6]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 5.8]
-output_ns = [0.0, 5.7]
+input_ns = [0.0, 5.9]
+output_ns = [0.0, 5.8]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
 [[timing.port]]
 name = "test_mode"
 modes = ["func"]
-input_ns = [0.0, 5.8]
+input_ns = [0.0, 5.9]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 3.3]
-output_ns = [0.0, 3.7]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.8]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
