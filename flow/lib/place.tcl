@@ -6,7 +6,11 @@ source flow/lib/read_design.tcl
 file mkdir $build_dir/reports
 
 # FIRST PLACEMENT
-global_placement -timing_driven -density $place_density
+set place_modes {-timing_driven}
+if {[info exists place_routability_driven] && $place_routability_driven} {
+    lappend place_modes -routability_driven
+}
+global_placement {*}$place_modes -density $place_density
 
 # SPARE CELLS
 source flow/lib/spares.tcl
@@ -16,7 +20,7 @@ scan_stitch $scan_chain_ports $scan_no_chain_end
 check_spares_off_chains
 
 # FINAL PLACEMENT
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental {*}$place_modes -density $place_density
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -59,6 +59,10 @@ set scan_no_chain_end {*_sync.stage1*}
 
 # PLACEMENT
 set place_density 0.60
+# The strip's horizontal tracks run short where a TopMetal1 strap's via stacks
+# cross the combiner's array traffic (15 gcells over capacity at 7.14 ns), so
+# the placer spreads the cells of congested gcells.
+set place_routability_driven 1
 set scan_enable_rebuild 1       ;# rebuffer scan_en by location at the clock stage
 set capacitance_margin 40       ;# record SRAM outputs: routed wire went 2.3x over the placed estimate
 
