@@ -84,9 +84,6 @@
       "+test=review_cases",
       "+test=channel_enable",
       "+test=channel_snapshot"
-    ],
-    "defines": [
-      "RELEASE_1_4"
     ]
   },
   "spec": "doc/specification.rst",

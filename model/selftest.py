@@ -214,14 +214,14 @@ def channel_enable_register(inject):
         registers.write(0x07, 0x30)
     registers.core_reset()
     seen.append(registers.read(0x0A))
-    ok = (seen == [0xF, 0xB, 0xB, 0x2, 0xF] and registers.read(0x00) == 0x534C5433
+    ok = (seen == [0xF, 0xB, 0xB, 0x2, 0xF] and registers.read(0x00) == 0x534C5434
           and registers.read(0x07) == 0x80 and registers.read(0x0B) == 0)
     return ok, f"reads {[hex(v) for v in seen]}, ID 0x{registers.read(0x00):08x}"
 
 
 @check("dropped_register")
 def dropped_register(inject):
-    """DROPPED saturates and ignores writes in both releases, and from release 1.4 every read clears it."""
+    """DROPPED saturates, ignores writes and is cleared by every read."""
     patch = contextlib.nullcontext()
     if inject:
         original = sm.RegisterFile.read
@@ -232,25 +232,23 @@ def dropped_register(inject):
             self.dropped = kept
             return value
         patch = mock.patch.object(sm.RegisterFile, "read", read_keeping)
-    seen = {}
     with patch:
-        for release in ("1.3", "1.4"):
-            registers = sm.RegisterFile(release)
-            values = [registers.read(0x13)]
-            registers.drop(300)
-            registers.write(0x13, 0xFFFFFFFF)
-            registers.write(0x13, 0)
-            values.append(registers.read(0x13))
-            registers.drop()
-            values.append(registers.read(0x13))
-            registers.drop(70000)
-            values.append(registers.read(0x13))
-            registers.drop(5)
-            registers.core_reset()
-            values.append(registers.read(0x13))
-            seen[release] = (values, registers.read(0x00))
-    expected = {"1.3": ([0, 300, 301, 0xFFFF, 0], 0x534C5433), "1.4": ([0, 300, 1, 0xFFFF, 0], 0x534C5434)}
-    return seen == expected, "; ".join(f"release {r}: reads {v}, ID 0x{i:08x}" for r, (v, i) in seen.items())
+        registers = sm.RegisterFile()
+        values = [registers.read(0x13)]
+        registers.drop(300)
+        registers.write(0x13, 0xFFFFFFFF)
+        registers.write(0x13, 0)
+        values.append(registers.read(0x13))
+        registers.drop()
+        values.append(registers.read(0x13))
+        registers.drop(70000)
+        values.append(registers.read(0x13))
+        registers.drop(5)
+        registers.core_reset()
+        values.append(registers.read(0x13))
+        identity = registers.read(0x00)
+    ok = values == [0, 300, 1, 0xFFFF, 0] and identity == 0x534C5434
+    return ok, f"reads {values}, ID 0x{identity:08x}"
 
 
 @check("receiver_left_out")

@@ -17,8 +17,7 @@ its peak interface sends them.
 
 process_frames() runs a sequence of frames with the code generator running on from frame to frame.
 RegisterFile holds the configuration registers as the host writes them, and its snapshot() is the
-Config of the frame that starts.  It also holds ID and DROPPED of release 1.3 or 1.4 (RegisterFile("1.4")),
-which differ in that a read of DROPPED clears it from release 1.4.
+Config of the frame that starts.  It also holds ID and DROPPED, which a read clears.
 process_channel() and detect_frame() return the intermediate values (store contents, shifts, floors,
 CLEAN passes, dropped count) for unit-level comparison.
 """
@@ -36,7 +35,7 @@ CHANNELS = 4
 RECORD_LIMIT = 255
 SUM_LIMIT = (1 << 18) - 1
 ALL_CHANNELS = (1 << CHANNELS) - 1
-ID_VALUES = {"1.3": 0x534C5433, "1.4": 0x534C5434}
+ID_VALUE = 0x534C5434
 DROPPED_LIMIT = 0xFFFF
 
 PeakRecord = namedtuple("PeakRecord", "end range_bin doppler mag floor")
@@ -116,15 +115,12 @@ class RegisterFile:
     """Configuration registers, ID and DROPPED as the host reads and writes them; STATUS, FRAME_COUNT and
     TAG_ERRORS are not modelled.
 
-    DROPPED counts the detections dropped for a full record buffer and saturates at 0xFFFF.  In release
-    1.3 a read leaves it.  In release 1.4 every read returns the count and clears it, and a drop in the
-    cycle of the read is counted after the clear, which is read() followed by drop() here.
+    DROPPED counts the detections dropped for a full record buffer and saturates at 0xFFFF.  Every read
+    returns the count and clears it, and a drop in the cycle of the read is counted after the clear, which
+    is read() followed by drop() here.
     """
 
-    def __init__(self, release="1.3"):
-        if release not in ID_VALUES:
-            raise ValueError(f"release {release} is not one of {sorted(ID_VALUES)}")
-        self.release = release
+    def __init__(self):
         self.core_reset()
 
     def core_reset(self):
@@ -141,11 +137,10 @@ class RegisterFile:
 
     def read(self, address):
         if address == 0x00:
-            return ID_VALUES[self.release]
+            return ID_VALUE
         if address == 0x13:
             value = self.dropped
-            if self.release == "1.4":
-                self.dropped = 0
+            self.dropped = 0
             return value
         if address in REGISTER_FIELDS:
             name, mask = REGISTER_FIELDS[address]

@@ -338,8 +338,8 @@ def require_full_bins(result, index, bins):
 # DROPPED AT SATURATION
 # The bench runs this case's one frame SATURATION_FRAMES times with the same writes. Their CODE_SEED
 # write reloads the LFSR at every frame start, so every copy takes the same codes and gives the same
-# words but for the frame number in its trailer. The first copy ends with a read, which clears DROPPED
-# on release 1.4, and the last holds the reads at saturation, so the copies between them must reach it.
+# words but for the frame number in its trailer. The first copy ends with reads, which clear DROPPED,
+# and the last holds the reads at saturation, so the copies between them must reach it.
 SATURATION_FRAMES = 20
 DROPPED_LIMIT = 0xFFFF
 
