@@ -64,6 +64,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
 
+# FAULTS
+# A CLEAN write-back four cycles after its read meets a read in one bank of the store, which only
+# the store's bank check sees.
+[[fault]]
+name = "store_bank_collision"
+build = "patch -p1 -s < tests/faults/store_bank_collision.patch"
+fails = "bench"
+
 [power]
 workload = "test=workload"
 

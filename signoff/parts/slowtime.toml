@@ -59,6 +59,44 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
 
+# FAULTS
+# Each patch goes onto rtl/ in the copy and must fail the bench.
+[[fault]]
+name = "dropped_clear_ignored"
+build = "patch -p1 -s < tests/faults/dropped_clear_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name = "dropped_same_cycle_lost"
+build = "patch -p1 -s < tests/faults/dropped_same_cycle_lost.patch"
+fails = "bench"
+
+[[fault]]
+name = "dropped_wrong_address"
+build = "patch -p1 -s < tests/faults/dropped_wrong_address.patch"
+fails = "bench"
+
+[[fault]]
+name = "dropped_clear_on_write"
+build = "patch -p1 -s < tests/faults/dropped_clear_on_write.patch"
+fails = "bench"
+
+# Release edges after core_rst_n rises, as the ports show them
+[[fault]]
+name = "partition_reset_early"
+build = "patch -p1 -s < tests/faults/partition_reset_early.patch"
+fails = "bench"
+
+[[fault]]
+name = "partition_reset_late"
+build = "patch -p1 -s < tests/faults/partition_reset_late.patch"
+fails = "bench"
+
+[[fault]]
+name = "core_alive_ignored"
+build = "patch -p1 -s < tests/faults/core_alive_ignored.patch"
+fails = "bench"
+
 [power]
 workload = "test=workload"
 # The chip feeds the TopMetal2 straps only at the die's west and east edges,
