@@ -664,18 +664,81 @@ Minimum reset lengths
      - Minimum
      - Reason
    * - ``core_rst_n``
-     - 8 ``core_clk`` cycles
-     - the host domain must see the core in reset through its two-stage synchronizer, which needs 3 host_clk periods (60 ns in ``func`` against 8 x 8 ns = 64 ns, 120 ns in ``shift`` against 8 x 40 ns = 320 ns)
+     - 8 ``core_clk`` cycles at both grades
+     - the host domain must see the core in reset through its two-stage synchronizer, which needs the reset state for 3 host_clk periods (60 ns in ``func``, 120 ns in ``shift``), see below
    * - ``host_rst_n``
      - 4 ``host_clk`` cycles
-     - the core must see the request level fall (3 ``core_clk`` periods through its synchronizer) and drop its acknowledge register (1 period) before the host side reads the acknowledge again, which is 4 core periods (32 ns in ``func`` against 4 x 20 ns = 80 ns, 160 ns in ``shift`` against 4 x 40 ns = 160 ns)
+     - the core must see the request level fall (3 ``core_clk`` periods through its synchronizer) and drop its acknowledge register (1 period) before the host side reads the acknowledge again, which is 4 core periods (32 ns at 8 ns and 28.6 ns at 7.14 ns in ``func`` against 4 x 20 ns = 80 ns, 160 ns in ``shift`` against 4 x 40 ns = 160 ns)
+
+The core's reset state reaches the host as the core-alive level of the register port, which the pin clears at once and the register region sets again at its first active edge, the third ``core_clk`` edge after ``core_rst_n`` rises (see the table below).
+The host side catches the low level at one of its edges, whatever their phase, and passes it through two stages, so it needs the level for 3 host periods.
+The level stays low for the pin's low time and then until that third edge, which comes at least two core periods after the rise, because a rise that just meets the first edge's recovery time has the third edge two periods later.
+For N cycles of reset the host therefore sees (N + 2) core periods:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``core_clk`` period
+     - Reset state seen at N = 8
+     - Smallest N for 60 ns
+   * - 125 MHz
+     - 8.0 ns
+     - 80.0 ns
+     - 6 (N >= 60/8 - 2 = 5.5)
+   * - 140 MHz
+     - 7.14 ns
+     - 71.4 ns
+     - 7 (N >= 60/7.14 - 2 = 6.4)
+
+Eight cycles of the pin alone are 57.1 ns at 7.14 ns, short of 60 ns, but the two periods after the rise bring the reset state to 71.4 ns, so the minimum stays 8 ``core_clk`` cycles at both grades.
+The count holds as long as the register region releases at the second edge, as the table below states.
+In ``shift`` mode ``test_mode`` bypasses the synchronizer stages, and 8 x 40 ns = 320 ns covers the 120 ns.
+The testbench resets the core for exactly 8 cycles at both grades and checks the host's view of the release (see below).
 
 Both resets together, at these lengths, return the whole block to its reset state.
 
 First cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After ``core_rst_n`` rises, the core leaves reset two ``core_clk`` edges later and each partition three edges later.
+After ``core_rst_n`` rises, each region of the top leaves reset at a stated ``core_clk`` edge, counted from the first edge after the rise.
+Two regions show their edge at a port and keep it.
+The other regions show no edge at a port, because their outputs stay at reset values until a register write has set CONTROL.enable, and each of them takes the third edge from its own local synchronizer stage, cleared by ``core_rst_n`` and bypassed by ``test_mode`` like every other stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Instances
+     - Release edge
+     - Seen at a port
+   * - register region
+     - ``u_register_port`` (core side), ``u_register_file``
+     - second (``u_core_reset``)
+     - the core-alive level rises at the third edge, so ``reg_ack`` of a request that rises after ``core_rst_n`` rises can rise at the sixth ``host_clk`` edge after that third edge at the earliest
+   * - partition k
+     - ``u_channel{k}``
+     - third (``u_strip{k}.u_reset``)
+     - ``rfft{k}_ready`` is 0 until the fourth edge and rises there, at the partition's first active edge
+   * - strip k
+     - ``u_strip{k}`` (code broadcast, ``peak_ready``, records, configuration copy)
+     - third (second in release 1.4's RTL)
+     - none
+   * - frame sequencer
+     - ``u_frame_sequencer``
+     - third (second in release 1.4's RTL)
+     - none, ``tx_*`` stay 0
+   * - combiner
+     - ``u_combiner``
+     - third (second in release 1.4's RTL)
+     - none
+   * - detector and record buffer
+     - ``u_threshold_detector``, ``u_record_buffer``
+     - third (second in release 1.4's RTL)
+     - none, ``det_*`` stay 0
+
+The testbench holds the two edges that ports show: ``rfft{k}_ready`` exactly, and ``reg_ack`` as a lower bound, which the regions that move to the third edge cannot break.
+The sixth host edge comes from the host's two synchronizer stages, the host edge that starts the access, two core edges for the request to cross, which end before the next host edge while two core periods are shorter than a host period, and two host edges for the acknowledge.
 A cell offered in the first cycle after the rise is not transferred, because ``rfft_ready`` is still 0.
 Once ``rfft_ready`` rises, cells are discarded until the first chirp-0 broadcast.
 A register access whose ``reg_req`` rises in the first host cycle after the core reset ends waits until the host domain sees the core out of reset, then runs once on the reset values.

@@ -9,11 +9,12 @@ Bench structure
 ---------------
 
 The bench runs ``core_clk`` at the period given by ``+period_ns`` (8 ns by default) and ``host_clk`` at 20 ns with a 3.3 ns phase offset, so the two clocks never share an edge.
-Both resets fall 1 ns after time 0, rise again after 12 core cycles and fall a second time, then rise after their minimum lengths (8 core cycles and 4 host cycles).
+Both resets fall 1 ns after time 0, rise again after 12 core cycles (14 at 7.14 ns) and fall a second time, then rise after their minimum lengths (8 core cycles and 4 host cycles).
+``core_rst_n`` changes a quarter period after a falling edge of ``core_clk``, so that no rising edge meets a release.
 The second pulse is there for runs from a random start state, where a synchronized reset can start low and a flop on a gated clock then sees no reset edge in the first pulse.
 No output is judged before the second pulse has acted.
 A run is chosen with ``+test=NAME`` and reads its case folder ``tests/cases/NAME/``.
-The bench expects release 1.3 unless it is built with ``RELEASE_1_4`` defined, and then release 1.4 (see `Release 1.4: DROPPED cleared by a read`_).
+The bench expects release 1.4's function, with ID 0x534C5434 and DROPPED cleared by every read, and runs at both grades (see `The two grades`_).
 
 We sample every output at the falling edge of its clock and use the sample at the next rising edge.
 The simulator may run a bench process before or after the design's flops at a shared edge, and sampling at the falling edge gives the same answer in both orders.
@@ -35,11 +36,12 @@ The simulator may run a bench process before or after the design's flops at a sh
      - Four-phase accesses on ``host_clk`` with a time-out of 64 host cycles, and a model of every register for expected read values.
    * - reset monitors
      - ``rfft{k}_ready``, ``det_valid`` and ``tx_*`` are 0 during core reset, ``reg_ack`` is 0 during host reset, and ``reg_ack`` rises only while ``reg_req`` is 1 and falls only after it.
+       After a reset, ``rfft{k}_ready`` rises exactly at the fourth core edge and ``reg_ack`` no earlier than the interface's first-cycle rules allow.
    * - frame tail monitor
      - Measures every frame whose words find the DMA idle, from the first cycle in which the last partition shows ``rfft_ready`` again to the frame's first ``det_valid``, and fails a tail over 97 cycles, the worst case of the Frame tail table in :doc:`specification` (Cycle budget).
        Prints ``FIGURE frame_tail_cycles`` with the worst tail of the run.
    * - watchdog
-     - Ends a run after 3,000,000 core cycles, and a register access after 64 host cycles without an acknowledge.
+     - Ends a run after 24 ms (3,000,000 core cycles at 8 ns), and a register access after 64 host cycles without an acknowledge.
 
 A run ends with ``BENCH PASS`` as its last line, or prints its mismatches (up to 40), ``BENCH FAIL`` and an ``$error``.
 
@@ -86,7 +88,7 @@ All runs use FRAME_GAP 16, so every frame start after the first waits for the pr
      - DR-5, DR-13
    * - ``+test=overflow``
      - A frame of more than 300 detections gives the first 255 records and a trailer with the overflow bit and the full count, then DROPPED and STATUS.overflow are read.
-       A second frame without overflow clears STATUS.overflow and leaves DROPPED (release 1.3), or finds it cleared by the first read (release 1.4).
+       A second frame without overflow clears STATUS.overflow and finds DROPPED cleared by the first read.
        Three more frames read DROPPED while detections are dropped, write it, and lose a read of it to a host reset (see `Release 1.4: DROPPED cleared by a read`_).
      - record buffer limit, MET-2
    * - ``+test=tags``
@@ -1160,6 +1162,201 @@ Limits of these tests
 * ``scripts/compare_fold.py`` holds for release 1.3's commit. Run on the current sources it fails with 218 differences, all of them in the files that this part changes or adds (the bench, the model, the generator, the ``overflow`` cases and ``tests/faults/``).
 * The ``overflow`` run now takes 185,751 core cycles instead of 78,506, which also lengthens the sign-off's gate-level runs of it.
 
+The two grades
+--------------
+
+From release 2.0 the block has a 125 MHz and a 140 MHz grade, and the bench describes release 1.4's function at both.
+The sign-off configurations of each grade run it with ``+period_ns`` set to the grade's ``core_clk`` period, 8.0 ns or 7.14 ns, while ``host_clk`` stays at 20 ns.
+Release 1.4's bench (commit 9cea832, built with ``RELEASE_1_4``) assumed in several places that two host periods are exactly five core periods.
+At 7.14 ns its ``overflow`` run failed three times with ``read 1048 of DROPPED found 23 drops in 22 core cycles``, and the saturation run failed on the same check, because a request that rises at a host edge meets ``core_clk`` in a phase that no longer repeats every two host periods.
+Every such figure is now derived from the period in the bench's PERIOD RATIOS block, and each keeps its old value at 8 ns.
+
+Period assumptions
+~~~~~~~~~~~~~~~~~~
+
+Line numbers are those of ``tb/slowtime_tb.sv`` at the commit that made the change, and the release 1.4 line is that of commit 9cea832.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place (now, release 1.4)
+     - Release 1.4's figure
+     - Now
+     - 8 ns
+     - 7.14 ns
+   * - DROPPED reads, distance between two reads (1491, 1395)
+     - cycle count at the host edge at which the bench raised the request, exact only where two host periods are whole core periods
+     - cycle count at the host edge that samples the request (``sampled_cycle``, set at 1116), from which the core takes it two core edges later at any period
+     - same distances
+     - exact
+   * - read at saturation, lead (1632, 1467)
+     - ``SATURATION_LEAD`` 12 cycles
+     - half of the measured run plus the window over which an even-edge request can be sampled, (run + window - 1)/2, window 5 where two host periods are whole core periods and one more otherwise
+     - 12 (run 20, window 5)
+     - 13 to 14 (run 22 to 23, window 7)
+   * - read at saturation, wait for the target (1642, 1551)
+     - request raised at the first even host edge at or after the target cycle
+     - sampling edge at or after the target, taking the whole core cycles of one host period (2 at both grades) as the least lead of the sampling edge
+     - same edges
+     - derived
+   * - double-reset trials, second reset (1952 and 2255, 1866 and 2169)
+     - 8 core cycles after the first reset ends
+     - the last whole cycle before the earliest legal take of the request, four core periods and two host periods after the rise
+     - 8
+     - 9
+   * - double-reset trials, lengths of the first reset (1995 and 2305, 1909 and 2219)
+     - 5 lengths
+     - core cycles that cover two host periods, so the rise moves through every phase of ``host_clk``
+     - 5
+     - 6
+   * - first reset pulse and the gap after it (2422 and 2425, 2331 and 2334)
+     - 12 core cycles
+     - core cycles that cover the host reset's minimum of 4 host periods, plus 2
+     - 12
+     - 14
+   * - host reset in the middle of a read, ``resets`` run (1797, 1712)
+     - 5 core cycles after the request
+     - core cycles that cover two host periods
+     - 5
+     - 6
+   * - earliest ``reg_ack`` after ``host_rst_n`` rises (1004, 977)
+     - host edge 8
+     - 7 plus the host periods that two core periods span, rounded up
+     - 8
+     - 8
+   * - race writes of ``channel_snapshot`` around the frame start (2357 to 2397, 2279 to 2307)
+     - 3.0 ns beyond the interval that the calibration left
+     - half of what the core period leaves beside that interval, so the two writes lie exactly one core period apart, each in the middle of its cycle
+     - 3.22 ns
+     - 2.79 ns
+   * - watchdogs (55, 1562, 2125, 2280; 55, 1473, 2039, 2194)
+     - 3,000,000, 2,000,000, 500,000 and 400,000 core cycles
+     - 24, 16, 4 and 3.2 ms, so the host-clock parts of a run, which take more core cycles at a shorter period, never reach them first
+     - same cycles
+     - 12% more cycles
+   * - release of ``core_rst_n`` (1198 and 1205, every ``core_rst_n <= 1'b1``)
+     - at a rising edge of ``core_clk``, where the simulator may let the synchronizer take it at that edge or the next
+     - a quarter period after a falling edge, whatever the period, so the edges after the rise are counted alike in every simulator
+     - low 8 whole periods
+     - low 8 whole periods
+
+The rest of the bench counts core cycles of work that the core does at any period (frame processing, chirp spacing, waits before register writes, the 60,000-cycle stall and the 20,000-cycle bound on a frame with no receiver), or host cycles of host work (the access time-out), or measures the access length in core cycles as it runs (the offsets of the reset sweeps).
+The partition bench has no host clock and no figure that depends on the period.
+
+Reset exit and the reset minimum
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface derives the minimum of ``core_rst_n`` again for both grades (see :doc:`interface`, Minimum reset lengths) and keeps 8 cycles, because the core's reset state stays visible to the host for two core periods after the pin rises.
+The bench resets the core for exactly 8 cycles in every run.
+Two monitors hold the release edges that the ports show (see :doc:`interface`, First cycle after a reset):
+
+* ``rfft{k}_ready`` is 0 until the fourth core edge after ``core_rst_n`` rises and 1 from there, checked edge by edge up to the sixth.
+* ``reg_ack`` of a request that rises after ``core_rst_n`` rose, with no reset since, does not rise before the sixth host edge after the third core edge, where the register region sets the core-alive level.
+
+The second monitor fails a host side that starts an access before it has seen the core leave reset, and with it a reset too short for the host to see.
+The double-reset trials put the second reset in the last cycle before the earliest legal take, so a request that starts too early is performed between the resets and lost.
+Both monitors are bounds that the regions moving to the third edge cannot break.
+
+Checks for the second step
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Bank collisions (GRADE-2). The store already checks at its bank interface, with the concurrent assertion ``a_single_access`` in ``rtl/rx_channel/corner_store.sv``, that no bank gets a read and a write, or two accesses, in one cycle, so this step adds no RTL. The CLEAN engine has its own ``bank_rule`` on its ports. The simulator honours both in the sign-off's bench build, whose command line has no assertion option (a failed assertion ends the run with an error), and synthesis drops them, so gate-level runs can't see a collision. A fault that writes CLEAN's words back four cycles after their read, with ``bank_rule`` taken out, failed ``workload`` at 7.14 ns on ``a_single_access`` in ``u_channel0.u_store.g_check[0]``.
+* Frame tail. The bench already fails a frame whose tail exceeds 97 cycles (see `Frame tail`_), and the monitor was seen failing with its bound set to 91. It counts core cycles and is the same at both grades. Its runs reach 92 cycles at most, so an added register stage shows only in the tail sweep, as the Limits below say.
+* ``peak_*`` ready latency. The partition's ``peak_*`` ports are internal at the top, so the top's bench can't see them, and a record that a partition sends past its ready would show there only if the skid buffer lost it. The check stands in the partition bench, which drives ``rx_channel`` directly and fails any ``peak_valid`` in cycle t without ``peak_ready`` in cycle t - 2, the rule at the partition's pins. Its runs are core cycles alone and pass at both periods. The combiner's own credit rule (L = 3 at the skid buffer) is inside the top and is held by the skid buffer's overflow assertion in ``record_skid``.
+
+Faults
+~~~~~~
+
+Each fault below is a patch in ``tests/faults/`` that the sign-off configuration applies to ``rtl/`` in its copy of the project, and it must fail the bench.
+The four faults of the DROPPED clear moved from release 1.4's change configuration to the top's configurations, since the clear is now part of ``rtl/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Configuration
+     - Caught by
+   * - ``dropped_clear_ignored``, ``dropped_same_cycle_lost``, ``dropped_wrong_address``, ``dropped_clear_on_write``
+     - slowtime, slowtime_140
+     - the DROPPED reads of ``overflow`` and the register checks
+   * - ``partition_reset_early`` (partition reset without its third stage)
+     - slowtime, slowtime_140
+     - ``rfft0_ready 1 after core_clk edge 3 from the core reset's end, rises at edge 4``
+   * - ``partition_reset_late`` (two stages in the strip)
+     - slowtime, slowtime_140
+     - ``rfft0_ready 0 after core_clk edge 4 from the core reset's end, rises at edge 4``
+   * - ``core_alive_ignored`` (host side starts an access without the core-alive level)
+     - slowtime, slowtime_140
+     - the sign-off stops at its first failing run, ``overflow``, on the host reset exit check (``reg_ack rose at host edge 6 after host_rst_n rose, not before 8 expected``). The new check fails in ``resets``, ``channel_enable`` and ``channel_snapshot`` with ``reg_ack rose at host edge N after the core-alive edge, not before 6 expected`` (21 times in those three runs at 7.14 ns)
+   * - ``store_bank_collision`` (CLEAN write-back at D = 4)
+     - rx_channel, rx_channel_140
+     - ``a_single_access``
+
+Every fault failed the bench in the sign-off's fault check at both grades (run record Bench grades 1).
+
+Comparison with release 1.4's bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every run of release 1.4's bench is still there, with the same plusargs, cases and design files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.4
+     - Now
+   * - ``workload``, ``regs``, ``backpressure``, ``overflow``, ``tags``, ``midframe``, ``resets``, ``reset_sweep``, ``single_target``, ``review_cases``
+     - both levels' design files
+     - both levels' design files, at both grades
+   * - ``channel_enable``, ``channel_snapshot``
+     - the top's design file
+     - the top's design files, at both grades
+   * - ``saturation``
+     - outside the sign-off runs, 8 ns only
+     - outside the sign-off runs, at 8 ns and 7.14 ns
+   * - partition bench ``floor_min``
+     - extra bench of the partition
+     - extra bench of the partition, at both grades
+
+Release 1.4's bench calls ``report_error`` at 78 sites, one ``BENCH FAIL`` in ``finish_failed`` with its ``$error``, and no assertion of its own.
+It still does, with the same ``finish_failed``.
+Against release 1.4's build, each site keeps its message, condition and bound, except these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.4
+     - Now
+   * - watchdog
+     - ``watchdog expired after N core cycles``
+     - ``watchdog expired after N ns (M core cycles)``, the same cycles at 8 ns
+   * - ``read N of DROPPED found N drops in N core cycles``
+     - distance from the raising host edge
+     - distance from the sampling host edge, the same at 8 ns and exact at 7.14 ns
+   * - the read at saturation and the reads after it
+     - lead of 12 cycles
+     - lead from the run, 12 at 8 ns, and the same checks of value, distance and sum
+   * - ``reg_ack rose at host edge N after host_rst_n rose``
+     - bound 8
+     - bound derived, 8 at both grades
+   * - ``DROPPED reads N after frame N, the trailers give N`` and ``read N after the read at saturation: DROPPED ..., expected 0x0000ffff``
+     - compiled only without ``RELEASE_1_4``, the release 1.3 checks
+     - gone with release 1.3, as in release 1.4's build
+   * - ``rfft{k}_ready ... from the core reset's end``
+     - none
+     - new
+   * - ``reg_ack rose at host edge N after the core-alive edge``
+     - none
+     - new
+
+The double-reset trials gained a length at 7.14 ns and put their second reset one cycle later there, and the race writes of ``channel_snapshot`` moved by 0.22 ns at 8 ns to the middle of their cycles.
+With ``core_rst_n`` now changing a quarter period after a falling edge, the CHANNEL_ENABLE reset trials at 8 ns split 8 of 13 kept and 9 of 9 cleared, against 9 of 14 and 8 of 8 before, over the same span of offsets.
+Apart from that, every run at 8 ns printed the same figures as release 1.4's bench on the folded RTL, and each run's total of core cycles moved by 0 to 35 cycles (``reset_sweep``) with the later reset edges.
+The partition bench is unchanged.
+
+Results at both grades are in run record Bench grades 1: every run of both benches passes at 8 ns and at 7.14 ns, and mutants and coverage meet the release bars at both.
+
 Limits
 ------
 
@@ -1168,7 +1365,7 @@ Limits
 * The tie rule of DR-9 is seen only through CLEAN_ITER 1, because the detector sorts detections by Doppler bin.
 * The reset sweep uses one register (CODE_SEED) as the target of the access, and the trials with two core resets use FLOOR_RANK.
   Every other setting is checked after each trial.
-* The host clock runs at exactly 2.5 core periods, so the sweep sees only two phase relations between the clocks.
+* At 8 ns the host clock runs at exactly 2.5 core periods, so the sweep sees only two phase relations between the clocks. At 7.14 ns (2.8 periods) it sees many more.
 * The bench's frames reach a tail of 92 cycles at most, so a fault that slows the tail of those frames by up to 5 cycles passes.
   The worst case of 97 cycles needs all four channels' last peaks in one cycle and a wait for ``peak_ready``, which only the frame tail sweep reaches.
 * Gate-level runs from a random start state are made by the sign-off command, not by the bench itself.
