@@ -534,58 +534,59 @@ Partition port budgets
 ----------------------
 
 Every partition port but clock, reset, test and scan is registered at its pin, so a port budget only splits the cycle between the top's wire and buffers and the partition's pin register.
-We set each budget from the top's own delay to or from its pin group, measured flat on the first 7.14 ns layouts of both levels, and add about 0.3 ns for the changes of the grade's second step and for fill.
+We set each budget from the top's own delay to or from its pin group, the largest of the three 7.14 ns layouts of run record Grade trial 1, and add about 0.4 ns, which is how far one layout of the top moved from the next.
 The top's delay is counted from the mean clock arrival at the partition's registers, at the slow corner with both derates: the latest data arrival at an input pin, or for an output the time that the top needs between the pin and its capture edge.
-It contains the top's own port budget where a top port feeds the pin, and the difference between the top's reference register (2.90 ns) and the partition's registers (2.58 to 2.66 ns).
+It contains the top's own port budget where a top port feeds the pin, any hold delay that the top's repair puts on the path (0.85 ns on an ``rfft`` input in one layout), and the difference between the top's reference register and the partition's registers (about 0.3 ns).
 The budgets are the same at both grades, since they are delays of one layout, and the partition keeps the rest of the cycle less the 0.24 ns setup uncertainty.
 
 .. list-table:: Partition port budgets, ``func``
    :header-rows: 1
 
    * - Pins
-     - Top's delay, worst pin
+     - Top's delay, worst of three layouts
      - Budget
      - Partition's share at 7.14 ns
      - At 8.0 ns
    * - ``rfft_*`` inputs
-     - 4.16 ns (``rfft_valid`` of ``u_channel2``)
-     - 4.5 ns
-     - 2.40 ns
-     - 3.26 ns
+     - 4.59 ns
+     - 5.0 ns
+     - 1.90 ns
+     - 2.76 ns
    * - ``rfft_ready``
-     - 4.03 ns (``u_channel3``)
-     - 4.4 ns
-     - 2.50 ns
-     - 3.36 ns
+     - 4.16 ns
+     - 4.6 ns
+     - 2.30 ns
+     - 3.16 ns
    * - ``seq_code*``, ``cfg_*``, ``peak_ready``
-     - 2.94 ns (``peak_ready`` of ``u_channel0``)
-     - 3.3 ns
-     - 3.60 ns
-     - 4.46 ns
+     - 3.16 ns
+     - 3.6 ns
+     - 3.30 ns
+     - 4.16 ns
    * - ``peak_*``, ``stat_*`` outputs
-     - 3.36 ns (``peak_doppler[0]`` of ``u_channel0``)
-     - 3.7 ns
-     - 3.20 ns
-     - 4.06 ns
+     - 3.45 ns
+     - 3.8 ns
+     - 3.10 ns
+     - 3.96 ns
    * - ``test_mode``, ``scan_en``, ``scan_in``
-     - 5.40 ns (``scan_in[1]`` of ``u_channel3``)
+     - 5.45 ns
+     - 5.9 ns
+     - 1.00 ns
+     - 1.86 ns
+   * - ``scan_out``
+     - 5.44 ns
      - 5.8 ns
      - 1.10 ns
      - 1.96 ns
-   * - ``scan_out``
-     - 5.32 ns (``scan_out[1]`` of ``u_channel2``)
-     - 5.7 ns
-     - 1.20 ns
-     - 2.06 ns
    * - ``core_rst_n``
-     - 0.91 ns (``u_channel1``)
+     - 1.11 ns
      - 3.0 ns
      - 3.90 ns of recovery
      - 4.76 ns
 
 Releases up to 1.4 gave the south pins 3.6 ns and every north pin 5.0 ns, which the top's delays to ``rfft_*``, ``rfft_ready`` and the scan pins had outgrown while flat timing still passed on the partition's short pin paths.
+The scan pins leave the partition 1.0 ns, which its chain heads and tails next to the pins need almost whole (the partition misses by 0.015 ns on ``scan_in[0]`` at 7.14 ns), so the grade retimes each chain beside the top's scan ports and derives the scan budgets again.
 ``peak_range`` and ``stat_busy`` are read by no top register, so they have no delay to measure, and they keep the north output budget.
-``make port-delays`` repeats the measurement, and flat timing at both grades checks the sums (:doc:`checks`).
+``make port-delays`` repeats the measurement against the budgets in the partition's SDC, and flat timing at both grades checks the sums (:doc:`checks`).
 
 Floorplan
 ---------
@@ -620,6 +621,43 @@ Top:
 * the code broadcast to the far partition is 4.4 mm long and is registered in the strip near each partition
 
 Each extra um2 of average cell area adds about 0.17 mm2 of die, so flop-heavy structures are avoided in favour of the store.
+
+Area budget of the 140 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's outline stays, so every stage that the grade adds must fit in the cells that 66% leaves beside the SRAMs, 407,919 um2 of a 1,527,770 um2 core.
+The routed figures below come from run records Grade trial 1 and rx_channel area 6, and the stages are the plan's estimates at about 63 um2 a scan flop.
+
+.. list-table:: Partition cells, routed
+   :header-rows: 1
+
+   * - Item
+     - um2
+     - Utilization after it
+   * - release 1.4's RTL at 8.0 ns (release 1.3's layout)
+     - 380,876
+     - 64.23%
+   * - the same RTL closed at 7.14 ns, spares in
+     - 384,861
+     - 64.49%
+   * - register removals of rx_channel area 5 but change 6, measured at 7.14 ns
+     - -13,038
+     - 63.64%
+   * - FFT select stage, 64 flops and their repair
+     - +4,500
+     - 63.93%
+   * - CLEAN stage and its second write-delay register, about 130 flops
+     - +9,500
+     - 64.55%
+   * - reserve for repair on the new netlists, the fill estimate's upsizing and the scan retiming at the top
+     - +17,000
+     - 65.67%
+   * - limit
+     - 407,919
+     - 66.00%
+
+The reserve is four times the upsizing that closing at 7.14 ns took on the unchanged RTL (about 4,000 um2), and about 5,000 um2 stays unspent.
+Change 6 of rx_channel area 5 (about 11,000 um2) is held back for a review of the FFT's read order and is not counted.
 
 Power grid
 ----------
