@@ -37,6 +37,17 @@ The ECO flow library stays in the repository for a later metal-only change.
      - whole sign-off 2 and hand-off 2
      - ``rx_channel_utilization``, ``handoff_model_host_inputs``
 
+Release 2.0, in progress
+------------------------
+
+Release 2.0 adds a 140 MHz grade: the block closed at 7.14 ns at the slow corner on a new base, with one layout at each level signed off against both the specification's 125 MHz limits and the grade's limits (``rx_channel_140`` and ``slowtime_140``).
+The function is release 1.4's, now in ``rtl/``, and ID stays 0x534C5434 because the grade is told apart by the chip's part number.
+The die, the partitions' outline and places, the top's pins and the top's abstract stay release 1.3's.
+
+The first step is in: the fold of release 1.4 (run record Fold comparison 2), the testbench at both periods (Bench grades 1), the flow closing both levels at 7.14 ns with the port budgets derived again, and a trial at full size (Grade trial 1).
+The second step changes the RTL, constraints and flow for the grade under the locked testbench and makes the release run.
+Until then release 1.4 is the signed-off release.
+
 Release 1.4
 -----------
 

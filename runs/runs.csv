@@ -78,3 +78,7 @@ handoff_7,2026-12-24,slowtime,handoff,,,,,,,,views of the release 1.4 change; ch
 whole_signoff_7,2026-12-24,both,signoff,0.2135,0.000,0.075,0,0,410033,18923,release 1.4 (commit 9cea832) clean checkout; partition base top and change SIGNOFF PASS; every project check; layouts those of whole_signoff_6 byte for byte
 handoff_8,2026-12-24,slowtime,handoff,,,,,,,,views of the release 1.4 change; check-handoff and check-handoff-lef pass; abstract equal to release 1.3's byte for byte (cause of handoff_7's miss: supply pin order in the database)
 fold_comparison_2,2026-12-24,slowtime,function,,,,,,,,rtl/ against release 1.4's patched copy (commit 9cea832); all 32 files identical; seen failing on eight bad inputs; the four fault patches apply to rtl/
+bench_grades_1,2026-12-24,both,function,,,,,,,,bench at 8.0 and 7.14 ns on the folded RTL; all runs pass in rx_channel rx_channel_140 slowtime slowtime_140; coverage and mutants at the release bars; 7 of 7 and 1 of 1 faults caught
+rx_channel_area_6,2026-12-24,rx_channel,route,0.229,0.000,0.215,0,0,370845,,trial copy with changes 1-5 7 8 of rx_channel_area_5 at 7.14 ns; 63.57% routed; 37073 um2 to 66%
+grade_trial_1,2026-12-24,rx_channel,route,-0.015,-0.015,0.097,0,0,384861,25649,7.14 ns; sign-off slack -0.015 on scan_in[0] under the 5.9 ns scan budget (pending); 64.49% routed; 125 MHz grade +0.845
+grade_trial_1,2026-12-24,slowtime,route,0.230,0.000,0.078,0,0,,,7.14 ns; routability-driven placement after 15 gcells over capacity; flat +0.020 at 140 MHz and +0.880 at 125 MHz; fill estimate +0.190
