@@ -4,13 +4,58 @@ The slow-time processor of a four-receiver 77 GHz corner radar, on IHP SG13G2 fo
 Each receiver's range-FFT stream enters a hardened partition (`rx_channel`, placed four times) that strips the per-chirp quad-phase code, turns the 64 x 64 frame corner-wise in four 512x64 SRAMs, runs a windowed 64-point radix-4 Doppler FFT in block floating point, takes a noise floor per range bin and extracts up to 16 targets per range bin by CLEAN.
 The top (`slowtime`) sequences frames, generates the random chirp codes, normalizes each receiver's targets by its floor, sums the enabled receivers (CHANNEL_ENABLE), thresholds the sum and writes 32-bit detection records into two double-buffered 256x32 SRAMs drained by the chip's DMA.
 
-Release 1.4 clears DROPPED on a read (ID 0x534C5434), made in metal alone on the release 1.3 base: 38 spare cells and three revision ties are connected on Metal1 to Metal3, and every other mask, the partitions and every cell's place are release 1.3's.
+Release 1.4 (commit 9cea832) is the signed-off release: one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit gives SIGNOFF PASS for the partition, the base top of release 1.3 and the metal-only change that clears DROPPED on a read (ID 0x534C5434), with every project check and hand-off check passing (runs/whole_signoff_7.rst, runs/handoff_8.rst).
+Its figures are in the section on release 1.4 below.
 
-![The register file's neighbourhood in the top after the change of release 1.4: the 38 used spares in orange, in the bank beside the register file and two clusters, and the new nets in green](doc/slowtime_eco2_change.png)
+A second speed grade, release 2.0, is in progress: the same block closed at 140 MHz (7.14 ns at the slow corner) on a new base, with one layout at each level signed off against both the specification's 125 MHz limits and the grade's (`signoff/rx_channel_140.toml`, `signoff/slowtime_140.toml`).
+This commit holds its first step: release 1.4's function folded into `rtl/`, the testbench running whole at both periods, and both levels laid out at 7.14 ns in a trial that measures every class of path.
+The grade is not signed off, and `signoff/pending` lists what the trial misses.
 
-Release 1.4 (commit 9cea832, doc/release.rst) is signed off: one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit rebuilds the partition and the base top of release 1.3, checks their layouts against the digests recorded at release 1.3, makes the change and gives SIGNOFF PASS for the partition, the base top and the change; every project check passes, every hand-off check passes, the top's abstract is release 1.3's byte for byte, and `signoff/pending` is empty (runs/whole_signoff_7.rst, runs/handoff_8.rst).
+![The top laid out and routed at 7.14 ns in grade trial 1: the strip along the north edge above the four partitions](doc/slowtime_routed_140.png)
 
-## Targets and measured results
+## Release 2.0 at this commit
+
+All figures come from the commits named here and from the runs of the last column, made on this machine at the flow of commit deaf534 (the layouts of run record Grade trial 1).
+
+| Item | Target | Measured | Run |
+|---|---|---|---|
+| Fold of release 1.4 | `rtl/` equal to release 1.4's patched copy | all 32 files identical (`scripts/compare_fold.py`, seen failing on eight bad inputs) | runs/fold_comparison_2.rst |
+| Testbench at both periods | every run passes at 8.0 and 7.14 ns | 13 of 13 items (partition) and 16 of 16 (top) in each of `rx_channel`, `rx_channel_140`, `slowtime`, `slowtime_140`; the saturation run passes at both periods | runs/bench_grades_1.rst |
+| Coverage, lines and branches | 90% | 95.2% and 90.9% (partition), 96.9% and 93.7% (top), the same at both periods | runs/bench_grades_1.rst |
+| Mutants, all and control | 85% and 70% | partition 29 of 30 and 20 of 20, top 27 of 30 and 19 of 20, at both periods | runs/bench_grades_1.rst |
+| Faults | each fails the bench | the four faults of the clear, three reset faults and a bank collision: 8 of 8 at both periods | runs/bench_grades_1.rst |
+| Core reset minimum (GRADE-4) | derived for both grades | 8 core cycles at both grades (the reset state stays visible two core periods after the pin rises, 71.4 ns at 7.14 ns against the 60 ns the host needs); each region's release edge in the interface, and the bench resets at 8 cycles | runs/bench_grades_1.rst |
+| Partition at 7.14 ns | setup and hold met | setup -0.015 ns on `scan_in[0]` only (listed in `signoff/pending`), hold +0.097 ns; FFT +0.020 ns; 125 MHz grade +0.845 ns | runs/grade_trial_1.rst |
+| Top at 7.14 ns | setup and hold met | setup +0.230 ns, hold +0.078 ns; 125 MHz grade +1.090 ns | runs/grade_trial_1.rst |
+| Flat timing | both grades | +0.020 ns at 140 MHz, +0.880 ns at 125 MHz, hold +0.078 ns | runs/grade_trial_1.rst |
+| Fill estimate at 7.14 ns | positive at both levels | partition -0.070 ns (FFT), top +0.190 ns | runs/grade_trial_1.rst |
+| Banks' early clock | 0.9 to 1.1 ns | 1.01 and 1.06 ns; store read +0.135 ns, bank inputs +0.831 ns against the macro's 0.56 ns setup | runs/grade_trial_1.rst |
+| Partition port budgets (GRADE-3) | derived from the top's delays | 0.44 to 0.87 ns over the top's delay to each pin group on the final layout (1.9 ns on `core_rst_n`), derived in the specification | runs/grade_trial_1.rst |
+| Partition utilization (GRADE-5) | 66% | 64.49% at 7.14 ns (23,057 um2 left); 63.57% with the register removals on a trial copy; the specification's area budget of the grade leaves about 5,000 um2 | runs/grade_trial_1.rst, runs/rx_channel_area_6.rst |
+
+Closed at this commit:
+
+- Release 1.4's function is part of `rtl/`, the model, the specification and the interface; the four faults of the clear apply to `rtl/` and each fails the bench.
+- The testbench, which the lock holds from here on, runs at both periods and holds the design to the reset minimum, the regions' release edges, the frame tail, the `peak_*` ready latency and single-access banks (GRADE-2's check, an assertion at the store's bank interface that netlist runs cannot see).
+- Sign-off configurations of both grades; the two grades' SDC differ only in the core period and the crossing bound (`constraints/grade_125.sdc`, `constraints/grade_140.sdc`).
+- The flow closes both levels at 7.14 ns at full size, in CI too, and `signoff run --early` passes on both placed designs at both grades.
+
+Open, for the second step of the grade (doc/design_review.rst, GRADE-1 to GRADE-5, and run record Grade trial 1 name the change for each):
+
+- The partition misses by 0.015 ns on `scan_in[0]` under the derived 5.9 ns scan budget (`signoff/pending`); the top's scan ports get a retiming flop per chain.
+- The partition's FFT (+0.020 ns, -0.070 ns with the fill estimate) and CLEAN (+0.095 ns) paths closed only after timing repair of 111 and 37 failing endpoints; the FFT's select stage and a CLEAN stage with a second write-delay register (D from 3 to 5) are planned within the specification's area budget.
+- The top's distributed reset, the skid buffers' head register (GRADE-1) and `det_ready` (GRADE-3) are planned for margin; on the trial layout those paths have +0.74 to +0.84 ns and +0.23 ns.
+- Not run on the trial layouts: DRC, LVS, IR drop and current density at the 140 MHz workload, equivalence, gate-level simulation and a whole sign-off; there is no hand-off of the grade yet.
+
+Weaknesses of this step:
+
+- The partition's port budgets rest on three layouts of the top that moved by up to 0.42 ns from one to the next (a 0.85 ns hold delay cell of the top's on an `rfft` input in one of them), so a budget can be outgrown again by a new layout; `make port-delays` checks it.
+- The top needed routability-driven placement after one column of the strip, under a TopMetal1 strap's via stacks, ended 15 gcells over capacity in one trial layout.
+- `make fill-timing` times only the 125 MHz runs; the 7.14 ns fill figures come from the path classes on its extraction.
+- The area removals were measured on a trial copy with sign-off's bench, gate-level, coverage and mutant checks not run on it (runs/rx_channel_area_6.rst).
+- Release 2.0's base reads revision 0x34 like release 1.4, and a metal-only change on either base would read 0x35, so ID does not tell the two bases apart; the chip's part number does.
+
+## Release 1.4: targets and measured results
 
 All figures come from whole sign-off 7, the release run of commit 9cea832, unless the last column names another run. Its layouts and every sign-off figure but the simulation's run time are those of whole sign-off 6 (commit f2c7438), the first release run, whose abstract check failed.
 The partition and the base top are release 1.3's layouts, byte for byte; the change is the top that release 1.4 hands over.
@@ -48,18 +93,7 @@ The partition and the base top are release 1.3's layouts, byte for byte; the cha
 | Mutants, all and control | 85% and 70% | partition 28 of 30 and 20 of 20; base top and change each 27 of 30 and 19 of 20 | whole sign-off 7 |
 | Faults of the clear (clear ignored, same-cycle drop lost, wrong address, clear on write) | each fails the bench | 4 of 4 | whole sign-off 7 |
 
-## Status
-
-Closed:
-
-- Specification, interface, bit-exact model, RTL of both levels and the self-checking testbench, which runs whole at release 1.3 (the RTL in `rtl/`) and at release 1.4 (the patched copy, bench define `RELEASE_1_4`), on the RTL and on the netlists from random starts.
-- Release 1.4: DROPPED cleared by a read as a metal-only change on the base of release 1.3 (`make eco`), signed off with the release bars and the kit's density rules, with the GDS comparison, frozen check, spare check and equivalence of the change passing.
-- The three review findings of release 1.4 (doc/design_review.rst, MET-1 to MET-3) each have their run.
-- Release 1.3 stays the base: `make` rebuilds its partition and top and stops unless their final DEF and GDS match `eco/base_1.3/layouts.sha256`.
-
-Open: nothing stands in `signoff/pending`, and no project check fails. The abstract check of hand-off 7 failed because the change's database, read from its DEF, listed the supply pins before the signal pins. The ECO stage now makes them again after the signal pins, and the abstract is release 1.3's byte for byte (runs/handoff_8.rst).
-
-Weaknesses that are not misses:
+Weaknesses of release 1.4 that are not misses:
 
 - The tie nets of the three spare clusters that the change uses were routed again whole on Metal1 to Metal3 rather than cut in place, because the wires left after the cut hemmed in the pins of the used spares in four rounds out of four (runs/metal_change_1.rst). They lie wholly on the changed layers, so no reused mask moves, and they count among the 43 edited nets.
 - The clear's first NOR2 stands in cluster `c07`, 190 um west of the bank, which gives an edited net a 160 um branch and the worst slew of the change (0.713 ns against 1.0 ns).
@@ -88,7 +122,7 @@ This commit builds no release 1.4 change: its function is part of `rtl/`, and th
 
 ## Hand-off views
 
-After `make signoff`, `make handoff` writes `build/handoff/` from the change's routed top (GDS, netlists, LEF abstract, Liberty models of both modes at three corners, SPEF of both levels, SDC, the Grade 1 set-up and a manifest with checksums) and `make check-handoff` checks it. `make check-handoff-lef` holds the top's abstract to release 1.3's recorded digest of its pins, outline and obstructions. doc/integration.rst is the integrator's note.
+After `make signoff`, `make handoff` writes `build/handoff/` from the routed top (GDS, netlists, LEF abstract, Liberty models of both modes at three corners, SPEF of both levels, SDC, the Grade 1 set-up and a manifest with checksums) and `make check-handoff` checks it. `make check-handoff-lef` holds the top's abstract to release 1.3's recorded digest of its pins, outline and obstructions. doc/integration.rst is the integrator's note.
 
 ## Building and testing
 
@@ -117,7 +151,7 @@ Both grades judge the same layouts, `build/rx_channel` and `build/slowtime`, and
 | `rtl/` | SystemVerilog: `common/` wrappers, `rx_channel/`, `slowtime/`, `generated/` ROMs (written by `model/gen_roms.py`) |
 | `model/` | bit-exact reference model and its self-checks |
 | `tb/`, `tests/` | testbench, case generator and generated cases |
-| `eco/` | the change of release 1.4 (a patch that the build applies to a copy of `rtl/`), the layout digests and spare tables of the release 1.3 base, and the digests of the abstracts of releases 1.2 and 1.3 |
+| `eco/` | the digests of the abstracts of releases 1.2 and 1.3, which the top's abstract is held to |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Tcl flow library (spare cells and the ECO library included) and per-level setup, floorplan, power grid, clock, fill and ECO settings |
 | `scripts/` | Grade 1 set-up, GDS stream, fill, project checks, CI runner |
