@@ -718,8 +718,9 @@ The bench's expected ID, the model's ID and the model check that reads it follow
 Comparison with release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``scripts/compare_fold.py`` takes the sources and patches of release 1.2 from its release commit, applies the patches as release 1.2's make did, and compares the result with the folded sources and the top's design file.
-It exits with 1 on any difference besides the ID, the revision ties and the bench's default case folder, which in release 1.2 pointed into the patched copy, and also when one of those is missing.
+At release 1.3, ``scripts/compare_fold.py`` took the sources and patches of release 1.2 from its release commit, applied the patches as release 1.2's make did, and compared the result with the folded sources and the top's design file.
+Release 2.0 rewrites it for the fold of release 1.4 (run record Fold comparison 2), so this version stands in commit 5d222f5.
+It exited with 1 on any difference besides the ID, the revision ties and the bench's default case folder, which in release 1.2 pointed into the patched copy, and also when one of those was missing.
 The run record "Fold comparison 1" gives its output and the inputs on which it was seen to fail.
 
 Results
@@ -881,6 +882,7 @@ One bench serves both releases.
 Built without a define it expects release 1.3 as before.
 Built with ``RELEASE_1_4`` defined it expects ID 0x534C5434, and its register model clears the expected DROPPED at every read of DROPPED that is acknowledged.
 Nothing else in the bench depends on the release, so every run runs under both, and release 1.4's design file gives the bench the define.
+From release 2.0 the RTL holds release 1.4's function and the bench has no release switch (see The two grades).
 
 The new cases are in the ``overflow`` run, which keeps its first two frames and their checks and gains three frames after them, so the top's design file still lists twelve runs.
 Of the existing reads of DROPPED, the one at the end of frame 1 expects 0 on release 1.4, because the read after frame 0 took frame 0's 84 drops.
@@ -952,7 +954,7 @@ Saturation
 DROPPED reaches 0xFFFF only after 65,535 drops.
 A frame drops at most 3,841 detections (4,096 less 255), and only if every Doppler bin of every range bin detects.
 Eighteen such frames are needed, and the twelve sign-off runs would then go from 1.6 to about 3 million core cycles, too long for the budget of 40 s.
-The case therefore has a run of its own, ``+test=saturation``, which ``make check-saturation`` runs on both releases (see Saturation results).
+The case therefore has a run of its own, ``+test=saturation``, which ``make check-saturation`` ran on both releases at release 1.4 (see Saturation results) and now runs on ``rtl/`` at both periods.
 
 The case ``saturation`` holds a single frame in which all 64 range bins are full, with the settings of frame 2 of ``overflow`` and a CODE_SEED write.
 Its manifest asks for 20 copies (``copies 20``), and the bench runs the frame 20 times from the one cell file, writing the frame's settings again before each copy.
@@ -1156,10 +1158,10 @@ Limits of these tests
 
 * Saturation at 0xFFFF is covered by ``make check-saturation`` only, not by the sign-off runs (see Saturation).
 * The read at saturation relies on every copy of the saturation frame taking the same core cycles. A change that moves the drops of the last copy against those of frame 0 fails the run on its alignment check rather than on a wrong value.
-* The line-up of frame 2's reads assumes that two ``host_clk`` periods are a whole number of core periods, which holds at ``+period_ns=8`` (40 ns = 5 periods). At another core period the distance check could be off by one cycle.
+* The line-up of frame 2's reads assumed that two ``host_clk`` periods are a whole number of core periods, which holds at ``+period_ns=8`` (40 ns = 5 periods). At 7.14 ns the distance check was off by one cycle, which The two grades mends.
 * A host reset before the core has taken a read of DROPPED may leave the read done once or not at all (see :doc:`interface`, Host reset alone). The bench checks only the reset after ``reg_ack`` has risen, where the outcome is certain.
 * The bench cannot tell a debugger's read from the host's, so "any read clears" is covered only as every read of the bench's own.
-* ``scripts/compare_fold.py`` holds for release 1.3's commit. Run on the current sources it fails with 218 differences, all of them in the files that this part changes or adds (the bench, the model, the generator, the ``overflow`` cases and ``tests/faults/``).
+* At release 1.4, ``scripts/compare_fold.py`` held for release 1.3's commit. Run on release 1.4's sources it failed with 218 differences, all of them in the files that this part changes or adds (the bench, the model, the generator, the ``overflow`` cases and ``tests/faults/``).
 * The ``overflow`` run now takes 185,751 core cycles instead of 78,506, which also lengthens the sign-off's gate-level runs of it.
 
 The two grades
