@@ -487,6 +487,29 @@ Not covered
 * Crosstalk, signal integrity and on-chip variation beyond the Grade 1 derates are not modelled.
 * The typical corner is not run.
 
+Partition port delays
+---------------------
+
+``make port-delays`` measures, in a flat session at the slow corner on the sign-off extractions of both levels, the top's own delay to every partition pin.
+An input's delay is its latest data arrival, and an output's is the time that the top needs between the pin and its capture edge, both counted from the mean clock arrival at that partition's registers, as the partition's constraints count them.
+The top's port budgets count from the register that check-flat's session of the top alone chose at 140 MHz, so ``make check-flat`` runs first.
+``scripts/port_delay_summary.py`` takes the worst pin of each group against the budget that ``constraints/rx_channel_func.sdc`` gives the group and fails when a group exceeds it, when a group has no measured pin, or when the SDC has no budget for a group.
+Outputs that no top register reads (``peak_range``, ``stat_busy``) are listed by name.
+CI runs it after flat timing.
+
+Seen to fail
+~~~~~~~~~~~~
+
+* A copy of the measurement with ``rfft_valid`` of ``u_channel2`` raised from 4.164 to 4.700 ns against the 4.5 ns budget of the time: ``port delays: FAIL, a group exceeds its budget``, exit 1.
+* A table with a header and no rows: exit 1 with ``no rows``.
+* The second trial layouts of run record Grade trial 1 exceeded the south input budget of the time by 0.09 ns and failed, which set the budgets again.
+
+Not covered
+~~~~~~~~~~~
+
+* The scan and test pins in ``shift`` mode, whose 12.0 ns budget the top meets with several ns to spare in flat timing.
+* ``test_mode`` and ``scan_en``, which ``func`` holds by case analysis, so they have no arrival.
+
 Spare cells
 -----------
 

@@ -136,6 +136,11 @@ for grade in 125 140; do
         env FLAT_SIGNOFF=build/ci/flat_inputs make check-flat FLAT_GRADE=$grade FLAT_ROOT=build/ci/flat_timing
 done
 
+# PARTITION PORT BUDGETS
+# The top's delays to each partition pin group, flat on the same extractions,
+# against the budgets of the partition's SDC.
+step port_delays make port-delays PORT_SIGNOFF=build/ci/flat_inputs FLAT_ROOT=build/ci/flat_timing
+
 # EQUIVALENCE
 # The synthesized partition, then the routed netlists of both levels, each
 # with a broken copy that must fail.
