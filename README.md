@@ -135,13 +135,13 @@ Test command (CI runs it through `.ci/run`):
 It runs the model's self-checks and the case check, then `signoff run --only lock,design,bench,coverage,mutants` on both levels at both grades (`rx_channel`, `rx_channel_140`, `slowtime`, `slowtime_140`), with the planted faults added on `rx_channel` and `slowtime`.
 These four runs are the longest steps, so they start first and go on beside the flow.
 The flow lays out both levels at full size, closing at 7.14 ns, to the final database and the filled GDS.
-Then come the flow report check, `signoff run --early` on both placed designs with each grade's configuration, flat timing at each grade, equivalence of the synthesized partition and of both routed netlists (each with a broken copy that must fail), the floorplan, spare, scan shift, four-state, frame tail and trunk checks, the saturation run at 8.0 and 7.14 ns, and the sign-off IR runs with the current-density check.
+Then come the flow report check, `signoff run --early` on both placed designs with each grade's configuration, flat timing at each grade, the top's delays to the partition pins against the partition's budgets, equivalence of the synthesized partition and of both routed netlists (each with a broken copy that must fail), the floorplan, spare, scan shift, four-state, frame tail and trunk checks, the saturation run at 8.0 and 7.14 ns, and the sign-off IR runs with the current-density check.
 It ends with one line of passes and failures.
 
 The flow report check fails on any negative slack, router marker or gcell over capacity that `signoff/pending` does not list.
 The flat timing steps and the trunk report pass while the misses listed under `flat_timing_125`, `flat_timing_140` and `trunk_report` in `signoff/pending` remain, and with no row they must pass outright.
 
-Other targets: `make` (both layouts to filled GDS), `make signoff` (the layouts, the sign-off command on `rx_channel` and `rx_channel_140`, then on `slowtime` and `slowtime_140`, one whole run at a time, every project check and the layout digests), `make handoff`, `make check-handoff`, `make check-handoff-lef`, `make rx_channel-gds slowtime-gds`, `make pictures`, `make check-floorplan`, `make check-spares`, `make check-current-density`, `make check-scan`, `make check-fourstate`, `make check-tail`, `make check-saturation`, `make trunk-report`, `make check-flat` (both grades, or one with `FLAT_GRADE=125` or `FLAT_GRADE=140`), `make equiv-final-rx_channel equiv-final-slowtime`, `make fill-timing`, `make base-digests`.
+Other targets: `make` (both layouts to filled GDS), `make signoff` (the layouts, the sign-off command on `rx_channel` and `rx_channel_140`, then on `slowtime` and `slowtime_140`, one whole run at a time, every project check and the layout digests), `make handoff`, `make check-handoff`, `make check-handoff-lef`, `make rx_channel-gds slowtime-gds`, `make pictures`, `make check-floorplan`, `make check-spares`, `make check-current-density`, `make check-scan`, `make check-fourstate`, `make check-tail`, `make check-saturation`, `make trunk-report`, `make check-flat` (both grades, or one with `FLAT_GRADE=125` or `FLAT_GRADE=140`), `make equiv-final-rx_channel equiv-final-slowtime`, `make fill-timing`, `make path-classes`, `make port-delays`, `make base-digests`.
 Both grades judge the same layouts, `build/rx_channel` and `build/slowtime`, and the top's checks read `build/slowtime` and its sign-off run `slowtime`.
 
 ## Layout of the repository
