@@ -238,10 +238,35 @@ Commands
     make path-classes PATH_STAGE=final PATH_SPEF_rx_channel=build/fill_timing/rx_channel/slow_1p08V_125C_fill.spef \
         PATH_SPEF_slowtime=build/fill_timing/slowtime/slow_1p08V_125C_fill.spef
 
+Whole sign-off runs of the 140 MHz grade
+----------------------------------------
+
+After the records above, ``signoff run signoff/rx_channel_140.toml -j 8`` and then ``signoff run signoff/slowtime_140.toml -j 8`` ran whole on the same layouts (build/signoff/rx_channel_140 and slowtime_140):
+
+::
+
+    SIGNOFF FAIL rx_channel_140 (not signed off): 29 passed; failed: record; open: slack; not applicable: frozen, rebuilt, levels
+    OPEN  slack  41 of 42 items passed
+            fail setup/func/slow_1p08V_125C: -0.01536 ns (at least 0), scan_in[0] to u_output.peak_valid$_DFF_PN0_/SCD; 1 of 5883 endpoints miss
+    ERROR record 0 of 1 items passed
+            error run: runs/signoff.csv has no row for rx_channel_140: run once with --record, and commit it
+
+    SIGNOFF FAIL slowtime_140 (not signed off): 28 passed; failed: drc, levels, faults, record; not applicable: frozen, rebuilt
+    FAIL  drc    3 of 4 items passed
+            fail rule/M2.j: 1 of '5.17. M2.j: Min. global Metal2 density [%]: 35.00.' at (2487.12, 697.41) in slowtime
+    FAIL  levels 0 of 1 items passed
+            fail rx_channel: build/signoff/rx_channel_140/report.json says FAIL
+
+Every other check passed at both levels: DRC with density and LVS of the partition, LVS of the top, equivalence, gate-level simulation (20 and 24 runs), coverage, mutants (29 of 30 and 20 of 20, 27 of 30 and 19 of 20), static IR drop (0.13% in the partition, 0.35% at the top) and power (18.23 mW a partition, 90.06 mW for the block on the workload at 140 MHz, against the plan's 89 mW).
+The top's faults errored because ``signoff/pending`` was edited while the run read it; ``signoff run signoff/slowtime_140.toml --only faults`` then ran them again on their own, and all 7 passed.
+``scripts/fill/density_windows.py`` gives the merged top 34.83% of Metal2 (window minimum 31.28%), against 35.66% in the partition alone, so the strip's Metal2 pulls the global figure under the kit's 35%.
+
 Not run and open
 ----------------
 
 * The partition misses 7.14 ns by 0.015 ns on ``scan_in[0]``, listed in ``signoff/pending`` until the scan retiming of the second step.
 * With the fill estimate the partition's FFT path is at -0.070 ns at 7.14 ns.
-* Not run on these layouts: DRC, LVS, IR drop, equivalence, gate-level simulation, the current-density check at the 140 MHz workload, and a whole sign-off. CI runs the equivalence, IR and current-density steps on its own build of the same commit.
+* The merged top's global Metal2 density is 0.17 points under the kit's minimum, listed in ``signoff/pending``; the second step's layouts raise the fill.
+* The record rows of all four configurations wait for the release run of the new base (``signoff/pending``).
+* Not run on these layouts: whole sign-off runs of the 125 MHz configurations, the current-density check at the 140 MHz workload and the hand-off. CI runs the current-density check on its own build of the same commit, with the 125 MHz configurations' IR runs.
 * ``make fill-timing`` times the 125 MHz runs only; the 7.14 ns fill figures come from the path classes on its SPEF, whose classes cover every unit (their ``unit:`` rows).

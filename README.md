@@ -31,6 +31,7 @@ All figures come from the commits named here and from the runs of the last colum
 | Fill estimate at 7.14 ns | positive at both levels | partition -0.070 ns (FFT), top +0.190 ns | runs/grade_trial_1.rst |
 | Banks' early clock | 0.9 to 1.1 ns | 1.01 and 1.06 ns; store read +0.135 ns, bank inputs +0.831 ns against the macro's 0.56 ns setup | runs/grade_trial_1.rst |
 | Partition port budgets (GRADE-3) | derived from the top's delays | 0.44 to 0.87 ns over the top's delay to each pin group on the final layout (1.9 ns on `core_rst_n`), derived in the specification | runs/grade_trial_1.rst |
+| DRC, LVS, IR drop, power | clean; 2% and 1% drop | partition DRC and LVS clean, top LVS clean and DRC failing only the global Metal2 density (34.83%); IR 0.13% and 0.35%; 90.06 mW on the workload at 140 MHz | runs/grade_trial_1.rst (whole sign-off runs of `rx_channel_140`, `slowtime_140`) |
 | Partition utilization (GRADE-5) | 66% | 64.49% at 7.14 ns (23,057 um2 left); 63.57% with the register removals on a trial copy; the specification's area budget of the grade leaves about 5,000 um2 | runs/grade_trial_1.rst, runs/rx_channel_area_6.rst |
 
 Closed at this commit:
@@ -45,7 +46,8 @@ Open, for the second step of the grade (doc/design_review.rst, GRADE-1 to GRADE-
 - The partition misses by 0.015 ns on `scan_in[0]` under the derived 5.9 ns scan budget (`signoff/pending`); the top's scan ports get a retiming flop per chain.
 - The partition's FFT (+0.020 ns, -0.070 ns with the fill estimate) and CLEAN (+0.095 ns) paths closed only after timing repair of 111 and 37 failing endpoints; the FFT's select stage and a CLEAN stage with a second write-delay register (D from 3 to 5) are planned within the specification's area budget.
 - The top's distributed reset, the skid buffers' head register (GRADE-1) and `det_ready` (GRADE-3) are planned for margin; on the trial layout those paths have +0.74 to +0.84 ns and +0.23 ns.
-- Not run on the trial layouts: DRC, LVS, IR drop and current density at the 140 MHz workload, equivalence, gate-level simulation and a whole sign-off; there is no hand-off of the grade yet.
+- Whole sign-off runs of `rx_channel_140` and `slowtime_140` on the trial layouts passed every check but the partition's `scan_in[0]` slack, the top's global Metal2 density (34.83% against the kit's 35%, listed in `signoff/pending`), the top's `levels` check that follows the partition's verdict, and the record rows, which wait for the release run of the new base (runs/grade_trial_1.rst).
+- Not run on the trial layouts: whole sign-off runs of the 125 MHz configurations, the current-density check at the 140 MHz workload, and a hand-off of the grade.
 
 Weaknesses of this step:
 
