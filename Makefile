@@ -334,8 +334,10 @@ check-spares: build/rx_channel/spares.csv build/slowtime/spares.csv
 # CURRENT DENSITY
 # Each level's supply currents from its last sign-off run, against the
 # technology LEF's DC limits. Cell, memory and partition supply pins are
-# part of the grid, so their LEFs are read too.
+# part of the grid, so their LEFs are read too. The 140 MHz grade's runs
+# carry the higher currents, so they are the ones judged.
 CURRENT_SIGNOFF ?= build/signoff
+CURRENT_GRADE ?= _140
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TECH_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
 GRID_LEFS := --cell-lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
@@ -350,10 +352,10 @@ check-current-density:
 	exit $$status
 
 check-current-density-rx_channel:
-	python3 scripts/current_density.py $(CURRENT_SIGNOFF)/rx_channel build/rx_channel/final.def $(TECH_LEF) $(GRID_LEFS)
+	python3 scripts/current_density.py $(CURRENT_SIGNOFF)/rx_channel$(CURRENT_GRADE) build/rx_channel/final.def $(TECH_LEF) $(GRID_LEFS)
 
 check-current-density-slowtime:
-	python3 scripts/current_density.py $(CURRENT_SIGNOFF)/$(TOP_SIGNOFF) $(TOP_BUILD)/final.def $(TECH_LEF) $(GRID_LEFS) \
+	python3 scripts/current_density.py $(CURRENT_SIGNOFF)/$(TOP_SIGNOFF)$(CURRENT_GRADE) $(TOP_BUILD)/final.def $(TECH_LEF) $(GRID_LEFS) \
 	    --cell-lef build/rx_channel/rx_channel.lef --block rx_channel
 
 # BASE DIGESTS
@@ -378,7 +380,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_PARTITION := rx_channel rx_channel_140
 SIGNOFF_TOP := slowtime slowtime_140
 SIGNOFF_CHECKS := check-floorplan check-spares check-current-density check-scan check-fourstate check-tail \
-    trunk-report check-flat equiv-final-rx_channel equiv-final-slowtime check-saturation
+    trunk-report check-flat port-delays equiv-final-rx_channel equiv-final-slowtime check-saturation
 .PHONY: signoff layouts
 signoff: build/grade1/grade1.tcl
 	$(MAKE) rx_channel-gds rx_channel-views

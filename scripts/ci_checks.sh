@@ -109,11 +109,12 @@ start_background dropped_saturation make check-saturation
 # SUPPLY CURRENT DENSITY
 # The sign-off command's IR runs write the supply currents into build/signoff,
 # where the top's run also finds the partition's power. The top's run reads
-# the partition's GDS, and the partition's run comes first. The chain runs
-# beside the checks below.
+# the partition's GDS, and the partition's run comes first. The 140 MHz
+# grade's workload draws the most current. The chain runs beside the checks
+# below.
 current_density_chain() {
-    signoff run signoff/rx_channel.toml --only ir -j "$jobs" &&
-        signoff run signoff/slowtime.toml --only ir -j "$jobs" &&
+    signoff run signoff/rx_channel_140.toml --only ir -j "$jobs" &&
+        signoff run signoff/slowtime_140.toml --only ir -j "$jobs" &&
         make check-current-density
 }
 start_background current_density current_density_chain
