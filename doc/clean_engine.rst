@@ -18,7 +18,7 @@ Module                     Contents
 =========================  ==========================================================================
 ``clean_engine``           pass sequencer, store requests, word pipeline flags, peak and threshold
                            registers, datapath clock gate
-``clean_lane``             one per lane: kernel lookup, product A*K, subtract and saturate, magnitude
+``clean_lane``             one per lane: kernel lookup, A*K by select, subtract and saturate, magnitude
 ``magnitude_estimator``    max(\|I\|, \|Q\|) + ((3 min(\|I\|, \|Q\|)) >> 3), combinational
 ``peak_search``            lane reduction tree and the running maximum
 ``noise_floor``            cumulative histogram, radix select and the floor_min clamp
@@ -35,7 +35,7 @@ the correction is forced to zero and nothing is written.
 Cycle  Work
 =====  ===================================================================================
 t      read request, kernel lookup K((k - k0) mod 64) for each lane
-t+1    SRAM output captured in the store, product (A*K + 2^13) >> 14 for each lane
+t+1    SRAM output captured in the store, (A*K + 2^13) >> 14 selected for each lane
 t+2    read data from the store, subtract and saturate to 16 bits
 t+3    write back of the new word, magnitude of each lane
 t+4    lane reduction, histogram count in floor passes
@@ -43,9 +43,11 @@ t+5    compare-and-select against the running maximum, floor select at the end o
 t+6    running maximum final after the last word, decision
 =====  ===================================================================================
 
-The product A*K depends only on the peak of the pass and on the address, not on the data read, so
-it is computed in the cycle after the read and is ready when the data arrives. This keeps the
-multiplier off the pass-to-pass loop. The multiplier has a register on each side and takes one cycle.
+The correction A*K depends only on the peak of the pass and on the address, not on the data read, so
+it is formed in the cycle after the read and is ready when the data arrives. The kernel takes only
+16384, -8192 and 0, so the lane keeps the kernel's two top bits and selects A, (~A >>> 1) + 1 (the
+rounded -A/2) or 0 instead of multiplying. ``model/gen_roms.py`` refuses a kernel with any other
+value, and the lane asserts it.
 
 Sweep and bank schedule
 -----------------------
@@ -77,7 +79,9 @@ Floor passes
 The floor is the k-th smallest of the 64 magnitudes (k = ``rank``), found by a radix select on the
 magnitude zero-extended to 20 bits. Pass i looks at one 4-bit digit, from bits [19:16] in the first
 pass down to bits [3:0] in the fifth. Only the magnitudes whose higher digits equal the prefix found
-so far are counted.
+so far are counted. The lanes pass 16-bit magnitudes, so the first pass always selects bucket 0 and
+leaves the prefix at 0, which ``noise_floor`` asserts. It still runs, because it also carries the
+first search.
 
 - ``noise_floor`` keeps 15 counters of 7 bits. Counter b holds the number of matching magnitudes
   whose current digit is at most b. Each cycle adds, for every counter, the number of matching lanes
@@ -185,8 +189,9 @@ Peak output
 ``peak_output`` holds the records of one range bin. The channel control starts the engine only when
 ``empty`` is high, so every record in the FIFO shares the range bin and the floor, and the end record
 is always the last one. The FIFO therefore stores the Doppler bin and magnitude of up to 16 peaks and
-a pending end flag, with the range bin and floor in one register pair that is loaded with every record.
-An entry is 22 bits wide, because bit 16 of a magnitude is never set and is not stored. Each FIFO entry
+a pending end flag, with the range bin in a register that is loaded with every record. The floor pin
+register loads ``rec_floor`` directly, because the engine changes its floor only after its next start,
+which waits for an empty FIFO. An entry is 22 bits wide, because bit 16 of a magnitude is never set and is not stored. Each FIFO entry
 has its own clock gate.
 
 The port has a fixed ready latency of 3. ``peak_ready`` is registered at the pin. In a cycle in which
@@ -218,6 +223,9 @@ Checks in the RTL
 
 - ``clean_engine`` asserts that no cycle reads and writes one bank across its ports.
 - ``peak_output`` asserts that no peak is pushed into a full FIFO, that no pushed magnitude has bit 16
-  set and that no end record arrives while one is still waiting.
+  set, that no end record arrives while one is still waiting and that ``rec_floor`` holds while a
+  record is pushed or waits.
+- ``clean_lane`` asserts that every kernel value is 16384, -8192 or 0.
+- ``noise_floor`` asserts that the first select pass picks bucket 0.
 
-Note that the largest magnitude is 45,056, so bit 16 of every magnitude register is always 0.
+Note that the largest magnitude is 45,056, so the lanes keep 16 bits of it and ``rec_mag`` bit 16 is always 0.

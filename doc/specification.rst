@@ -298,7 +298,8 @@ A word of the store holds two cells of one range bin, and a read-modify-write pa
 The bank map and conflict table are in the corner-store section (:doc:`corner_store`).
 Every read of the store is registered at the SRAM's A_DOUT before any multiplexer, and read data is valid two cycles after the read request.
 
-The floor is found by radix select on the 17-bit magnitudes, four bits per pass from the top.
+The floor is found by radix select on the magnitudes, four bits per pass from the top of 20 bits.
+The lanes keep 16 bits of a magnitude, since the largest is 45,056, so the first pass always selects bucket 0.
 Each of five read passes over the range bin counts the magnitudes that match the prefix found so far into 16 buckets, and the bucket in which the running count reaches k extends the prefix.
 The result is exactly the k-th smallest magnitude, and no array of 64 magnitudes is held in flops.
 

@@ -43,6 +43,9 @@ def twiddle_rom():
              "  always_comb begin",
              "    case (exponent)"]
     for e, (real, imag) in enumerate(sm.TWIDDLE):
+        # The FFT keeps c +- s in 16 bits and sizes its products for |c| <= 2^14.
+        if abs(real) > 16384 or abs(real + imag) > 32767 or abs(imag - real) > 32767:
+            raise ValueError(f"twiddle {e} ({real}, {imag}) is outside the FFT's register widths")
         lines.append(f"      6'd{e}: {{cosine, sine}} = {{{signed_literal(real)}, {signed_literal(imag)}}};")
     lines += ["    endcase", "  end", "", "endmodule"]
     return "\n".join(lines) + "\n"
@@ -56,6 +59,9 @@ def clean_kernel_rom():
              "  always_comb begin",
              "    case (offset)"]
     for d, value in enumerate(sm.KERNEL):
+        # The CLEAN lanes select A, -A/2 or 0 instead of multiplying.
+        if value not in (16384, -8192, 0):
+            raise ValueError(f"kernel {d} ({value}) is not 16384, -8192 or 0")
         lines.append(f"      6'd{d}: kernel = {signed_literal(value)};")
     lines += ["    endcase", "  end", "", "endmodule"]
     return "\n".join(lines) + "\n"
