@@ -34,17 +34,25 @@ the correction is forced to zero and nothing is written.
 =====  ===================================================================================
 Cycle  Work
 =====  ===================================================================================
-t      read request, kernel lookup K((k - k0) mod 64) for each lane
-t+1    SRAM output captured in the store, (A*K + 2^13) >> 14 selected for each lane
-t+2    read data from the store, subtract and saturate to 16 bits
-t+3    write back of the new word, magnitude of each lane
-t+4    lane reduction, histogram count in floor passes
-t+5    compare-and-select against the running maximum, floor select at the end of a pass
-t+6    running maximum final after the last word, decision
+t      read request
+t+1    SRAM output captured in the store, kernel lookup K((k - k0) mod 64) for each lane
+t+2    read data from the store's bank select into the lane's read register,
+       (A*K + 2^13) >> 14 selected for each lane
+t+3    subtract and saturate to 16 bits
+t+4    new word into the write register
+t+5    write back of the new word, magnitude of each lane
+t+6    lane reduction, histogram count in floor passes
+t+7    compare-and-select against the running maximum, floor select at the end of a pass
+t+8    running maximum final after the last word, decision
 =====  ===================================================================================
 
+The store's bank select goes into a register of its own in each lane, so the subtract starts from
+flops, and a second register after the subtract makes the write-back distance D = 5, which must be
+odd (see `Sweep and bank schedule`_). The magnitude is taken from that second register, so the cell
+that the search finds is the cell as written.
+
 The correction A*K depends only on the peak of the pass and on the address, not on the data read, so
-it is formed in the cycle after the read and is ready when the data arrives. The kernel takes only
+it is formed before the data arrives. The kernel takes only
 16384, -8192 and 0, so the lane keeps the kernel's two top bits and selects A, (~A >>> 1) + 1 (the
 rounded -A/2) or 0 instead of multiplying. ``model/gen_roms.py`` refuses a kernel with any other
 value, and the lane asserts it.
@@ -56,22 +64,24 @@ Step j = 0..31 of a sweep visits word w with w4 = j4, w3 = j3, w2 = j1 ^ j3, w1 
 w0 = j0 ^ j2 ^ j4, which lies in bank j mod 4. At ``LANES`` = 4 the two ports read steps 2q and
 2q + 1 in the same cycle, so one cycle reads banks 0 and 1 and the next banks 2 and 3.
 
-A subtract pass writes each word back D = 3 cycles after its read. Since D is odd, the bank written
+A subtract pass writes each word back D = 5 cycles after its read. Since D is odd, the bank written
 in a cycle always differs from the banks read in it:
 
 =====  =====================  ======================
 Cycle  Read (``LANES`` = 2)   Write (``LANES`` = 2)
 =====  =====================  ======================
-c      bank 0 (step 4m)       bank 1 (step 4m - 3)
-c+1    bank 1                 bank 2
-c+2    bank 2                 bank 3
-c+3    bank 3                 bank 0
+c      bank 0 (step 4m)       bank 3 (step 4m - 5)
+c+1    bank 1                 bank 0
+c+2    bank 2                 bank 1
+c+3    bank 3                 bank 2
 =====  =====================  ======================
 
 At ``LANES`` = 4 the reads of a cycle take one bank pair and the writes take the other pair, for the
-same reason. The last write of a pass comes 3 cycles after its last read and the next pass starts
-reading 7 cycles after it, so no word is read before the previous pass has written it, and no write
-of one pass meets a read of the next.
+same reason. An even D would put the write of a cycle into a bank that is read in it, at ``LANES`` = 2
+when D is a multiple of 4 and at ``LANES`` = 4 for every even D. The last write of a pass comes 5
+cycles after its last read and the next pass starts reading 9 cycles after it, so no word is read
+before the previous pass has written it, and no write of one pass meets a read of the next. The
+store's tables of every cycle are in :doc:`corner_store` (Sweep).
 
 Floor passes
 ------------
@@ -100,9 +110,11 @@ pass land before the first magnitude of the next pass reaches the counters.
 Search and decision
 -------------------
 
-The lane tree and the running maximum compare a key made of the magnitude and the inverted Doppler
-bin, so one unsigned compare prefers the larger magnitude and, between equal magnitudes, the lower
-Doppler bin k = digitrev4(position). The tree takes one cycle and the compare-and-select another.
+The lane tree and the running maximum prefer the larger magnitude and, between equal magnitudes, the
+lower Doppler bin k = digitrev4(position). The magnitudes are compared first, and the bins, kept
+inverted, decide only on a tie. Their compare runs beside the magnitude compare, so the select does
+not wait for one carry chain over magnitude and bin. The tree takes one cycle and the
+compare-and-select another.
 
 The search ignores the threshold. Qualification (16 mag > ``clean_mult`` floor) grows with the
 magnitude, so some cell qualifies exactly when the largest one does, and only the result of a pass
@@ -121,12 +133,13 @@ The last recorded peak is never subtracted.
 Turnaround
 ----------
 
-The turnaround from the last read of a pass to the first read of the next is 7 cycles: SRAM read,
-capture in the store, subtract and saturate, magnitude, lane reduction, compare-and-select, and the
-decision, which also sets the next read address. The specification's limit is 10 cycles.
+The turnaround from the last read of a pass to the first read of the next is 9 cycles: SRAM read,
+capture in the store, read register, subtract and saturate, write register, magnitude, lane
+reduction, compare-and-select, and the decision, which also sets the next read address. The
+specification's limit is 10 cycles.
 
 After the floor passes the decision waits for the floor and the threshold, and the first subtract pass
-starts reading 9 cycles after the last floor read.
+starts reading 11 cycles after the last floor read.
 
 Cycles per range bin
 --------------------
@@ -139,9 +152,9 @@ Phase                          Formula                     LANES = 2    LANES = 
 =============================  ==========================  ===========  ===========
 floor passes (read span)       5W + 4                      164          84
 floor pass, one                W + 1                       33           17
-CLEAN subtract pass            W + 6                       38           22
-range bin, n < N               5W + 14 + n (W + 6)         174 + 38 n   94 + 22 n
-range bin, n = N               5W + 15 + (N - 1)(W + 6)    745 (N=16)   425 (N=16)
+CLEAN subtract pass            W + 8                       40           24
+range bin, n < N               5W + 16 + n (W + 8)         176 + 40 n   96 + 24 n
+range bin, n = N               5W + 17 + (N - 1)(W + 8)    777 (N=16)   457 (N=16)
 =============================  ==========================  ===========  ===========
 
 Records and done
@@ -168,7 +181,7 @@ Port                    Direction  Meaning
 ``iterations[4:0]``     in         1..16, must hold until ``done``
 ``rd_en``, ``rd_addr``  out        per port, address {range bin, word}, data expected 2 cycles later
 ``rd_data``             in         per port, valid exactly 2 cycles after ``rd_en``
-``wr_en``, ``wr_addr``  out        per port, 3 cycles after the read of the same word
+``wr_en``, ``wr_addr``  out        per port, 5 cycles after the read of the same word
 ``wr_data``             out        per port, lane 1 in [63:32], lane 0 in [31:0], I above Q
 ``wr_lane``             out        always 2'b11
 ``rec_valid``           out        one-cycle pulse per record

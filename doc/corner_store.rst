@@ -258,16 +258,18 @@ most the following number of cycles from the start of its FFT.
 Phase                 P = 2   P = 4
 ====================  ======  ======
 FFT, three passes     228     120
-floor and CLEAN       745     425
+floor and CLEAN       777     457
 hand-over             5       5
-range bin             978     550
-frame (64 bins)       62,592  35,200
+range bin             1,010   582
+frame (64 bins)       64,640  37,248
 specification limit   72,000  36,000
 ====================  ======  ======
 
-The partition testbench measured 62,597 cycles at P = 2 and 35,206 at P = 4
-for its frame with 16 peaks in every range bin, from the last accepted cell
-to the last end record. The margin at P = 4 is about 2%.
+The testbench's workload records 16 peaks in every range bin at P = 2, and
+the sign-off bench runs of both periods give it 64,809 cycles from the last
+accepted cell to the trailer (``FIGURE frame_cycles``), against 62,761 before
+the CLEAN engine's read and write registers. P = 4 now misses the limit by
+about 3%, and the instances stay at P = 2.
 
 Sweep
 -----
@@ -276,20 +278,24 @@ The floor and CLEAN passes visit the words in sweep order. Step j (0 to 31)
 visits the word with w4 = j4, w3 = j3, w1 = j2, w2 = j1 XOR w3 and
 w0 = j0 XOR w1 XOR w4, which is in bank j mod 4. At P = 4 a cycle visits steps
 j and j + 1 with j even, so the banks are {0, 1} or {2, 3}. Floor passes only
-read. A CLEAN subtract pass writes each word back D = 3 cycles after its read,
-and by the argument above an odd D keeps reads and writes apart.
+read. A CLEAN subtract pass writes each word back D = 5 cycles after its read
+(a read register and a write register in each lane, see :doc:`clean_engine`).
+The write of a cycle then lies in the bank after the one read at P = 2, and in
+the other bank pair at P = 4, so an odd D keeps reads and writes apart. An even
+D would not: D = 4 puts the write into the bank that is read at P = 2, and any
+even D puts it into the pair that is read at P = 4.
 
 P = 2:
 
 =====  =================  ====================
 Cycle  Read words (bank)  Written words (bank)
 =====  =================  ====================
-2      4 (2)              none
-3      5 (3)              0 (0)
-4      3 (0)              1 (1)
-5      2 (1)              4 (2)
-6      7 (2)              5 (3)
-7      6 (3)              3 (0)
+4      3 (0)              none
+5      2 (1)              0 (0)
+6      7 (2)              1 (1)
+7      6 (3)              4 (2)
+8      12 (0)             5 (3)
+9      13 (1)             3 (0)
 =====  =================  ====================
 
 P = 4:
@@ -297,20 +303,20 @@ P = 4:
 =====  =================  ====================
 Cycle  Read words (bank)  Written words (bank)
 =====  =================  ====================
-2      3 (0), 2 (1)       none
-3      7 (2), 6 (3)       0 (0), 1 (1)
-4      12 (0), 13 (1)     4 (2), 5 (3)
-5      8 (2), 9 (3)       3 (0), 2 (1)
-6      15 (0), 14 (1)     7 (2), 6 (3)
-7      11 (2), 10 (3)     12 (0), 13 (1)
+4      12 (0), 13 (1)     none
+5      8 (2), 9 (3)       0 (0), 1 (1)
+6      15 (0), 14 (1)     4 (2), 5 (3)
+7      11 (2), 10 (3)     3 (0), 2 (1)
+8      17 (0), 16 (1)     7 (2), 6 (3)
+9      21 (2), 20 (3)     12 (0), 13 (1)
 =====  =================  ====================
 
 Boundary between sweep passes
 -----------------------------
 
 The next CLEAN pass needs the peak that the previous pass found, so its first
-read comes 7 cycles after the last read of the previous pass, after the
-previous pass's last write (3 cycles after its last read). The rows below show
+read comes 9 cycles after the last read of the previous pass, after the
+previous pass's last write (5 cycles after its last read). The rows below show
 the end of one subtract pass and the start of the next, counted from the first
 read of the earlier pass.
 
@@ -319,12 +325,14 @@ P = 2:
 =====  =================  ====================
 Cycle  Read words (bank)  Written words (bank)
 =====  =================  ====================
-30     26 (2)             24 (3)
-31     27 (3)             30 (0)
-32     none               31 (1)
-33     none               26 (2)
-34     none               27 (3)
-38     0 (0)              none
+30     26 (2)             28 (1)
+31     27 (3)             25 (2)
+32     none               24 (3)
+33     none               30 (0)
+34     none               31 (1)
+35     none               26 (2)
+36     none               27 (3)
+40     0 (0)              none
 =====  =================  ====================
 
 P = 4:
@@ -332,13 +340,19 @@ P = 4:
 =====  =================  ====================
 Cycle  Read words (bank)  Written words (bank)
 =====  =================  ====================
-14     30 (0), 31 (1)     22 (2), 23 (3)
-15     26 (2), 27 (3)     29 (0), 28 (1)
-16     none               25 (2), 24 (3)
-17     none               30 (0), 31 (1)
-18     none               26 (2), 27 (3)
-22     0 (0), 1 (1)       none
+14     30 (0), 31 (1)     21 (2), 20 (3)
+15     26 (2), 27 (3)     18 (0), 19 (1)
+16     none               22 (2), 23 (3)
+17     none               29 (0), 28 (1)
+18     none               25 (2), 24 (3)
+19     none               30 (0), 31 (1)
+20     none               26 (2), 27 (3)
+24     0 (0), 1 (1)       none
 =====  =================  ====================
+
+The floor passes write nothing, so the boundary from the last floor pass to the
+first subtract pass (11 cycles) and the one-cycle gaps between floor passes
+have no write to meet.
 
 Note that a shorter sweep turnaround that lets the next pass start while the
 previous one is still writing is safe at P = 2 for any value, but at P = 4 it

@@ -310,41 +310,41 @@ Each compare-and-select against the running maximum takes one cycle, after a tre
 Cycle budget
 ------------
 
-A pass over one range bin takes 64/P cycles of reads plus a turnaround of 9 cycles from its last read to the next pass's first read (SRAM read 1, read register 1, multiply 2, subtract and saturate 1, magnitude 1, lane reduction 1, compare and select 1, next-pass address 1).
-The specification's limit on the turnaround is 10 cycles.
-The floor passes only read, and we budget them with the same turnaround.
+A CLEAN pass over one range bin takes 64/P cycles of reads and a turnaround of 9 cycles from its last read to the next pass's first read (SRAM read 1, capture register 1, read register 1, subtract and saturate 1, write register 1, magnitude 1, lane reduction 1, compare and select 1, decision and next read address 1).
+The specification's limit on the turnaround is 10 cycles, and each compare-and-select takes one cycle.
+The five floor passes read back to back with one idle cycle between them, and the first subtract pass reads 11 cycles after the last floor read, once the floor and the threshold are registered.
+An FFT pass takes 64/P + D - 1 cycles, with its write-back distance D from :doc:`corner_store` (FFT schedule), and the units of a range bin hand over in 5 cycles.
 
-.. list-table:: Worst case with N = 16 and 16 CLEAN passes per range bin
+.. list-table:: Worst case with N = 16, so 15 subtract passes per range bin
    :header-rows: 1
 
    * - P
      - FFT, 3 passes
-     - floor, 5 passes
-     - CLEAN, 16 passes
+     - floor and CLEAN
+     - hand-over
      - per range bin
      - per frame (64 range bins)
      - limit 144,000/P
    * - 2
-     - 3 x 41 = 123
-     - 5 x 41 = 205
-     - 16 x 41 = 656
-     - 984
-     - 62,976
+     - 3 x 76 = 228
+     - 777
+     - 5
+     - 1,010
+     - 64,640
      - 72,000
    * - 4
-     - 3 x 25 = 75
-     - 5 x 25 = 125
-     - 16 x 25 = 400
-     - 600
-     - 38,400
+     - 3 x 40 = 120
+     - 457
+     - 5
+     - 582
+     - 37,248
      - 36,000
 
+Floor and CLEAN take 5W + 17 + 15 (W + 8) cycles with W = 64/P (:doc:`clean_engine`, Cycles per range bin).
 The frame's processing time runs from the cycle in which a partition accepts the frame's last cell to the cycle in which the trailer is written into the record buffer.
-It adds to the per-frame figure the last range bin's records, the combiner, the detector's sweep of 64 Doppler bins and the trailer write, about 100 cycles, which the frame tail below counts exactly.
-At P = 2 the worst case is about 63,100 cycles, 12% under the limit, and it fits the reset frame gap of 75,000 cycles.
-At P = 4 the worst case exceeds the limit by about 2,500 cycles.
-Taking the first radix pass from the FFT's last write stream saves only 25 cycles per range bin (36,800 per frame), so P = 4 would also need the FFT and floor of range bin r + 1 to overlap CLEAN of r, which needs store ports that P = 4 does not have spare.
-We therefore expect LANES = 2, pending the first synthesis.
+It adds to the per-frame figure the start of range bin 0, the last range bin's records, the combiner, the detector's sweep of 64 Doppler bins and the trailer write, about 170 cycles, of which the frame tail below counts the end exactly.
+At P = 2 the worst case is about 64,810 cycles, 10% under the limit, and it fits the reset frame gap of 75,000 cycles.
+At P = 4 the worst case exceeds the limit by about 1,400 cycles, so the instances use LANES = 2.
 The testbench prints ``FIGURE frame_cycles N`` and ``FIGURE lanes P``, and the product must not exceed 144,000.
 
 The frame tail covers the end of this time and the first DMA word, as the ports show them.
