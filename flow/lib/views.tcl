@@ -4,6 +4,10 @@ set stage_input $build_dir/final.odb
 # A driving cell on the clock port would be counted into every arc of the model.
 set ::env(SDC_NO_DRIVERS) 1
 set ::clock_tree_built 1
+
+# The Grade 1 derates follow the view's corner, as at sign-off, so that the
+# typical and fast views do not carry the slow corner's aged cell derate.
+set ::env(SIGNOFF_ROLE) [corner_role [flow_setting CORNER slow_1p08V_125C]]
 source flow/lib/read_design.tcl
 
 # PARASITICS
