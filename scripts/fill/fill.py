@@ -141,6 +141,17 @@ def plan_layer(name, settings):
         if not on_grid(width, height, space / 2, (width + space) / 2, (height + space) / 2):
             fail(f"{name}: box {width} x {height} with space {space} is off the {GRID} nm grid")
         passes.append((nm(width), nm(height)))
+    fit = None
+    if "fit" in settings:
+        smallest, largest = settings["fit"]
+        if smallest < RULES[fill["min"]] or largest > RULES[fill["max"]] or smallest > largest:
+            fail(f"{name}: fit {smallest} to {largest} is outside {fill['min']} and {fill['max']}")
+        if not on_grid(smallest / 2, largest):
+            fail(f"{name}: fit {smallest} to {largest} is off the {GRID} nm grid")
+        direction = settings.get("fit_direction", "horizontal")
+        if direction not in ("horizontal", "vertical"):
+            fail(f"{name}: fit_direction {direction} is neither horizontal nor vertical")
+        fit = (nm(smallest), nm(largest), direction)
     keepout = [(layer, RULES[rule]) for layer, rule in fill["keepout"]]
     keepout.append(((fill["layer"], FILLER), space))
     if "drawn" in fill:
@@ -153,7 +164,7 @@ def plan_layer(name, settings):
     return dict(name=name, layer=fill["layer"], front_end=fill.get("front_end", False), passes=passes,
                 space=nm(space), keepout=[(layer, nm(distance)) for layer, distance in keepout],
                 edge=nm(settings.get("edge", 0.0)), per_polygon=settings.get("per_polygon", False),
-                break_ratio=settings.get("break_ratio", 0.0),
+                break_ratio=settings.get("break_ratio", 0.0), fit=fit,
                 over_macros=settings.get("over_macros", True), bands=settings.get("blocked_y", []))
 
 
@@ -201,6 +212,92 @@ def area_of(plan, die, blocks, macros, cells):
     return area
 
 
+def fitted_size(extent, largest, space):
+    """Box size along a free run of the given extent: one box if it fits, else even boxes or the largest."""
+    if extent <= largest:
+        return extent - extent % GRID
+    count = -(-(extent + space) // (largest + space))
+    even = (extent - (count - 1) * space) // count
+    even -= even % GRID
+    return largest if (count - 1) * largest >= count * even else even
+
+
+def free_run(body, box, horizontal, reach):
+    """How far a box can stretch right (or up) from its lower left corner and stay inside body."""
+    if horizontal:
+        probe = db.Box(box.left, box.bottom, box.left + reach, box.top)
+    else:
+        probe = db.Box(box.left, box.bottom, box.right, box.bottom + reach)
+    outside = db.Region(probe) - body
+    if outside.is_empty():
+        return reach
+    if horizontal:
+        return min(piece.bbox().left for piece in outside.each()) - box.left
+    return min(piece.bbox().bottom for piece in outside.each()) - box.bottom
+
+
+def fit_boxes(area, plan):
+    """Boxes sized to the free area, placed from the lower left in windows.
+
+    Each box starts at the smallest size and grows first along the fit
+    direction, then across it. Where a free run is longer than the largest box,
+    it is shared out evenly if that covers more than largest boxes would.
+    """
+    smallest, largest, direction = plan["fit"]
+    space, half = plan["space"], plan["space"] // 2
+    reach = 2 * largest + space
+    margin = reach + smallest + space
+    body = area.sized(-half)
+    seeds = body.sized(-(smallest // 2))
+    if seeds.is_empty():
+        return []
+
+    # Windows keep the regions small. A box reaches at most into the next
+    # window, so each window sees the boxes of its eight neighbours.
+    size = 2 * margin
+    frame = seeds.bbox()
+    placed = {}
+    for row, y in enumerate(range(frame.bottom, frame.top + 1, size)):
+        for column, x in enumerate(range(frame.left, frame.right + 1, size)):
+            window = db.Box(x, y, x + size, y + size)
+            free = seeds & db.Region(window)
+            if free.is_empty():
+                continue
+            local = body & db.Region(window.enlarged(margin, margin))
+            near = [box for key in ((row + dy, column + dx) for dy in (-1, 0, 1) for dx in (-1, 0, 1))
+                    for box in placed.get(key, [])]
+            if near:
+                local -= db.Region([box.enlarged(space, space) for box in near])
+                free -= db.Region([box.enlarged(space + smallest // 2, space + smallest // 2) for box in near])
+            placed[(row, column)] = fit_window(local, free, smallest, largest, direction, space, reach)
+    return [(box.left, box.bottom, box.right, box.top) for boxes in placed.values() for box in boxes]
+
+
+def fit_window(body, seeds, smallest, largest, direction, space, reach):
+    boxes = []
+    while not seeds.is_empty():
+        corner = min((point for seed in seeds.each() for point in seed.each_point_hull()),
+                     key=lambda point: (point.y, point.x))
+        left = corner.x - smallest // 2
+        bottom = corner.y - smallest // 2
+        left += -left % GRID
+        bottom += -bottom % GRID
+        box = db.Box(left, bottom, left + smallest, bottom + smallest)
+        if not (db.Region(box) - body).is_empty():
+            seeds -= db.Region(db.Box(corner, corner).enlarged(smallest // 2, smallest // 2))
+            continue
+        for horizontal in ((True, False) if direction == "horizontal" else (False, True)):
+            length = fitted_size(free_run(body, box, horizontal, reach), largest, space)
+            if horizontal:
+                box = db.Box(left, bottom, left + length, box.top)
+            else:
+                box = db.Box(left, bottom, box.right, bottom + length)
+        boxes.append(box)
+        body -= db.Region(box.enlarged(space, space))
+        seeds -= db.Region(box.enlarged(space + smallest // 2, space + smallest // 2))
+    return boxes
+
+
 def fill_tile(job):
     """Fill boxes of one layer in one tile, as (left, bottom, right, top) in nm."""
     name, tile = job
@@ -223,12 +320,17 @@ def fill_tile(job):
         area -= shapes.sized(max(distance - half, 0)) if distance > half else shapes
     area.merge()
 
+    # Boxes fitted to the free area, where the layer asks for them
+    boxes = []
+    if plan["fit"]:
+        boxes = fit_boxes(area, plan)
+        area -= db.Region([db.Box(*box).enlarged(half, half) for box in boxes])
+
     # Large boxes first, then smaller ones in what is left
     scratch = db.Layout()
     scratch.dbu = LAYOUT.dbu
     holder = scratch.create_cell("holder")
     pattern = scratch.create_cell("pattern")
-    boxes = []
     for width, height in plan["passes"]:
         if area.is_empty():
             break
