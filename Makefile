@@ -237,14 +237,23 @@ ci: build/grade1/grade1.tcl
 	scripts/ci_checks.sh
 
 # FILL TIMING
-# The layouts and the partition's views are read through a hash and are never
-# prerequisites, because their own rules lead back to the floorplan.
+# The fill's effect at each grade's period, from the grade's own sign-off runs.
+# The extraction with and without fill is made once for each level and added
+# to each grade's SPEF. The layouts and the partition's views are read through
+# a hash and are never prerequisites, because their own rules lead back to the
+# floorplan.
 FILL_TIMING_DIR ?= build/fill_timing
+FILL_SIGNOFF ?= build/signoff
 FILL_TIMING_THREADS ?= 2
 FILL_LEVELS := rx_channel slowtime
+FILL_GRADES := 125 140
 FILL_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 FILL_CELL_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 FILL_SRAM_LIBS := $(KIT_LIBS)/sg13g2_sram/lib
+
+# Sign-off configuration of a level at a grade
+fill_config_125 = $(1)
+fill_config_140 = $(1)_140
 
 fill_libs_slow_1p08V_125C := $(FILL_CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(FILL_SRAM_LIBS)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
@@ -278,41 +287,56 @@ $(FILL_TIMING_DIR)/%/fill.spef: $(FILL_TIMING_DIR)/%/fill_boxes.txt scripts/fill
 	    $(call pnr_run,$*,scripts/fill/fill_parasitics.tcl,$(@D)/fill.log) || { rm -f $@; false; }
 
 # TIMING
-# $(call fill_sta,LEVEL,CORNER,SPEF,OUT)
+# $(call fill_sta,LEVEL,CORNER,CONFIG,SPEF,OUT)
 fill_sta = FILL_LIBS="$(fill_libs_$(2)) $(if $(filter slowtime,$(1)),$(fill_block_libs_$(2)))" \
-    FILL_NETLIST=build/signoff/$(1)/layout/final.v FILL_TOP=$(1) \
-    FILL_SDC=build/signoff/$(1)/timing/func/$(2)/effective.sdc FILL_SPEF=$(3) FILL_OUT=$(4) \
-    $(call pnr_run,$(1),scripts/fill/fill_timing.tcl,$(basename $(4)).log) || { rm -f $(4); false; }
+    FILL_NETLIST=$(FILL_SIGNOFF)/$(3)/layout/final.v FILL_TOP=$(1) \
+    FILL_SDC=$(FILL_SIGNOFF)/$(3)/timing/func/$(2)/effective.sdc FILL_SPEF=$(4) FILL_OUT=$(5) \
+    $(call pnr_run,$(1),scripts/fill/fill_timing.tcl,$(basename $(5)).log) || { rm -f $(5); false; }
 
+# $(call fill_run_inputs,LEVEL,GRADE,CORNER)
+fill_run_inputs = $(FILL_SIGNOFF)/$(call fill_config_$(2),$(1))/layout/final.v \
+    $(FILL_SIGNOFF)/$(call fill_config_$(2),$(1))/timing/func/$(3)/effective.sdc scripts/fill/fill_timing.tcl
+
+# $(call fill_corner_rules,LEVEL,GRADE,CORNER)
 define fill_corner_rules
-$(FILL_TIMING_DIR)/$(1)/$(2)_fill.spef: build/signoff/$(1)/parasitics/$(2).spef $(FILL_TIMING_DIR)/$(1)/nofill.spef \
-        $(FILL_TIMING_DIR)/$(1)/fill.spef scripts/fill/scale_spef.py
+$(FILL_TIMING_DIR)/$(1)/grade_$(2)/$(3)_fill.spef: $(FILL_SIGNOFF)/$(call fill_config_$(2),$(1))/parasitics/$(3).spef \
+        $(FILL_TIMING_DIR)/$(1)/nofill.spef $(FILL_TIMING_DIR)/$(1)/fill.spef scripts/fill/scale_spef.py
+	@mkdir -p $$(@D)
 	python3 scripts/fill/scale_spef.py --base $$< --without $$(word 2,$$^) --with $$(word 3,$$^) --out $$@ \
-	    > $(FILL_TIMING_DIR)/$(1)/$(2)_scale.log || { rm -f $$@; false; }
+	    > $$(@D)/$(3)_scale.log || { rm -f $$@; false; }
 
-$(FILL_TIMING_DIR)/$(1)/$(2)_base.tsv: build/signoff/$(1)/parasitics/$(2).spef $(FILL_TIMING_DIR)/$(1)/layout.hash \
-        build/signoff/$(1)/layout/final.v build/signoff/$(1)/timing/func/$(2)/effective.sdc scripts/fill/fill_timing.tcl
-	$$(call fill_sta,$(1),$(2),$$<,$$@)
+$(FILL_TIMING_DIR)/$(1)/grade_$(2)/$(3)_base.tsv: $(FILL_SIGNOFF)/$(call fill_config_$(2),$(1))/parasitics/$(3).spef \
+        $(FILL_TIMING_DIR)/$(1)/layout.hash $(call fill_run_inputs,$(1),$(2),$(3))
+	@mkdir -p $$(@D)
+	$$(call fill_sta,$(1),$(3),$(call fill_config_$(2),$(1)),$$<,$$@)
 
-$(FILL_TIMING_DIR)/$(1)/$(2)_fill.tsv: $(FILL_TIMING_DIR)/$(1)/$(2)_fill.spef $(FILL_TIMING_DIR)/$(1)/layout.hash \
-        build/signoff/$(1)/layout/final.v build/signoff/$(1)/timing/func/$(2)/effective.sdc scripts/fill/fill_timing.tcl
-	$$(call fill_sta,$(1),$(2),$$<,$$@)
+$(FILL_TIMING_DIR)/$(1)/grade_$(2)/$(3)_fill.tsv: $(FILL_TIMING_DIR)/$(1)/grade_$(2)/$(3)_fill.spef \
+        $(FILL_TIMING_DIR)/$(1)/layout.hash $(call fill_run_inputs,$(1),$(2),$(3))
+	$$(call fill_sta,$(1),$(3),$(call fill_config_$(2),$(1)),$$<,$$@)
 endef
-$(foreach level,$(FILL_LEVELS),$(foreach corner,$(FILL_CORNERS),$(eval $(call fill_corner_rules,$(level),$(corner)))))
+$(foreach level,$(FILL_LEVELS),$(foreach grade,$(FILL_GRADES),$(foreach corner,$(FILL_CORNERS),\
+    $(eval $(call fill_corner_rules,$(level),$(grade),$(corner))))))
 
 # SUMMARY
-FILL_TIMING_RESULTS := $(foreach level,$(FILL_LEVELS),$(foreach corner,$(FILL_CORNERS),\
-    $(FILL_TIMING_DIR)/$(level)/$(corner)_base.tsv $(FILL_TIMING_DIR)/$(level)/$(corner)_fill.tsv))
+# Each grade is judged at the core period of its design files, and fails where
+# a run is missing or unread, was timed at another period, or leaves negative
+# setup or hold slack with the fill.
+.PHONY: fill-timing $(foreach grade,$(FILL_GRADES),fill-timing-$(grade))
+fill-timing:
+	status=0; \
+	$(foreach grade,$(FILL_GRADES),$(MAKE) --no-print-directory fill-timing-$(grade) || status=1;) \
+	exit $$status
 
-.PHONY: fill-timing
-fill-timing: PNR_THREADS = $(FILL_TIMING_THREADS)
-fill-timing: $(FILL_TIMING_RESULTS)
-	@for tsv in $^; do \
-	    awk -F'\t' '$$1 == "setup_wns" {setup = $$2} $$1 == "hold_wns" {hold = $$2} \
-	        END {if (setup == "" || hold == "") exit 1; print FILENAME "\t" setup "\t" hold}' $$tsv \
-	    || { echo "$$tsv: no setup or hold slack" >&2; exit 1; }; \
-	done > $(FILL_TIMING_DIR)/summary.tsv
-	@cat $(FILL_TIMING_DIR)/summary.tsv $(foreach level,$(FILL_LEVELS),$(FILL_TIMING_DIR)/$(level)/*_scale.log)
+define fill_grade_rules
+fill-timing-$(1): PNR_THREADS = $(FILL_TIMING_THREADS)
+fill-timing-$(1): $(foreach level,$(FILL_LEVELS),$(foreach corner,$(FILL_CORNERS),\
+    $(FILL_TIMING_DIR)/$(level)/grade_$(1)/$(corner)_base.tsv $(FILL_TIMING_DIR)/$(level)/grade_$(1)/$(corner)_fill.tsv))
+	python3 scripts/fill/fill_timing_summary.py --grade $(1) --root $(FILL_TIMING_DIR) --corners $(FILL_CORNERS) \
+	    $(foreach level,$(FILL_LEVELS),--design $(level)=designs/$(call fill_config_$(1),$(level)).json) \
+	    --out $(FILL_TIMING_DIR)/summary_$(1).tsv
+	@cat $(foreach level,$(FILL_LEVELS),$(FILL_TIMING_DIR)/$(level)/grade_$(1)/*_scale.log)
+endef
+$(foreach grade,$(FILL_GRADES),$(eval $(call fill_grade_rules,$(grade))))
 
 # SPARE CELLS
 # The table is written from the placed database, where the spare stage put

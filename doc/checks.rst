@@ -510,6 +510,118 @@ Not covered
 * The scan and test pins in ``shift`` mode, whose 12.0 ns budget the top meets with several ns to spare in flat timing.
 * ``test_mode`` and ``scan_en``, which ``func`` holds by case analysis, so they have no arrival.
 
+Fill timing
+-----------
+
+Sign-off extracts each level from its DEF, which holds no fill, so the fill's effect on timing is estimated beside it.
+Each level's DEF is extracted twice with OpenROAD's ``extract_parasitics`` and the kit's OpenRCX rules, once as it is and once with every metal fill box of its ``final.gds`` added as a wire of VSS.
+Each net's change of total capacitance is added to a copy of the grade's sign-off SPEF at each corner, and both SPEFs are timed with the grade's written constraints of the function mode.
+Both grades judge one layout, so the two extractions of a level serve both.
+Grounded fill gives the full coupling to ground, where real fill floats, so the figures are upper bounds.
+The top is timed with the partition's timing views, and the partition's own fill counts in the partition's figures only.
+
+``make fill-timing`` runs both grades and fails if either does, and ``make fill-timing-125`` or ``make fill-timing-140`` runs one.
+A grade fails when a run is missing or its result cannot be read, when a run was timed at a core period other than the grade's design file gives, or when setup or hold slack with fill is negative at either level and corner.
+Results go to ``build/fill_timing/LEVEL/grade_GRADE/``, with the grade's table in ``build/fill_timing/summary_GRADE.tsv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Source
+   * - Layouts
+     - ``build/LEVEL/final.def`` and ``final.gds``, read through a hash
+   * - SPEF, netlist and constraints
+     - ``parasitics/CORNER.spef``, ``layout/final.v`` and ``timing/func/CORNER/effective.sdc`` of the sign-off run ``LEVEL`` (125 MHz) or ``LEVEL_140`` (140 MHz) under ``FILL_SIGNOFF`` (``build/signoff``)
+   * - Period
+     - the ``core_clk`` period of ``designs/LEVEL.json`` or ``designs/LEVEL_140.json``
+
+Results
+~~~~~~~
+
+On the trial layouts of run record Grade trial 1 with the fill of run record Fill 2, worst slack in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Level, corner
+     - Setup
+     - Setup with fill
+     - Hold
+     - Hold with fill
+   * - 140
+     - ``rx_channel``, slow
+     - -0.0154
+     - -0.0703
+     - +0.2434
+     - +0.2548
+   * - 140
+     - ``rx_channel``, fast
+     - +0.5860
+     - +0.5740
+     - +0.0969
+     - +0.1012
+   * - 140
+     - ``slowtime``, slow
+     - +0.2296
+     - +0.2179
+     - +0.2550
+     - +0.2462
+   * - 140
+     - ``slowtime``, fast
+     - +1.9051
+     - +1.8956
+     - +0.0779
+     - +0.0782
+   * - 125
+     - ``rx_channel``, slow
+     - +0.8446
+     - +0.7897
+     - +0.2434
+     - +0.2548
+   * - 125
+     - ``rx_channel``, fast
+     - +1.4460
+     - +1.4340
+     - +0.0969
+     - +0.1012
+   * - 125
+     - ``slowtime``, slow
+     - +1.0896
+     - +1.0779
+     - +0.2550
+     - +0.2462
+   * - 125
+     - ``slowtime``, fast
+     - +2.7651
+     - +2.7556
+     - +0.0779
+     - +0.0782
+
+The 140 MHz grade fails on the partition's FFT path (``u_store.read_bank_q2[0]`` to ``u_fft.sum_c_q[1][16]``), and the 125 MHz grade passes.
+Both grades together took 39 s with two threads.
+
+Seen to fail
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - What the check reported
+   * - ``make fill-timing-140`` with ``FILL_SIGNOFF`` holding links from ``rx_channel_140`` and ``slowtime_140`` to the 125 MHz runs
+     - ``timed at 8.0 ns, not 7.14 ns (designs/rx_channel_140.json)`` and the same for each of the eight runs, ``fill timing, grade 140: FAIL``, exit 2 from make
+   * - a copy of the results with the ``setup_wns`` line taken out of one and another removed
+     - ``... slow_1p08V_125C_fill.tsv: no core_period, setup_wns, hold_wns`` and ``missing ... fast_1p32V_m40C_base.tsv``, ``FAIL``, exit 1
+
+Not covered
+~~~~~~~~~~~
+
+* Floating fill is not modelled, so the figures overstate the effect.
+* The top is not timed flat with its partitions' fill.
+* Only the function mode is timed, at the slow and fast corners.
+
 Spare cells
 -----------
 

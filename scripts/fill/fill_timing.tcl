@@ -22,6 +22,7 @@ set setup [worst_slack -max]
 set hold [worst_slack -min]
 set out [open $::env(FILL_OUT) w]
 puts $out "spef\t$::env(FILL_SPEF)"
+puts $out "core_period\t[format %.4f [get_property [get_clocks core_clk] period]]"
 puts $out "setup_wns\t[format %.4f $setup]"
 puts $out "hold_wns\t[format %.4f $hold]"
 close $out
