@@ -130,6 +130,10 @@ queue whose first entry drives ``det_valid``, ``det_data`` and ``det_last``. A w
 clock edge at which ``det_valid`` and ``det_ready`` are both 1, and the outputs hold while ``det_ready`` is 0.
 The buffer is freed when its trailer has been captured.
 
+The queue's next state is built twice from its registers, once for a word that leaves and once for none,
+and ``det_ready`` only selects between the two at each register. The port's 4.0 ns input budget leaves
+about 2.9 ns inside the block at 7.14 ns, so no logic follows ``det_ready`` but that select.
+
 .. list-table::
    :header-rows: 1
 
