@@ -608,7 +608,7 @@ Resets
 ------
 
 Both resets are active low and asserted asynchronously.
-Each is released through a two-stage ``reset_sync`` in its own domain, and every partition adds a third stage.
+Each is released through a two-stage ``reset_sync`` in its own domain, and every region of the core domain but the register region adds a third stage.
 While a domain is in reset its outputs are at their reset values and no port of that domain accepts a transfer: ``rfft{k}_ready``, ``det_valid``, ``tx_*`` and ``reg_ack`` are 0.
 The core's reset state is synchronized into the host domain.
 
@@ -722,19 +722,19 @@ The other regions show no edge at a port, because their outputs stay at reset va
      - ``rfft{k}_ready`` is 0 until the fourth edge and rises there, at the partition's first active edge
    * - strip k
      - ``u_strip{k}`` (code broadcast, ``peak_ready``, records, configuration copy)
-     - third (second in release 1.4's RTL)
+     - third, from partition k's ``u_strip{k}.u_reset`` (second in release 1.4)
      - none
    * - frame sequencer
      - ``u_frame_sequencer``
-     - third (second in release 1.4's RTL)
+     - third, from ``u_sequencer_reset`` (second in release 1.4)
      - none, ``tx_*`` stay 0
    * - combiner
      - ``u_combiner``
-     - third (second in release 1.4's RTL)
+     - third, from ``u_combiner_reset`` (second in release 1.4)
      - none
    * - detector and record buffer
      - ``u_threshold_detector``, ``u_record_buffer``
-     - third (second in release 1.4's RTL)
+     - third, from ``u_detector_reset`` (second in release 1.4)
      - none, ``det_*`` stay 0
 
 The testbench holds the two edges that ports show: ``rfft{k}_ready`` exactly, and ``reg_ack`` as a lower bound, which the regions that move to the third edge cannot break.

@@ -25,8 +25,15 @@ The snapshot bit comes from the frame sequencer and is registered only at the st
 The ``rfft{k}_*`` ports go straight to the partition pins, because the partition registers them itself.
 
 The strip block also holds the partition's third reset stage, a ``reset_sync`` of one stage that releases
-from the synchronized core reset and is cleared by the raw ``core_rst_n``. Test mode bypasses it, like every
-other reset stage, so the partition reset then follows ``core_rst_n`` directly.
+from the synchronized core reset and is cleared by the raw ``core_rst_n``. The strip's own registers take
+the same stage, so they leave reset with the partition. Test mode bypasses it, like every other reset
+stage, so the partition reset then follows ``core_rst_n`` directly.
+
+The frame sequencer, the combiner, and the detector with the record buffer each take their reset from a
+stage of the same kind at the top (``u_sequencer_reset``, ``u_combiner_reset``, ``u_detector_reset``).
+Only the register port's core side and the register file take the two-stage ``u_core_reset`` directly.
+A recovery path therefore starts and ends in one region, and only the release itself, one register
+to the next with a whole cycle, crosses the strip.
 
 Frame sequencer
 ---------------

@@ -29,7 +29,7 @@ lib = { slow = "build/rx_channel/rx_channel_slow.lib", typical = "build/rx_chann
 scheme = "reset"
 from = ["core_rst_n", "host_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each released by reset_sync in its own clock domain"
+reason = "asynchronous reset pins, each released by reset_sync in its own clock domain, with a third stage of one flop, cleared by the raw pin, in every core region but the register region"
 
 [[crossing]]
 scheme = "other"
