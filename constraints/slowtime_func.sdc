@@ -46,7 +46,8 @@ set_output_delay {*}$host -max 9.0 $reg_outputs
 set_output_delay {*}$host -min 0.0 $reg_outputs
 
 # NORTH EDGE, TEST AND SCAN
-# Chain 19 belongs to the host domain, the others to the core domain.
+# Chain 19 belongs to the host domain, the others to the core domain. scan_in[15:0] and scan_out[15:0]
+# end on retiming flops under their pins, so these budgets stop short of the partitions.
 set core_test_inputs [delete_from_list [get_ports {test_mode scan_en scan_in[*]}] [get_ports {scan_in[19]}]]
 set core_scan_outputs [delete_from_list [get_ports {scan_out[*]}] [get_ports {scan_out[19]}]]
 set_input_delay {*}$core -max 4.0 $core_test_inputs

@@ -26,6 +26,8 @@ Chain tracing
 Chain lengths are read from the netlist and never from a constant.
 ``scripts/scan_shift/chains.py`` starts at each ``scan_out`` bit and walks back through buffers, delay cells and inverters to a scan flop's ``Q``, then on from its ``SCD``, until it reaches a ``scan_in`` bit.
 At the top, a partition's ``scan_out`` pin leads into the partition's own netlist and out again at the matching ``scan_in`` pin.
+A plain flop met on the way is a retiming stage, and the walk goes on from its ``D``.
+It counts as a position of the chain, so the bench expects its cycle.
 The trace counts the inversions ahead of every flop, so an inverting link would still be checked bit by bit.
 
 The trace fails when:
@@ -33,7 +35,8 @@ The trace fails when:
 * a net on the chain has no driver or more than one,
 * the walk meets any other cell, or a partition pin other than a scan output,
 * a chain ends at a ``scan_in`` bit other than its own,
-* a scan flop lies on no chain or on two.
+* a scan flop lies on no chain or on two,
+* a chain holds another number of retiming flops than its level gives it, which is two for chains 0 to 15 of the top and none elsewhere.
 
 Testbench
 ~~~~~~~~~

@@ -157,6 +157,8 @@ Ports that the table gives as 4.0 take the specification's default budget.
 The index k runs from 0 to 3, and the ``rfft{k}_*`` ports of channel k lie above partition ``u_channel{k}``.
 Scan bits [4k+3:4k] belong to partition k, bits [18:16] to the top's core-domain chains and bit [19] to its host-domain chain.
 The top's own chains are stitched after placement, and in the RTL ``scan_out[19:16]`` is tied to 0.
+Each partition chain passes a retiming flop beside its ``scan_in`` pin and another beside its ``scan_out`` pin.
+Both are plain ``core_clk`` flops outside the partition, so chains 0 to 15 are two shift cycles longer at the top's ports than the partition's own chains, and a test program must count them.
 
 Partition ports
 ---------------

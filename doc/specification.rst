@@ -531,6 +531,8 @@ Registers with a common enable are gated as a group (unit pipelines while idle, 
 SRAMs, clock gates and synchronizers sit behind wrappers (``sram_512x64``, ``sram_256x32``, ``clock_gate``, ``sync_2ff``, ``reset_sync``).
 SRAM inputs A_DLY are tied to 1 and the BIST inputs to 0.
 Scan flops are swapped in by the flow after the floorplan, and the RTL uses plain flops.
+At the top, each of the 16 partition chains passes a plain retiming flop beside its ``scan_in`` pin and another beside its ``scan_out`` pin, so that no ``func`` path carries the 4.0 ns scan port budget across the strip.
+A partition chain is therefore two shift cycles longer at the top's ports than at the partition's.
 
 Partition port budgets
 ----------------------

@@ -141,3 +141,63 @@ foreach name $north_ports {
     set x [expr {$x + $north_pitch}]
 }
 puts "pins: [llength $north_ports] north at $north_pitch um"
+
+# SCAN RETIMING FLOPS
+# Each partition chain's two retiming flops stand in the top rows right under
+# their scan pins, so that the func paths from and to those pins stay short.
+# They are fixed before placement, a few rows deep because the pins are closer
+# together than a flop is wide.
+proc flop_behind {net direction} {
+    foreach iterm [$net getITerms] {
+        if {($direction eq "in") != [$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_df* $master]} {
+            return $inst
+        }
+        if {[string match sg13g2_buf_* $master]} {
+            set next [[$inst findITerm [expr {$direction eq "in" ? "X" : "A"}]] getNet]
+            return [flop_behind $next $direction]
+        }
+    }
+    return ""
+}
+
+set retiming_rows 4
+set top_row_y [expr {$die_height - $row_height}]
+set row_ends [lrepeat $retiming_rows 0.0]
+set retimed 0
+foreach name $north_ports {
+    if {![regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction index] || $index > 15} {
+        continue
+    }
+    set inst [flop_behind [[$block findBTerm $name] getNet] $direction]
+    if {$inst eq ""} {
+        error "no retiming flop behind $name"
+    }
+    set box [[$block findBTerm $name] getBBox]
+    set pin_x [snap_down [microns [expr {([$box xMin] + [$box xMax]) / 2}]] $site_width]
+    set width [microns [[$inst getMaster] getWidth]]
+    set placed 0
+    for {set row 0} {$row < $retiming_rows} {incr row} {
+        if {$pin_x >= [lindex $row_ends $row]} {
+            set y [expr {$top_row_y - $row * $row_height}]
+            $inst setOrient [expr {round($y / $row_height) % 2 ? "MX" : "R0"}]
+            $inst setLocation [dbu $pin_x] [dbu $y]
+            $inst setPlacementStatus FIRM
+            lset row_ends $row [expr {$pin_x + $width + $site_width}]
+            set placed 1
+            break
+        }
+    }
+    if {!$placed} {
+        error "no room for the retiming flop of $name in $retiming_rows rows"
+    }
+    incr retimed
+}
+if {$retimed != 32} {
+    error "expected 32 scan retiming flops, placed $retimed"
+}
+puts "scan retiming: $retimed flops under their pins"

@@ -47,14 +47,16 @@ set signal_layers Metal1-Metal5
 set clock_layers Metal4-Metal5
 
 # SCAN
-# Chains 0 to 15 run inside the partitions. The strip has three core chains and
-# one host chain, and keeps every reset synchronizer stage out.
+# Chains 0 to 15 run inside the partitions, with a retiming flop at each end of
+# the strip. The strip has three core chains and one host chain, and keeps every
+# reset synchronizer stage and the retiming flops out.
 set scan_enable scan_en
 set scan_chain_ports {
     core_clk {{scan_in[16] scan_out[16]} {scan_in[17] scan_out[17]} {scan_in[18] scan_out[18]}}
     host_clk {{scan_in[19] scan_out[19]}}
 }
-set scan_exclude {*u_core_reset.* *u_host_reset.* *u_reset.* *u_sequencer_reset.* *u_combiner_reset.* *u_detector_reset.* spare_*}
+set scan_exclude {*u_core_reset.* *u_host_reset.* *u_reset.* *u_sequencer_reset.* *u_combiner_reset.* *u_detector_reset.*
+    *scan_in_retimed* *scan_out_retimed* spare_*}
 set scan_no_chain_end {*_sync.stage1*}
 
 # PLACEMENT

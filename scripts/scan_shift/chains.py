@@ -3,6 +3,7 @@ import re
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|//[^\n]*|/\*.*?\*/|\S", re.S)
 
 SCAN_FLOP = re.compile(r"sg13g2_sdf")
+PLAIN_FLOP = re.compile(r"sg13g2_df")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"sg13g2_inv_")
 CLOCK_GATE = re.compile(r"sg13g2_(slgcp|lgcp)")
@@ -234,6 +235,12 @@ def walk(modules, module_name, output_bit, prefix):
             backwards.append(("invert", pin == "Q_N"))
             backwards.append(("flop", prefix + instance, cell))
             net = single(pins, "SCD", prefix + instance)
+            continue
+        # A plain flop on the chain retimes it and shifts from D
+        if PLAIN_FLOP.match(cell) and pin in ("Q", "Q_N"):
+            backwards.append(("invert", pin == "Q_N"))
+            backwards.append(("flop", prefix + instance, cell))
+            net = single(pins, "D", prefix + instance)
             continue
         if BUFFER.match(cell):
             net = single(pins, "A", prefix + instance)

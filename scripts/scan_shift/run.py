@@ -23,6 +23,9 @@ MACROS = {
 SHIFT_PINS = {"core_clk", "host_clk", "core_rst_n", "host_rst_n", "test_mode", "scan_en", "scan_in", "scan_out"}
 SIMULATION_SECONDS = 1800
 
+# Plain flops that each chain must hold, one at each of the top's partition scan pins
+RETIMING = {TOP: {index: 2 for index in range(16)}}
+
 
 class CheckFailed(Exception):
     pass
@@ -78,6 +81,9 @@ def inject(path, fault, out):
     elif fault == "scan-enable":
         pattern = re.compile(r"(sg13g2_sdfrbpq_1 \\u_ingress\.big_flags\[40\]\S* +\([^;]*?\.SCE\()([^)]*)(\))", re.S)
         text, count = pattern.subn(r"\g<1>1'b0\3", text, count=1)
+    elif fault == "retiming-bypass":
+        pattern = re.compile(r"(rx_channel u_channel0 \([^;]*?\.scan_in\()([^)]*)(\))", re.S)
+        text, count = pattern.subn(r"\1scan_in[3:0]\3", text, count=1)
     elif fault == "reset-from-chain":
         flop = re.search(r"sg13g2_sdfrbpq_1 \\u_combiner\S* +\(\.Q\((\S+ ?)\)", text)
         pattern = re.compile(r"(rx_channel u_channel0 \([^;]*?\.core_rst_n\()([^)]*)(\))", re.S)
@@ -167,7 +173,7 @@ def check_level(level, fault, build, given):
     if level == TOP:
         sources.append(netlist(PARTITION, build / PARTITION, given))
     if fault:
-        target = 0 if fault == "reset-from-chain" else -1
+        target = 0 if fault in ("reset-from-chain", "retiming-bypass") else -1
         sources[target] = inject(sources[target], fault, out)
     modules = chains.parse(sources)
     if level not in modules:
@@ -187,12 +193,17 @@ def check_level(level, fault, build, given):
             broken.append(f"chain {index} starts at {found[index][1]}")
         if not found[index][0]:
             broken.append(f"chain {index} holds no flop")
+        retiming = sum(1 for _path, cell, _inv in found[index][0] if not chains.SCAN_FLOP.match(cell))
+        wanted = RETIMING.get(level, {}).get(index, 0)
+        if retiming != wanted:
+            broken.append(f"chain {index} holds {retiming} retiming flops, not {wanted}")
 
     # Every scan flop must sit on exactly one chain.
     counts = {}
     for index, (flops, _input, _inv) in found.items():
-        for path, _cell, _flop_inv in flops:
-            counts[path] = counts.get(path, 0) + 1
+        for path, cell, _flop_inv in flops:
+            if chains.SCAN_FLOP.match(cell):
+                counts[path] = counts.get(path, 0) + 1
     scan_flops = count_scan_flops(modules, level)
     twice = [path for path, count in counts.items() if count > 1]
     if twice:
@@ -246,7 +257,7 @@ def report(level, found, modules, log, code):
     for match in re.finditer(r"^CHAIN (\d+) length (\d+) latency (-?\d+) mismatches (\d+) bad_flops (\d+) (PASS|FAIL)", text, re.M):
         results[int(match.group(1))] = match.groups()[1:]
     passed = code == 0 and "SCAN SHIFT PASS" in text and len(results) == len(found)
-    print(f"  {'chain':>5}  {'clock':<9} {'flops':>5}  {'latency':>7}  {'mismatches':>10}  {'bad flops':>9}  result")
+    print(f"  {'chain':>5}  {'clock':<9} {'flops':>5}  {'retiming':>8}  {'latency':>7}  {'mismatches':>10}  {'bad flops':>9}  result")
     for index in sorted(found):
         flops = found[index][0]
         clock = chains.clock_root(modules, level, flops[0][0])
@@ -254,7 +265,8 @@ def report(level, found, modules, log, code):
         if int(length) != len(flops):
             verdict = "FAIL"
             passed = False
-        print(f"  {index:>5}  {clock:<9} {len(flops):>5}  {latency:>7}  {mismatches:>10}  {bad:>9}  {verdict}")
+        retiming = sum(1 for _path, cell, _inv in flops if not chains.SCAN_FLOP.match(cell))
+        print(f"  {index:>5}  {clock:<9} {len(flops):>5}  {retiming:>8}  {latency:>7}  {mismatches:>10}  {bad:>9}  {verdict}")
     for line in text.splitlines():
         if line.startswith(("RESET", "FLOP", "SHIFT", "MISMATCH")) or "rror" in line:
             print(f"  {line}")
@@ -266,7 +278,7 @@ def report(level, found, modules, log, code):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("levels", nargs="*", default=[PARTITION, TOP])
-    parser.add_argument("--fault", choices=["cut-link", "scan-enable", "reset-from-chain"])
+    parser.add_argument("--fault", choices=["cut-link", "scan-enable", "reset-from-chain", "retiming-bypass"])
     parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=FILE")
     parser.add_argument("--build", default=str(REPO / "build" / "checks" / "scan_shift"))
     arguments = parser.parse_args()
