@@ -520,8 +520,10 @@ Clocks, resets and modes
      - scan shift at 25 MHz on both clocks, chains per clock domain
 
 Both resets are active low, asserted asynchronously and released synchronously by a two-stage ``reset_sync`` in their own domain.
-Each partition's ``core_rst_n`` comes from a third stage of its own, placed near the partition and cleared asynchronously by the raw ``core_rst_n``.
-``test_mode`` bypasses every synchronizer stage, the four partition stages included, and these flops are kept out of the scan chains, so scan shift never pulses a partition's reset.
+Only the register region takes the core reset from the two-stage synchronizer.
+Every other region of the top has a third stage of its own, released from the synchronized reset and cleared asynchronously by the raw ``core_rst_n``, so that no recovery path leaves its region.
+Each partition and its strip registers share one stage, placed near the partition, and the frame sequencer, the combiner, and the detector with the record buffer have one each.
+``test_mode`` bypasses every synchronizer stage, the seven third stages included, and these flops are kept out of the scan chains, so scan shift never pulses a reset.
 Reset, test and scan pins of a partition are not registered at its boundary.
 The only clock-domain crossings are in the register port.
 Reset lengths and the effect of each reset are specified in :doc:`interface`.
@@ -531,6 +533,8 @@ Registers with a common enable are gated as a group (unit pipelines while idle, 
 SRAMs, clock gates and synchronizers sit behind wrappers (``sram_512x64``, ``sram_256x32``, ``clock_gate``, ``sync_2ff``, ``reset_sync``).
 SRAM inputs A_DLY are tied to 1 and the BIST inputs to 0.
 Scan flops are swapped in by the flow after the floorplan, and the RTL uses plain flops.
+At the top, each of the 16 partition chains passes a plain retiming flop beside its ``scan_in`` pin and another beside its ``scan_out`` pin, so that no ``func`` path carries the 4.0 ns scan port budget across the strip.
+A partition chain is therefore two shift cycles longer at the top's ports than at the partition's.
 
 Partition port budgets
 ----------------------
