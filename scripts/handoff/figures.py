@@ -52,18 +52,21 @@ def need(path):
 
 
 class Build:
-    def __init__(self, folder, top, partition, signoff_run, handoff_run):
+    def __init__(self, folder, top, partition, grade, signoff_run, handoff_run):
         self.folder = Path(folder)
         self.top = top
         self.partition = partition
+        self.grade = grade
+        self.views = f"{top}_{grade}mhz"
         self.handoff = self.folder / "handoff"
         self.check = self.folder / "handoff_work" / "check"
         manifest = json.loads(need(self.handoff / "manifest.json").read_text())
         self.commit = manifest["commit"][:7]
         self.signoff_run = f"{signoff_run}, commit {self.commit}"
         self.handoff_run = handoff_run
-        self.reports = {level: json.loads(need(self.folder / "signoff" / level / "report.json").read_text())
-                        for level in (top, partition)}
+        # The 125 MHz sign-off runs are named after the level, the others after the level and grade.
+        self.runs = {level: self.folder / "signoff" / (level if grade == "125" else f"{level}_{grade}") for level in (top, partition)}
+        self.reports = {level: json.loads(need(folder / "report.json").read_text()) for level, folder in self.runs.items()}
         for level, report in self.reports.items():
             if report.get("top") != level:
                 sys.exit(f"{level}: the sign-off report is of {report.get('top')}")
@@ -165,7 +168,7 @@ def report_figures(log):
 
 
 def strap_currents(build, outline, pins):
-    folder = build.folder / "signoff" / build.top / "ir"
+    folder = build.runs[build.top] / "ir"
     rows = []
     volts = max(report_figures(folder / f"{name}.log")["Supply voltage"]
                 for name, pin in pins.items() if pin["use"] in ("POWER", "GROUND"))
@@ -227,7 +230,7 @@ def read_rows(path):
 
 
 def clock_entry(build):
-    offsets = {role: {row["clock"]: row for row in read_rows(build.check / f"func_{role}.offsets.csv")} for role in ("slow", "fast")}
+    offsets = {role: {row["clock"]: row for row in read_rows(build.check / f"{build.views}_func_{role}.offsets.csv")} for role in ("slow", "fast")}
     rows = []
 
     def arrival(level, clock):
@@ -239,7 +242,7 @@ def clock_entry(build):
                 + [f"{build.handoff_run} (check of the models)"])
     pins = {}
     for role in ("slow", "fast"):
-        path = build.check / f"func_{role}.partition_clocks.csv"
+        path = build.check / f"{build.views}_func_{role}.partition_clocks.csv"
         found = [row for row in read_rows(path) if row["clock"] == "core_clk"] if path.is_file() else []
         pins[role] = (span([float(row["early_ns"]) for row in found] + [float(row["late_ns"]) for row in found], signed=False)
                       if found else "not in the check's outputs")
@@ -270,7 +273,7 @@ def tree_path(lib, clock):
 def tree_paths(build):
     rows = []
     for role in ROLES:
-        lib = build.handoff / "lib" / f"{build.top}_func_{role}.lib"
+        lib = build.handoff / "lib" / f"{build.views}_func_{role}.lib"
         for clock in ("core_clk", "host_clk"):
             low, high = tree_path(lib, clock)
             if not low or not high:
@@ -301,7 +304,7 @@ def model_accuracy(build):
     rows = []
     for mode in MODES:
         for role in ROLES:
-            stem = build.check / f"{mode}_{role}"
+            stem = build.check / f"{build.views}_{mode}_{role}"
             block = slacks(f"{stem}.block.csv")
             model = gaps(block, slacks(f"{stem}.model.csv"), BOUNDED[mode])
             written = gaps(block, slacks(f"{stem}.written.csv"), set())
@@ -396,9 +399,10 @@ def main():
     parser.add_argument("--handoff-run", required=True, help="name of the hand-off run whose folder and checks the build holds")
     parser.add_argument("--top", default="slowtime")
     parser.add_argument("--partition", default="rx_channel")
+    parser.add_argument("--grade", choices=("125", "140"), default="125", help="the grade whose models, checks and sign-off runs the tables give")
     args = parser.parse_args()
 
-    build = Build(args.build, args.top, args.partition, args.signoff_run, args.handoff_run)
+    build = Build(args.build, args.top, args.partition, args.grade, args.signoff_run, args.handoff_run)
     generated = sections(build)
     if args.doc:
         rewrite(args.doc, generated)

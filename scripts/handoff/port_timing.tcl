@@ -7,6 +7,10 @@ set mode [flow_setting MODE func]
 set side [flow_setting PORT_SIDE block]
 set out $::env(PORT_TIMING_OUT)
 set ::env(SIGNOFF_ROLE) $role
+set grade [flow_setting GRADE ""]
+if {$grade eq ""} {
+    error "no grade given (GRADE): without its file the mode's SDC takes the flow's period"
+}
 
 proc port_slacks {file} {
     set channel [open $file w]
@@ -66,7 +70,11 @@ if {$side eq "block"} {
     foreach master $macro_masters {
         read_liberty [macro_liberty $master $corner]
     }
+    set partition_models [flow_setting PARTITION_MODELS ""]
     foreach {block view} [array get block_libs] {
+        if {$partition_models ne ""} {
+            set view $partition_models
+        }
         read_liberty [string map [list ROLE $role] $view]
     }
     read_db [flow_setting HANDOFF_TOP_BUILD $build_dir]/final.odb
@@ -78,6 +86,7 @@ if {$side eq "block"} {
         # reference registers and need no helper.
         read_sdc $written
     } else {
+        read_sdc constraints/grade_$grade.sdc
         read_sdc constraints/${design}_$mode.sdc
         set_propagated_clock [all_clocks]
 
@@ -250,6 +259,7 @@ if {$side eq "block"} {
         shifted_delay set_output_delay out $args
     }
 
+    read_sdc constraints/grade_$grade.sdc
     read_sdc constraints/${design}_$mode.sdc
 
     # PIN WAVEFORMS
