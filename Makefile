@@ -356,19 +356,48 @@ check-current-density-slowtime:
 	python3 scripts/current_density.py $(CURRENT_SIGNOFF)/$(TOP_SIGNOFF) $(TOP_BUILD)/final.def $(TECH_LEF) $(GRID_LEFS) \
 	    --cell-lef build/rx_channel/rx_channel.lef --block rx_channel
 
-# BASE DIGESTS
-# A release records the digests of its layouts, because a later metal-only
-# change must start from exactly those layouts.
+# BASE RECORD
+# A release records the digests of its layouts and its spare tables, because a
+# later metal-only change must start from exactly those layouts and draw on
+# those spares. A release run writes the record into eco/, where it is
+# committed, and check-base holds a build to it. Both read the build as it
+# stands and build nothing, so a missing file fails them.
+BASE_RELEASE ?= 2.0
+BASE_RECORD ?= eco/base_$(BASE_RELEASE)
+BASE_LEVELS := rx_channel slowtime
 BASE_FILES := build/rx_channel/final.def build/rx_channel/final.gds build/slowtime/final.def build/slowtime/final.gds
 
-.PHONY: base-digests
-base-digests: build/rx_channel/final.gds build/slowtime/final.gds
-	sha256sum $(BASE_FILES) > build/base.sha256
-	cat build/base.sha256
+.PHONY: base-digests check-base
+base-digests:
+	mkdir -p $(BASE_RECORD)
+	{ echo "# Written by make base-digests for release $(BASE_RELEASE) from the build of commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!$(BASE_RECORD)' || echo ', work tree changed')"; \
+	  sha256sum $(BASE_FILES); } > $(BASE_RECORD)/layouts.sha256.new
+	for level in $(BASE_LEVELS); do \
+	    python3 scripts/spares/table.py --def build/$$level/placed.def --level $$level --out $(BASE_RECORD)/spares_$$level.csv || exit 1; \
+	done
+	mv $(BASE_RECORD)/layouts.sha256.new $(BASE_RECORD)/layouts.sha256
+	cat $(BASE_RECORD)/layouts.sha256
+
+check-base:
+	@test -f $(BASE_RECORD)/layouts.sha256 || { echo "$(BASE_RECORD)/layouts.sha256: no record of release $(BASE_RELEASE)"; false; }
+	@status=0; \
+	for file in $(BASE_FILES); do \
+	    grep -q " $$file$$" $(BASE_RECORD)/layouts.sha256 || { echo "$(BASE_RECORD)/layouts.sha256: no digest of $$file"; status=1; }; \
+	done; \
+	sha256sum -c $(BASE_RECORD)/layouts.sha256 || status=1; \
+	mkdir -p build/base_check; \
+	for level in $(BASE_LEVELS); do \
+	    python3 scripts/spares/table.py --def build/$$level/placed.def --level $$level --out build/base_check/spares_$$level.csv \
+	    && cmp build/base_check/spares_$$level.csv $(BASE_RECORD)/spares_$$level.csv || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "the layouts and spare tables are those of release $(BASE_RELEASE)"; \
+	else echo "FAIL the build is not the base of release $(BASE_RELEASE) ($(BASE_RECORD))"; fi; \
+	exit $$status
 
 # SIGN-OFF
 # Both levels to GDS, the sign-off command on the partition and on the top at
-# both grades, then every project check. Both grades judge the same layouts.
+# both grades, then every project check, and in a release run the base record.
+# Both grades judge the same layouts.
 # The partition's two runs go on, one after the other, while the top is laid
 # out, since the top needs only the partition's views. Only one whole run is
 # under way at any time. Each step runs even when one before it fails, and the
@@ -400,7 +429,7 @@ signoff: build/grade1/grade1.tcl
 	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) $$check || status=1; \
 	done; \
-	$(MAKE) base-digests || status=1; \
+	$(if $(findstring --release,$(SIGNOFF_FLAGS)),$(MAKE) base-digests || status=1;) \
 	exit $$status
 
 # Both layouts without sign-off. Each level is its own make, so that the top

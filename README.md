@@ -143,7 +143,7 @@ It ends with one line of passes and failures.
 The flow report check fails on any negative slack, router marker or gcell over capacity that `signoff/pending` does not list.
 The flat timing steps and the trunk report pass while the misses listed under `flat_timing_125`, `flat_timing_140` and `trunk_report` in `signoff/pending` remain, and with no row they must pass outright.
 
-Other targets: `make` (both layouts to filled GDS), `make signoff` (the layouts, the sign-off command on `rx_channel` and `rx_channel_140`, then on `slowtime` and `slowtime_140`, one whole run at a time, every project check and the layout digests), `make handoff`, `make check-handoff`, `make check-handoff-lef`, `make rx_channel-gds slowtime-gds`, `make pictures`, `make check-floorplan`, `make check-spares`, `make check-current-density`, `make check-scan`, `make check-fourstate`, `make check-tail`, `make check-saturation`, `make trunk-report`, `make check-flat` (both grades, or one with `FLAT_GRADE=125` or `FLAT_GRADE=140`), `make equiv-final-rx_channel equiv-final-slowtime`, `make fill-timing`, `make path-classes`, `make port-delays`, `make base-digests`.
+Other targets: `make` (both layouts to filled GDS), `make signoff` (the layouts, the sign-off command on `rx_channel` and `rx_channel_140`, then on `slowtime` and `slowtime_140`, one whole run at a time, and every project check; a release run with `SIGNOFF_FLAGS=--release` also writes the base record `eco/base_2.0/`), `make handoff`, `make check-handoff`, `make check-handoff-lef`, `make rx_channel-gds slowtime-gds`, `make pictures`, `make check-floorplan`, `make check-spares`, `make check-current-density`, `make check-scan`, `make check-fourstate`, `make check-tail`, `make check-saturation`, `make trunk-report`, `make check-flat` (both grades, or one with `FLAT_GRADE=125` or `FLAT_GRADE=140`), `make equiv-final-rx_channel equiv-final-slowtime`, `make fill-timing`, `make path-classes`, `make port-delays`, `make base-digests` (the layout digests and spare tables of the build into `eco/base_2.0/`), `make check-base` (a build against that record).
 Both grades judge the same layouts, `build/rx_channel` and `build/slowtime`, and the top's checks read `build/slowtime` and its sign-off run `slowtime`.
 
 ## Layout of the repository
