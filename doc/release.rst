@@ -46,6 +46,7 @@ The die, the partitions' outline and places, the top's pins and the top's abstra
 
 The first step is in: the fold of release 1.4 (run record Fold comparison 2), the testbench at both periods (Bench grades 1), the flow closing both levels at 7.14 ns with the port budgets derived again, and a trial at full size (Grade trial 1).
 The second step changes the RTL, constraints and flow for the grade under the locked testbench and makes the release run.
+That run's ``make handoff`` writes the models and SDC of both grades, and its sign-off writes the base record ``eco/base_2.0/`` for later metal-only changes (Integration notes, Release 2.0).
 Until then release 1.4 is the signed-off release.
 
 Release 1.4
