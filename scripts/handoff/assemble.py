@@ -192,6 +192,11 @@ def collect(args):
         "top_build": args.top_build,
         "layout": {path: sha256(path) for path in (f"{args.top_build}/final.def", f"{args.top_build}/final.gds", "build/rx_channel/final.gds")},
         "grades": graded,
+        "abstract": {
+            "layout": sha256(Path(args.work) / "lef" / f"{TOP}.lef"),
+            "handed_over": sha256(out / "lef" / f"{TOP}.lef"),
+            "reference": args.lef_reference,
+        },
         "files": files,
     }
     (out / "manifest.json").write_text(json.dumps(manifest, indent=2) + "\n")
@@ -207,6 +212,7 @@ def main():
                         help="a grade and the sign-off runs of the top and the partition that judged it; the first grade's parasitics are shipped")
     parser.add_argument("--work", default="build/handoff_work", help="where the hand-off wrote the partition's models")
     parser.add_argument("--trial", action="store_true", help="write the views although a sign-off run did not pass, and mark the manifest")
+    parser.add_argument("--lef-reference", help="an earlier release's abstract that may be handed over in place of the layout's own")
     parser.add_argument("--out", default="build/handoff")
     args = parser.parse_args()
     if len({grade for grade, _, _ in args.grade}) != len(args.grade):

@@ -60,6 +60,88 @@ def check_geometry(path, digest_file, label):
     print(f"{label}the pins, outline and obstructions are the recorded abstract's")
 
 
+# ANTENNA FIGURES
+# A chip that checks its wires on the block's pins with a reference abstract is
+# safe on a layout whose own figures are no worse than the reference's: no more
+# metal or cut area inside and no higher ratio on any layer, and no less gate or
+# diffusion area. A figure on a layer that the reference has none on counts
+# against zero.
+INSIDE_AREAS = ("ANTENNAPARTIALMETALAREA", "ANTENNAPARTIALMETALSIDEAREA", "ANTENNAPARTIALCUTAREA")
+RATIOS = ("ANTENNAMAXAREACAR", "ANTENNAMAXSIDEAREACAR", "ANTENNAMAXCUTCAR")
+DEVICE_AREAS = ("ANTENNAGATEAREA", "ANTENNADIFFAREA")
+
+
+def antenna_figures(body):
+    figures = {}
+    for line in body:
+        if not line.startswith("ANTENNA") or line.startswith("ANTENNAMODEL"):
+            continue
+        found = re.fullmatch(r"(ANTENNA\w+)\s+([-+0-9.eE]+)(?:\s+LAYER\s+(\S+))?\s*;", line)
+        if not found:
+            sys.exit(f"unread antenna line: {line}")
+        name, value, layer = found.groups()
+        if name not in INSIDE_AREAS + RATIOS + DEVICE_AREAS:
+            sys.exit(f"antenna figure {name} is not judged: {line}")
+        figures.setdefault(name, {})[layer] = float(value)
+    return figures
+
+
+def worse_figures(figures, reference):
+    worse = []
+    for name in INSIDE_AREAS + RATIOS:
+        own, limit = figures.get(name, {}), reference.get(name, {})
+        for layer in sorted(own, key=str):
+            if own[layer] > limit.get(layer, 0.0) + 1e-9:
+                worse.append((name, layer, own[layer], limit.get(layer)))
+    for name in DEVICE_AREAS:
+        own, limit = max(figures.get(name, {}).values(), default=0.0), max(reference.get(name, {}).values(), default=0.0)
+        if own < limit - 1e-9:
+            worse.append((name, None, own, limit))
+    return worse
+
+
+def check_within(path, reference_path, label):
+    lef, reference = read_macro(path), read_macro(reference_path)
+    label = f"{label}: " if label else ""
+    if geometry_digest(lef) != geometry_digest(reference):
+        print(f"FAIL {label}the pins, outline or obstructions differ from {reference_path}, so the antenna figures can't be compared")
+        sys.exit(1)
+    reference_pins = dict(reference["pins"])
+    changed, faults, kinds = 0, [], {}
+    for pin, body in lef["pins"]:
+        if body == reference_pins[pin]:
+            continue
+        changed += 1
+        for name, layer, own, limit in worse_figures(antenna_figures(body), antenna_figures(reference_pins[pin])):
+            kinds[name] = kinds.get(name, 0) + 1
+            where = f" on {layer}" if layer else ""
+            faults.append(f"{pin}: {name}{where} {own:g}, reference {'none' if limit is None else f'{limit:g}'}")
+    print(f"{label}{path}: {len(lef['pins'])} pins, {changed} with antenna figures other than the reference's")
+    for fault in faults[:40]:
+        print(f"FAIL {label}{fault}")
+    if len(faults) > 40:
+        print(f"FAIL {label}and {len(faults) - 40} more")
+    if faults:
+        pins = len({fault.split(":")[0] for fault in faults})
+        print(f"FAIL {label}{pins} pins with a figure worse for a chip's antenna check than {reference_path} states "
+              f"({', '.join(f'{name} {count}' for name, count in sorted(kinds.items()))})")
+        sys.exit(1)
+    print(f"{label}every antenna figure is within {reference_path}, which a chip can check its wires with")
+
+
+def check_whole_file(path, digest_file, label):
+    lines = [line.split() for line in Path(digest_file).read_text().splitlines() if line.strip()]
+    if len(lines) < 2 or len(lines[1][0]) != 64:
+        sys.exit(f"{digest_file}: no whole-file digest on its second line")
+    digest = hashlib.sha256(Path(path).read_bytes()).hexdigest()
+    label = f"{label}: " if label else ""
+    print(f"{label}{path}: sha256 {digest}, recorded {lines[1][0]}")
+    if digest != lines[1][0]:
+        print(f"FAIL {label}the abstract is not the recorded one byte for byte")
+        sys.exit(1)
+    print(f"{label}the abstract is the recorded one byte for byte")
+
+
 def first_difference(lines, other):
     for index, (line, reference) in enumerate(zip(lines, other)):
         if line != reference:
@@ -73,9 +155,17 @@ def main():
     parser.add_argument("--reference", help="an abstract to compare with byte for byte")
     parser.add_argument("--geometry", help="a file whose first word is the recorded digest of the pins, outline and obstructions")
     parser.add_argument("--print-geometry", action="store_true", help="print the digest of the pins, outline and obstructions")
+    parser.add_argument("--within", help="an abstract whose antenna figures the abstract under check must not exceed")
+    parser.add_argument("--whole-file", help="a digest file whose second line is the recorded digest of the whole abstract")
     parser.add_argument("--label", default="")
     args = parser.parse_args()
 
+    if args.within:
+        check_within(args.lef, args.within, args.label)
+        return
+    if args.whole_file:
+        check_whole_file(args.lef, args.whole_file, args.label)
+        return
     if args.print_geometry:
         print(f"{geometry_digest(read_macro(args.lef))}  {args.lef}")
         return
@@ -83,7 +173,7 @@ def main():
         check_geometry(args.lef, args.geometry, args.label)
         return
     if not args.reference:
-        sys.exit("give --reference, --geometry or --print-geometry")
+        sys.exit("give --reference, --geometry, --within, --whole-file or --print-geometry")
 
     lef = read_macro(args.lef)
     reference = read_macro(args.reference)

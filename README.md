@@ -124,7 +124,7 @@ This commit builds no release 1.4 change: its function is part of `rtl/`, and th
 
 ## Hand-off views
 
-After `make signoff`, `make handoff` writes `build/handoff/` from the routed top (GDS, netlists, LEF abstract, Liberty models and SDC of both modes at three corners for each grade, SPEF of both levels, the Grade 1 set-up and a manifest with checksums) and `make check-handoff` checks it. `make check-handoff-lef` holds the top's abstract to release 1.3's recorded digest of its pins, outline and obstructions. doc/integration.rst is the integrator's note.
+After `make signoff`, `make handoff` writes `build/handoff/` from the routed top (GDS, netlists, LEF abstract, Liberty models and SDC of both modes at three corners for each grade, SPEF of both levels, the Grade 1 set-up and a manifest with checksums) and `make check-handoff` checks it. `make check-handoff-lef` holds the handed-over abstract to release 1.3's recorded digests, of its pins, outline and obstructions and of the whole file, and the layout's own antenna figures to the handed-over file; with `HANDOFF_LEF_REFERENCE` naming release 1.3's abstract, `make handoff` hands that file over where every antenna figure of the layout is within it. doc/integration.rst is the integrator's note.
 
 ## Building and testing
 
