@@ -50,8 +50,17 @@ handoff:
 	python3 scripts/handoff/assemble.py check $(HANDOFF_INPUTS) $(if $(HANDOFF_TRIAL),--trial)
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)/views $(HANDOFF_WORK)/partition
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)/views $(HANDOFF_WORK)/partition
-	$(call handoff_session,$(handoff_top) VIEW=lef HANDOFF_DIR=$(HANDOFF_DIR),$(HANDOFF_WORK)/views/lef.log,flow/lib/handoff_views.tcl) \
+	rm -rf $(HANDOFF_WORK)/lef
+	$(call handoff_session,$(handoff_top) VIEW=lef HANDOFF_DIR=$(HANDOFF_WORK),$(HANDOFF_WORK)/views/lef.log,flow/lib/handoff_views.tcl) \
 	    || { echo "abstract session failed, see $(HANDOFF_WORK)/views/lef.log"; exit 1; }
+	mkdir -p $(HANDOFF_DIR)/lef
+	if [ -n "$(HANDOFF_LEF_REFERENCE)" ] && ! cmp -s $(HANDOFF_WORK)/lef/slowtime.lef $(HANDOFF_LEF_REFERENCE) \
+	    && python3 scripts/handoff/compare_lef.py --lef $(HANDOFF_WORK)/lef/slowtime.lef --within $(HANDOFF_LEF_REFERENCE) \
+	        --label "layout's own abstract against $(HANDOFF_LEF_REFERENCE)"; then \
+	    cp $(HANDOFF_LEF_REFERENCE) $(HANDOFF_DIR)/lef/slowtime.lef; \
+	else \
+	    cp $(HANDOFF_WORK)/lef/slowtime.lef $(HANDOFF_DIR)/lef/slowtime.lef; \
+	fi
 	for runs in $(HANDOFF_RUNS); do \
 	    grade=$${runs%%:*}; partition=$${runs##*:}; top=$${runs#*:}; top=$${top%:*}; \
 	    for corner in $(HANDOFF_CORNERS); do \
@@ -63,7 +72,8 @@ handoff:
 	            || { echo "view session $$view $$grade MHz $$mode $$corner failed, see $(HANDOFF_WORK)/views"; exit 1; }; \
 	    done; done; done; \
 	done
-	python3 scripts/handoff/assemble.py collect $(HANDOFF_INPUTS) $(if $(HANDOFF_TRIAL),--trial) --out $(HANDOFF_DIR)
+	python3 scripts/handoff/assemble.py collect $(HANDOFF_INPUTS) $(if $(HANDOFF_TRIAL),--trial) --out $(HANDOFF_DIR) \
+	    $(if $(HANDOFF_LEF_REFERENCE),--lef-reference $(HANDOFF_LEF_REFERENCE))
 
 # CHECKS OF THE VIEWS
 # Each check runs even when one before it fails, and the target fails if any did.
@@ -102,21 +112,27 @@ check-handoff:
 	exit $$status
 
 # ABSTRACT AGAINST RELEASE 1.3
-# Release 1.3's abstract is recorded by the digest of its pins, outline and
-# blockages, which the new abstract must match. Antenna figures follow the
-# wiring inside and are left out. A reference abstract, where one is at hand,
-# is compared byte for byte as well and gives the first difference.
+# The hand-off writes the layout's own abstract into the work folder. Its
+# antenna figures follow the wiring and port cells inside, so a new layout
+# changes them while the pins, outline and blockages stay. Where
+# HANDOFF_LEF_REFERENCE names release 1.3's abstract, that file is handed over
+# in place of the layout's own if every figure of the layout is within it,
+# since a chip that checked its wires against release 1.3's figures then stays
+# safe. The check holds the handed-over abstract to release 1.3's recorded
+# digests, of the pins, outline and obstructions and of the whole file, and
+# the layout's own figures to the handed-over file.
 HANDOFF_LEF_RELEASE ?= 1.3
 HANDOFF_LEF_DIGEST ?= eco/abstract_$(HANDOFF_LEF_RELEASE).sha256
 HANDOFF_LEF_REFERENCE ?=
 
 check-handoff-lef:
 	@test -f $(HANDOFF_DIR)/lef/slowtime.lef || { echo "$(HANDOFF_DIR)/lef/slowtime.lef: no abstract, run make handoff"; false; }
+	@test -f $(HANDOFF_WORK)/lef/slowtime.lef || { echo "$(HANDOFF_WORK)/lef/slowtime.lef: no abstract of the layout, run make handoff"; false; }
 	status=0; \
 	python3 scripts/handoff/compare_lef.py --lef $(HANDOFF_DIR)/lef/slowtime.lef --geometry $(HANDOFF_LEF_DIGEST) \
 	    --label "$(HANDOFF_TOP_BUILD) against release $(HANDOFF_LEF_RELEASE)" || status=1; \
-	if [ -n "$(HANDOFF_LEF_REFERENCE)" ]; then \
-	    python3 scripts/handoff/compare_lef.py --lef $(HANDOFF_DIR)/lef/slowtime.lef --reference $(HANDOFF_LEF_REFERENCE) \
-	        --label "$(HANDOFF_TOP_BUILD) against $(HANDOFF_LEF_REFERENCE)" || status=1; \
-	fi; \
+	python3 scripts/handoff/compare_lef.py --lef $(HANDOFF_DIR)/lef/slowtime.lef --whole-file $(HANDOFF_LEF_DIGEST) \
+	    --label "$(HANDOFF_TOP_BUILD) against release $(HANDOFF_LEF_RELEASE)" || status=1; \
+	python3 scripts/handoff/compare_lef.py --lef $(HANDOFF_WORK)/lef/slowtime.lef --within $(HANDOFF_DIR)/lef/slowtime.lef \
+	    --label "layout's own antenna figures against the handed-over abstract" || status=1; \
 	exit $$status
