@@ -1,7 +1,7 @@
 Hand-off trial 1 (release 2.0 targets)
 ======================================
 
-We ran the hand-off targets of both grades on a copy of the build of run record Grade trial 1, where both levels are routed at 7.14 ns and signed off at both grades with ``--only`` runs and whole runs of the 140 MHz configurations.
+We ran the hand-off targets of both grades on a copy of the 7.14 ns trial build, where both levels are routed at 7.14 ns, the 125 MHz configurations have ``--only`` runs of parasitics, slack, clocks and electrical, and the 140 MHz configurations have whole runs.
 None of those sign-off runs passes as a whole, so the hand-off ran with ``HANDOFF_TRIAL=1`` and its manifest says ``"trial": true``.
 The routed netlists were proved first with ``make equiv-final-rx_channel equiv-final-slowtime`` (both EQUIVALENT, 54 s).
 
