@@ -48,9 +48,8 @@ handoff_partition_model = $(HANDOFF_WORK)/partition/lib/rx_channel_$(1)mhz_func_
 .PHONY: handoff check-handoff check-handoff-lef
 handoff:
 	python3 scripts/handoff/assemble.py check $(HANDOFF_INPUTS) $(if $(HANDOFF_TRIAL),--trial)
-	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)/views $(HANDOFF_WORK)/partition
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)/views $(HANDOFF_WORK)/partition $(HANDOFF_WORK)/lef
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)/views $(HANDOFF_WORK)/partition
-	rm -rf $(HANDOFF_WORK)/lef
 	$(call handoff_session,$(handoff_top) VIEW=lef HANDOFF_DIR=$(HANDOFF_WORK),$(HANDOFF_WORK)/views/lef.log,flow/lib/handoff_views.tcl) \
 	    || { echo "abstract session failed, see $(HANDOFF_WORK)/views/lef.log"; exit 1; }
 	mkdir -p $(HANDOFF_DIR)/lef
