@@ -2,6 +2,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
 .PRECIOUS: build/%.hash build/%/floorplan.odb build/%/placed.odb build/%/cts.odb build/%/route.odb build/%/final.odb
+.PRECIOUS: build/slowtime/ports.odb
 .PHONY: all rx_channel-floorplan rx_channel-place rx_channel-views slowtime-floorplan slowtime-place pictures check-floorplan FORCE
 .PHONY: rx_channel-cts rx_channel-route rx_channel-gds slowtime-cts slowtime-route slowtime-gds trunk-report
 all: layouts
@@ -42,7 +43,10 @@ inputs_slowtime_place = build/slowtime/floorplan.odb $(FLOW_LIB) flow/lib/place.
 inputs_rx_channel_cts = build/rx_channel/placed.odb flow/lib/common.tcl tools/pnr_hooks.tcl flow/lib/cts.tcl flow/rx_channel/setup.tcl flow/rx_channel/clock.tcl
 inputs_slowtime_cts = build/slowtime/placed.odb flow/lib/common.tcl tools/pnr_hooks.tcl flow/lib/cts.tcl flow/slowtime/setup.tcl flow/slowtime/clock.tcl
 inputs_rx_channel_route = build/rx_channel/cts.odb flow/lib/common.tcl tools/pnr_hooks.tcl flow/lib/route.tcl flow/rx_channel/setup.tcl flow/rx_channel/eco.tcl
-inputs_slowtime_route = build/slowtime/cts.odb flow/lib/common.tcl tools/pnr_hooks.tcl flow/lib/route.tcl flow/slowtime/setup.tcl flow/slowtime/eco.tcl
+inputs_slowtime_ports = build/slowtime/cts.odb flow/lib/common.tcl tools/pnr_hooks.tcl flow/lib/port_cells.tcl flow/lib/port_wiring.tcl \
+    flow/slowtime/setup.tcl flow/slowtime/port_cells.tcl flow/slowtime/port_cells_1.3.tsv
+inputs_slowtime_route = build/slowtime/ports.odb flow/lib/common.tcl tools/pnr_hooks.tcl flow/lib/route.tcl flow/lib/port_wiring.tcl \
+    flow/slowtime/setup.tcl flow/slowtime/eco.tcl flow/slowtime/port_cells.tcl flow/slowtime/port_cells_1.3.tsv
 inputs_rx_channel_finish = build/rx_channel/route.odb flow/lib/common.tcl tools/pnr_hooks.tcl flow/lib/finish.tcl flow/rx_channel/setup.tcl
 inputs_slowtime_finish = build/slowtime/route.odb flow/lib/common.tcl tools/pnr_hooks.tcl flow/lib/finish.tcl flow/slowtime/setup.tcl
 
@@ -65,6 +69,8 @@ $(foreach level,rx_channel slowtime,$(eval build/$(level)/place.hash: | build/$(
 $(foreach level,rx_channel slowtime,$(eval build/$(level)/cts.hash: | build/$(level)/placed.odb))
 $(foreach level,rx_channel slowtime,$(eval build/$(level)/route.hash: | build/$(level)/cts.odb))
 $(foreach level,rx_channel slowtime,$(eval build/$(level)/finish.hash: | build/$(level)/route.odb))
+build/slowtime/ports.hash: | build/slowtime/cts.odb
+build/slowtime/route.hash: | build/slowtime/ports.odb
 
 build/%/floorplan.odb:
 	$(call pnr_run,$*,flow/lib/floorplan.tcl,build/$*/floorplan.log)
@@ -76,6 +82,15 @@ build/%/placed.odb: build/%/place.hash build/%/floorplan.odb
 build/%/cts.odb: build/%/cts.hash build/%/placed.odb
 	$(call pnr_run,$*,flow/lib/cts.tcl,build/$*/cts.log)
 	@grep -E '^(tns|wns|worst slack)' build/$*/cts.log
+
+# PORT CELLS
+# The top keeps release 1.3's port cells and pin wiring, from the table that
+# scripts/port_cells/table.py wrote from release 1.3's final DEF.
+build/slowtime/ports.odb: build/slowtime/ports.hash build/slowtime/cts.odb
+	$(call pnr_run,slowtime,flow/lib/port_cells.tcl,build/slowtime/ports.log)
+	@grep -E '^(port cells|worst slack)' build/slowtime/ports.log
+
+build/slowtime/route.odb: build/slowtime/ports.odb
 
 # The route stage saves groute.odb and stops there when global routing
 # overflows or misses timing by more than its allowance.

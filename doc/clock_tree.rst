@@ -20,6 +20,10 @@ Each stage reads the database of the one before and saves its own, so a change r
      - ``flow/lib/cts.tcl`` with ``flow/LEVEL/clock.tcl``
      - ``cts.odb``
      - ``rx_channel-cts``, ``slowtime-cts``
+   * - port cells (top only)
+     - ``flow/lib/port_cells.tcl`` with ``flow/slowtime/port_cells.tcl``
+     - ``ports.odb``
+     - (made by ``slowtime-route``)
    * - global and detailed routing
      - ``flow/lib/route.tcl`` with ``flow/LEVEL/eco.tcl``
      - ``groute.odb``, ``route.odb``
@@ -170,6 +174,24 @@ The router routes around these wires and, in trunk report 3, kept 63 of the 65 a
 
 The longer trunk nets are left to the router.
 A route of the top's root net from the clock stage, with one Metal4 and one Metal5 leg along row 333, was tried and dropped, because it crowded the strip under the east record SRAM and the top then missed slew and hold in sign-off (trunk report 3).
+
+Port cells
+----------
+
+The top's abstract stays release 1.3's byte for byte.
+Its pins and outline come from the floorplan, but the antenna figures of each pin follow the pin's port cell, the one cell on the pin's net, and the wiring between the two.
+After the clock tree, the port cell stage puts back release 1.3's port cells and pin wiring from ``flow/slowtime/port_cells_1.3.tsv``.
+``scripts/port_cells/table.py`` writes that table from release 1.3's final DEF, and the table's header tells how to write it again.
+
+* Each port cell takes release 1.3's master, place and orientation. It is FIRM and dont_touch, and so is its pin net, so no repair resizes, moves or buffers either. The cell's other net is routed and repaired as usual.
+* Where a pin's net no longer ends on one buffer at the table's cell pin, as with new logic at a port, a buffer of release 1.3's master goes between the pin and that logic.
+* Each Metal1 run of the pin wiring outside its port cell gets placement blockages over its row, one site beyond each end, so that no cell pin lies under it. Port cells are left out of the blockages.
+* The pin wiring is drawn as special wiring. The router treats it as an obstacle and neither routes nor moves it, while it moved or jogged signal wiring drawn before routing wherever its own wires came too close (run record Hand-off trial 1).
+* After the post-route repair, the route stage draws the same shapes again as signal wiring and removes the blockages, so that fill closes the rows.
+
+A signal pin that the table lacks stops the stage.
+While the pin nets are special, neither the estimates nor the extraction give them any wire, so the repairs of the route stage see only their pin loads.
+The route stage's reports at its end, and those of the finish stage, include their wiring.
 
 Routing
 -------

@@ -1,7 +1,13 @@
 source flow/lib/common.tcl
 source flow/$::env(LEVEL)/setup.tcl
 set ::clock_tree_built 1
-read_stage $build_dir/cts.odb $flow_corners
+# A level with port cells starts from the port cell step.
+set port_cells [file exists flow/$::env(LEVEL)/port_cells.tcl]
+if {$port_cells} {
+    source flow/$::env(LEVEL)/port_cells.tcl
+    source flow/lib/port_wiring.tcl
+}
+read_stage $build_dir/[expr {$port_cells ? "ports" : "cts"}].odb $flow_corners
 file mkdir $build_dir/reports
 set block [ord::get_db_block]
 
@@ -318,6 +324,10 @@ proc changed_nets {before} {
 set eco_hold_margin 0.05
 
 source flow/$::env(LEVEL)/eco.tcl
+
+if {$port_cells} {
+    release_port_wiring [read_port_table $port_cell_table]
+}
 
 write_db $build_dir/route.odb
 write_def $build_dir/route.def
