@@ -192,6 +192,7 @@ After the clock tree, the port cell stage puts back release 1.3's port cells and
 A signal pin that the table lacks stops the stage.
 While the pin nets are special, neither the estimates nor the extraction give them any wire, so the repairs of the route stage see only their pin loads.
 The route stage's reports at its end, and those of the finish stage, include their wiring.
+On the 7.14 ns trial copy the top's own abstract came out as release 1.3's byte for byte, with setup and hold no worse than the trial's (run record Port cells 1).
 
 Routing
 -------

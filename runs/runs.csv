@@ -83,3 +83,4 @@ rx_channel_area_6,2026-12-24,rx_channel,route,0.229,0.000,0.215,0,0,370845,,tria
 grade_trial_1,2026-12-24,rx_channel,route,-0.015,-0.015,0.097,0,0,384861,25649,7.14 ns; sign-off slack -0.015 on scan_in[0] under the 5.9 ns scan budget (pending); 64.49% routed; 125 MHz grade +0.845
 grade_trial_1,2026-12-24,slowtime,route,0.230,0.000,0.078,0,0,,,7.14 ns; routability-driven placement after 15 gcells over capacity; flat +0.020 at 140 MHz and +0.880 at 125 MHz; fill estimate +0.190
 handoff_trial_1,2026-12-24,slowtime,handoff,,,,,,,,7.14 ns trial copy; views of both grades; check-handoff passes (inputs within 0.0008 ns); abstract: 239 of 346 pins with other antenna figures than release 1.3 and 120 worse; 9 and 6 with release 1.3's port cells and pin wiring kept
+port_cells_1,2026-12-24,slowtime,route,0.294,0.000,0.079,0,0,,,7.14 ns trial copy from the new port cell stage; abstract is release 1.3's byte for byte (0 of 346 pins differ); sign-off +0.298 setup and +0.079 hold at 140 MHz
