@@ -38,6 +38,7 @@ inputs_rx_channel_floorplan = build/rx_channel/synth.v constraints/grade_140.sdc
 inputs_rx_channel_place = build/rx_channel/floorplan.odb $(FLOW_LIB) flow/lib/place.tcl flow/lib/spares.tcl flow/rx_channel/setup.tcl
 inputs_slowtime_floorplan = build/slowtime/synth.v constraints/grade_140.sdc $(wildcard constraints/slowtime_*.sdc) $(GRADE1) \
     $(FLOW_LIB) flow/lib/floorplan.tcl flow/slowtime/setup.tcl flow/slowtime/floorplan.tcl flow/slowtime/pdn.tcl \
+    flow/slowtime/port_cells.tcl flow/slowtime/port_cells_1.3.tsv flow/lib/port_wiring.tcl \
     build/rx_channel/rx_channel.lef build/rx_channel/rx_channel_slow.lib
 inputs_slowtime_place = build/slowtime/floorplan.odb $(FLOW_LIB) flow/lib/place.tcl flow/lib/spares.tcl flow/slowtime/setup.tcl
 inputs_rx_channel_cts = build/rx_channel/placed.odb flow/lib/common.tcl tools/pnr_hooks.tcl flow/lib/cts.tcl flow/rx_channel/setup.tcl flow/rx_channel/clock.tcl

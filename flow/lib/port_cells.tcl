@@ -15,6 +15,21 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# HELD PLACES
+# The floorplan's blockages over the port cells' places come off first.
+set reservations [port_reservation_boxes $table]
+set released 0
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $reservations} {
+        odb::dbBlockage_destroy $blockage
+        incr released
+    }
+}
+if {$released != [llength $reservations]} {
+    error "port cells: $released of [llength $reservations] held places found"
+}
+
 # PORT CELLS
 # Each pin's one cell takes the master, place and orientation of the table and
 # is fixed there under dont_touch, with its pin net. Where the pin's net does
@@ -57,6 +72,8 @@ dict for {pin entry} $table {
     if {[$cell getLocation] ne [list $x $y] || [$cell getOrient] ne [dict get $def_orients $orient]} {
         incr moved
     }
+    # A clock root is FIRM from the tree stage and takes no new place until released
+    $cell setPlacementStatus PLACED
     $cell setOrient [dict get $def_orients $orient]
     $cell setLocation $x $y
     $cell setPlacementStatus FIRM

@@ -166,6 +166,32 @@ proc port_blockage_boxes {table} {
     return [lsort -unique $boxes]
 }
 
+# Places that the port cells and their Metal1 pin wiring will take, kept free
+# by blockages from the floorplan until the port cell stage
+proc port_reservation_boxes {table} {
+    set row_height [dbu 3.78]
+    set site [dbu 0.48]
+    set boxes {}
+    dict for {pin entry} $table {
+        lassign [lindex $entry 0] kind pin instance cell_pin master_name x y
+        set master [[ord::get_db] findMaster $master_name]
+        if {$master eq "NULL"} {
+            error "port cell table: no master $master_name"
+        }
+        lappend boxes [list $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]]
+        foreach row [lindex $entry 1] {
+            lassign $row kind pin layer_name
+            if {$kind ne "path" || $layer_name ne "Metal1"} {
+                continue
+            }
+            lassign [lrange $row 4 7] x1 y1 x2 y2
+            set bottom [expr {($y1 / $row_height) * $row_height}]
+            lappend boxes [list [expr {min($x1, $x2) - $site}] $bottom [expr {max($x1, $x2) + $site}] [expr {$bottom + $row_height}]]
+        }
+    }
+    return [lsort -unique $boxes]
+}
+
 # The one cell on a pin's net
 proc port_cell {bterm} {
     set iterms [[$bterm getNet] getITerms]

@@ -165,7 +165,27 @@ proc flop_behind {net direction} {
     return ""
 }
 
-set retiming_rows 4
+# The places of release 1.3's port cells and their Metal1 pin wiring are held
+# by blockages until the port cell stage puts those cells back after the tree.
+source flow/slowtime/port_cells.tcl
+source flow/lib/port_wiring.tcl
+set port_reservations [port_reservation_boxes [read_port_table $port_cell_table]]
+foreach box $port_reservations {
+    odb::dbBlockage_create $block {*}$box
+}
+puts "port cells: [llength $port_reservations] places held"
+
+proc port_place_free {boxes left bottom right top} {
+    foreach box $boxes {
+        lassign $box box_left box_bottom box_right box_top
+        if {$left < $box_right && $box_left < $right && $bottom < $box_top && $box_bottom < $top} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set retiming_rows 12
 set top_row_y [expr {$die_height - $row_height}]
 set row_ends [lrepeat $retiming_rows 0.0]
 set retimed 0
@@ -182,8 +202,10 @@ foreach name $north_ports {
     set width [microns [[$inst getMaster] getWidth]]
     set placed 0
     for {set row 0} {$row < $retiming_rows} {incr row} {
-        if {$pin_x >= [lindex $row_ends $row]} {
-            set y [expr {$top_row_y - $row * $row_height}]
+        set y [expr {$top_row_y - $row * $row_height}]
+        if {$pin_x >= [lindex $row_ends $row]
+                && [port_place_free $port_reservations [dbu [expr {$pin_x - $site_width}]] [dbu $y] \
+                    [dbu [expr {$pin_x + $width + $site_width}]] [dbu [expr {$y + $row_height}]]]} {
             $inst setOrient [expr {round($y / $row_height) % 2 ? "MX" : "R0"}]
             $inst setLocation [dbu $pin_x] [dbu $y]
             $inst setPlacementStatus FIRM
