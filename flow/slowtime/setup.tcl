@@ -60,7 +60,7 @@ set scan_exclude {*u_core_reset.* *u_host_reset.* *u_reset.* *u_sequencer_reset.
 set scan_no_chain_end {*_sync.stage1*}
 
 # PLACEMENT
-set place_density 0.60
+set place_density 0.55
 # The strip's horizontal tracks run short where a TopMetal1 strap's via stacks
 # cross the combiner's array traffic (15 gcells over capacity at 7.14 ns), so
 # the placer spreads the cells of congested gcells.
