@@ -212,14 +212,14 @@ def area_of(plan, die, blocks, macros, cells):
     return area
 
 
-def fitted_size(extent, largest, space):
+def fitted_size(extent, smallest, largest, space):
     """Box size along a free run of the given extent: one box if it fits, else even boxes or the largest."""
     if extent <= largest:
         return extent - extent % GRID
     count = -(-(extent + space) // (largest + space))
     even = (extent - (count - 1) * space) // count
     even -= even % GRID
-    return largest if (count - 1) * largest >= count * even else even
+    return even if even >= smallest and count * even > (count - 1) * largest else largest
 
 
 def free_run(body, box, horizontal, reach):
@@ -287,7 +287,7 @@ def fit_window(body, seeds, smallest, largest, direction, space, reach):
             seeds -= db.Region(db.Box(corner, corner).enlarged(smallest // 2, smallest // 2))
             continue
         for horizontal in ((True, False) if direction == "horizontal" else (False, True)):
-            length = fitted_size(free_run(body, box, horizontal, reach), largest, space)
+            length = fitted_size(free_run(body, box, horizontal, reach), smallest, largest, space)
             if horizontal:
                 box = db.Box(left, bottom, left + length, box.top)
             else:
