@@ -82,3 +82,4 @@ bench_grades_1,2026-12-24,both,function,,,,,,,,bench at 8.0 and 7.14 ns on the f
 rx_channel_area_6,2026-12-24,rx_channel,route,0.229,0.000,0.215,0,0,370845,,trial copy with changes 1-5 7 8 of rx_channel_area_5 at 7.14 ns; 63.57% routed; 37073 um2 to 66%
 grade_trial_1,2026-12-24,rx_channel,route,-0.015,-0.015,0.097,0,0,384861,25649,7.14 ns; sign-off slack -0.015 on scan_in[0] under the 5.9 ns scan budget (pending); 64.49% routed; 125 MHz grade +0.845
 grade_trial_1,2026-12-24,slowtime,route,0.230,0.000,0.078,0,0,,,7.14 ns; routability-driven placement after 15 gcells over capacity; flat +0.020 at 140 MHz and +0.880 at 125 MHz; fill estimate +0.190
+fill_2,2026-12-24,both,gds,,,,,,,,trial layouts of grade_trial_1 with fill boxes sized to the free area; merged top Metal2 35.86% (was 34.83) and partition Activ 35.55% (was 35.28) against 35; kit density rules pass; fill estimate at 7.14 ns partition -0.070 (FFT) top +0.218; at 8.0 ns +0.790 and +1.078

@@ -40,20 +40,21 @@ Closed at this commit:
 - The testbench, which the lock holds from here on, runs at both periods and holds the design to the reset minimum, the regions' release edges, the frame tail, the `peak_*` ready latency and single-access banks (GRADE-2's check, an assertion at the store's bank interface that netlist runs cannot see).
 - Sign-off configurations of both grades; the two grades' SDC differ only in the core period and the crossing bound (`constraints/grade_125.sdc`, `constraints/grade_140.sdc`).
 - The flow closes both levels at 7.14 ns at full size, in CI too, and `signoff run --early` passes on both placed designs at both grades.
+- The fill gives the merged top 35.86% of Metal2 and the partition 35.55% of Activ on the trial layouts, against the kit's 35% (runs/fill_2.rst).
 
 Open, for the second step of the grade (doc/design_review.rst, GRADE-1 to GRADE-5, and run record Grade trial 1 name the change for each):
 
 - The partition misses by 0.015 ns on `scan_in[0]` under the derived 5.9 ns scan budget (`signoff/pending`); the top's scan ports get a retiming flop per chain.
 - The partition's FFT (+0.020 ns, -0.070 ns with the fill estimate) and CLEAN (+0.095 ns) paths closed only after timing repair of 111 and 37 failing endpoints; the FFT's select stage and a CLEAN stage with a second write-delay register (D from 3 to 5) are planned within the specification's area budget.
 - The top's distributed reset, the skid buffers' head register (GRADE-1) and `det_ready` (GRADE-3) are planned for margin; on the trial layout those paths have +0.74 to +0.84 ns and +0.23 ns.
-- Whole sign-off runs of `rx_channel_140` and `slowtime_140` on the trial layouts passed every check but the partition's `scan_in[0]` slack, the top's global Metal2 density (34.83% against the kit's 35%, listed in `signoff/pending`), the top's `levels` check that follows the partition's verdict, and the record rows, which wait for the release run of the new base (runs/grade_trial_1.rst).
+- Whole sign-off runs of `rx_channel_140` and `slowtime_140` on the trial layouts passed every check but the partition's `scan_in[0]` slack, the top's global Metal2 density (34.83% against the kit's 35%, since raised by the fill), the top's `levels` check that follows the partition's verdict, and the record rows, which wait for the release run of the new base (runs/grade_trial_1.rst).
 - Not run on the trial layouts: whole sign-off runs of the 125 MHz configurations, the current-density check at the 140 MHz workload, and a hand-off of the grade.
 
 Weaknesses of this step:
 
 - The partition's port budgets rest on three layouts of the top that moved by up to 0.42 ns from one to the next (a 0.85 ns hold delay cell of the top's on an `rfft` input in one of them), so a budget can be outgrown again by a new layout; `make port-delays` checks it.
 - The top needed routability-driven placement after one column of the strip, under a TopMetal1 strap's via stacks, ended 15 gcells over capacity in one trial layout.
-- `make fill-timing` times only the 125 MHz runs; the 7.14 ns fill figures come from the path classes on its extraction.
+- With the grounded fill, the partition's FFT path is at -0.070 ns at 7.14 ns on the trial layouts, so `make fill-timing-140` fails until the FFT's select stage is in (runs/fill_2.rst).
 - The area removals were measured on a trial copy with sign-off's bench, gate-level, coverage and mutant checks not run on it (runs/rx_channel_area_6.rst).
 - Release 2.0's base reads revision 0x34 like release 1.4, and a metal-only change on either base would read 0x35, so ID does not tell the two bases apart; the chip's part number does.
 
@@ -143,7 +144,7 @@ It ends with one line of passes and failures.
 The flow report check fails on any negative slack, router marker or gcell over capacity that `signoff/pending` does not list.
 The flat timing steps and the trunk report pass while the misses listed under `flat_timing_125`, `flat_timing_140` and `trunk_report` in `signoff/pending` remain, and with no row they must pass outright.
 
-Other targets: `make` (both layouts to filled GDS), `make signoff` (the layouts, the sign-off command on `rx_channel` and `rx_channel_140`, then on `slowtime` and `slowtime_140`, one whole run at a time, every project check and the layout digests), `make handoff`, `make check-handoff`, `make check-handoff-lef`, `make rx_channel-gds slowtime-gds`, `make pictures`, `make check-floorplan`, `make check-spares`, `make check-current-density`, `make check-scan`, `make check-fourstate`, `make check-tail`, `make check-saturation`, `make trunk-report`, `make check-flat` (both grades, or one with `FLAT_GRADE=125` or `FLAT_GRADE=140`), `make equiv-final-rx_channel equiv-final-slowtime`, `make fill-timing`, `make path-classes`, `make port-delays`, `make base-digests`.
+Other targets: `make` (both layouts to filled GDS), `make signoff` (the layouts, the sign-off command on `rx_channel` and `rx_channel_140`, then on `slowtime` and `slowtime_140`, one whole run at a time, every project check and the layout digests), `make handoff`, `make check-handoff`, `make check-handoff-lef`, `make rx_channel-gds slowtime-gds`, `make pictures`, `make check-floorplan`, `make check-spares`, `make check-current-density`, `make check-scan`, `make check-fourstate`, `make check-tail`, `make check-saturation`, `make trunk-report`, `make check-flat` (both grades, or one with `FLAT_GRADE=125` or `FLAT_GRADE=140`), `make equiv-final-rx_channel equiv-final-slowtime`, `make fill-timing` (both grades, or one with `make fill-timing-125` or `make fill-timing-140`), `make path-classes`, `make port-delays`, `make base-digests`.
 Both grades judge the same layouts, `build/rx_channel` and `build/slowtime`, and the top's checks read `build/slowtime` and its sign-off run `slowtime`.
 
 ## Layout of the repository
