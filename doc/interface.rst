@@ -734,9 +734,13 @@ The other regions show no edge at a port, because their outputs stay at reset va
      - ``u_combiner``
      - third, from ``u_combiner_reset`` (second in release 1.4)
      - none
-   * - detector and record buffer
-     - ``u_threshold_detector``, ``u_record_buffer``
+   * - detector
+     - ``u_threshold_detector``
      - third, from ``u_detector_reset`` (second in release 1.4)
+     - none
+   * - record buffer
+     - ``u_record_buffer``
+     - third, from ``u_record_reset`` (second in release 1.4)
      - none, ``det_*`` stay 0
 
 The testbench holds the two edges that ports show: ``rfft{k}_ready`` exactly, and ``reg_ack`` as a lower bound, which the regions that move to the third edge cannot break.

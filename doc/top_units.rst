@@ -29,8 +29,10 @@ from the synchronized core reset and is cleared by the raw ``core_rst_n``. The s
 the same stage, so they leave reset with the partition. Test mode bypasses it, like every other reset
 stage, so the partition reset then follows ``core_rst_n`` directly.
 
-The frame sequencer, the combiner, and the detector with the record buffer each take their reset from a
-stage of the same kind at the top (``u_sequencer_reset``, ``u_combiner_reset``, ``u_detector_reset``).
+The frame sequencer, the combiner, the detector and the record buffer each take their reset from a stage
+of the same kind at the top (``u_sequencer_reset``, ``u_combiner_reset``, ``u_detector_reset``,
+``u_record_reset``). The detector and the record buffer are about 2 mm apart, since the record buffer
+stands beside its SRAMs at the west end, so they have a stage each.
 Only the register port's core side and the register file take the two-stage ``u_core_reset`` directly.
 A recovery path therefore starts and ends in one region, and only the release itself, one register
 to the next with a whole cycle, crosses the strip.
@@ -132,14 +134,16 @@ Record buffer and DMA
 
 The two ``sram_256x32`` buffers alternate by frame. Both the write and the read side drive the SRAM pins
 from registers, and ``A_DOUT`` is captured in a register directly at each SRAM before the buffer select. The
-DMA reads a handed-over buffer from address 0 to its trailer and streams the words through a four-entry
-queue whose first entry drives ``det_valid``, ``det_data`` and ``det_last``. A word is transferred at a
+DMA reads a handed-over buffer from address 0 to its trailer and streams the words through a four-word
+queue, an output register that drives ``det_valid``, ``det_data`` and ``det_last`` and a ring of three
+words behind it. A word is transferred at a
 clock edge at which ``det_valid`` and ``det_ready`` are both 1, and the outputs hold while ``det_ready`` is 0.
 The buffer is freed when its trailer has been captured.
 
-The queue's next state is built twice from its registers, once for a word that leaves and once for none,
-and ``det_ready`` only selects between the two at each register. The port's 4.0 ns input budget leaves
-about 2.9 ns inside the block at 7.14 ns, so no logic follows ``det_ready`` but that select.
+The next state of the output register, the count and the ring pointers is built twice from registers,
+once for a word that leaves and once for none, and ``det_ready`` only selects between the two. The ring's
+words never depend on ``det_ready``, so the port drives about 40 registers. Its 4.0 ns input budget leaves
+about 2.9 ns inside the block at 7.14 ns.
 
 .. list-table::
    :header-rows: 1
