@@ -360,7 +360,7 @@ Scan
 Flops are swapped to their scan twins after the floorplan and stitched by location after a first global placement.
 Each partition has four chains of equal length along a serpentine through horizontal bands.
 The strip has three ``core_clk`` chains (``scan_in[18:16]``) and one ``host_clk`` chain (``scan_in[19]``).
-The reset synchronizer stages (``u_core_reset``, ``u_host_reset``, each ``u_strip{k}.u_reset`` and the third stages ``u_sequencer_reset``, ``u_combiner_reset``, ``u_detector_reset`` and ``u_record_reset``) are left as plain flops, and no chain ends on a synchronizer's first stage.
+The reset synchronizer stages (``u_core_reset``, ``u_host_reset``, each ``u_strip{k}.u_reset`` and ``u_strip{k}.u_strip_reset``, and the third stages ``u_sequencer_reset``, ``u_combiner_reset``, ``u_detector_reset`` and ``u_record_reset``) are left as plain flops, and no chain ends on a synchronizer's first stage.
 
 The 32 retiming flops of the partition chains (``scan_in_retimed``, ``scan_out_retimed``) are also left as plain flops.
 The floorplan fixes each one in the top four rows right under its scan pin, because the north pins stand closer together than a flop is wide.

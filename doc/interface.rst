@@ -724,7 +724,7 @@ The other regions show no edge at a port, because their outputs stay at reset va
      - ``rfft{k}_ready`` is 0 until the fourth edge and rises there, at the partition's first active edge
    * - strip k
      - ``u_strip{k}`` (code broadcast, ``peak_ready``, records, configuration copy)
-     - third, from partition k's ``u_strip{k}.u_reset`` (second in release 1.4)
+     - third, from ``u_strip{k}.u_strip_reset`` (second in release 1.4)
      - none
    * - frame sequencer
      - ``u_frame_sequencer``

@@ -520,8 +520,8 @@ Clocks, resets and modes
 Both resets are active low, asserted asynchronously and released synchronously by a two-stage ``reset_sync`` in their own domain.
 Only the register region takes the core reset from the two-stage synchronizer.
 Every other region of the top has a third stage of its own, released from the synchronized reset and cleared asynchronously by the raw ``core_rst_n``, so that no recovery path leaves its region.
-Each partition and its strip registers share one stage, placed near the partition, and the frame sequencer, the combiner, the detector and the record buffer have one each.
-``test_mode`` bypasses every synchronizer stage, the eight third stages included, and these flops are kept out of the scan chains, so scan shift never pulses a reset.
+Each partition and its strip registers have a stage each, both near the partition, and the frame sequencer, the combiner, the detector and the record buffer have one each.
+``test_mode`` bypasses every synchronizer stage, the twelve third stages included, and these flops are kept out of the scan chains, so scan shift never pulses a reset.
 Reset, test and scan pins of a partition are not registered at its boundary.
 The only clock-domain crossings are in the register port.
 Reset lengths and the effect of each reset are specified in :doc:`interface`.

@@ -26,7 +26,8 @@ The ``rfft{k}_*`` ports go straight to the partition pins, because the partition
 
 The strip block also holds the partition's third reset stage, a ``reset_sync`` of one stage that releases
 from the synchronized core reset and is cleared by the raw ``core_rst_n``. The strip's own registers take
-the same stage, so they leave reset with the partition. Test mode bypasses it, like every other reset
+a second stage of the same kind (``u_strip_reset``), so that the partition's reset net reaches its one
+pin and nothing else. Test mode bypasses it, like every other reset
 stage, so the partition reset then follows ``core_rst_n`` directly.
 
 The frame sequencer, the combiner, the detector and the record buffer each take their reset from a stage

@@ -70,7 +70,7 @@ if {$design eq "rx_channel"} {
     set record u_record_buffer.g_buffer*.u_sram.u_macro
     lappend classes \
         core_reset_recovery [list -from [get_cells u_core_reset*]] \
-        region_reset_recovery [list -from [get_cells {u_strip*.u_reset* u_sequencer_reset* u_combiner_reset* u_detector_reset* u_record_reset*}]] \
+        region_reset_recovery [list -from [get_cells {u_strip*.u_reset* u_strip*.u_strip_reset* u_sequencer_reset* u_combiner_reset* u_detector_reset* u_record_reset*}]] \
         skid_to_divider [list -from [get_cells u_combiner.g_channel*.u_skid.*] -to [pins_of u_combiner.u_divider.*/D]] \
         combiner [list -to [pins_of u_combiner.*/D]] \
         scan_in [list -from [ports_of scan_in*]] \

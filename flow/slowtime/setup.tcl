@@ -55,7 +55,7 @@ set scan_chain_ports {
     core_clk {{scan_in[16] scan_out[16]} {scan_in[17] scan_out[17]} {scan_in[18] scan_out[18]}}
     host_clk {{scan_in[19] scan_out[19]}}
 }
-set scan_exclude {*u_core_reset.* *u_host_reset.* *u_reset.* *u_sequencer_reset.* *u_combiner_reset.* *u_detector_reset.* *u_record_reset.*
+set scan_exclude {*u_core_reset.* *u_host_reset.* *u_reset.* *u_strip_reset.* *u_sequencer_reset.* *u_combiner_reset.* *u_detector_reset.* *u_record_reset.*
     *scan_in_retimed* *scan_out_retimed* spare_*}
 set scan_no_chain_end {*_sync.stage1*}
 
