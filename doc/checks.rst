@@ -128,6 +128,34 @@ With the four leftover buffers deleted from a copy of the top's netlist (``--net
      - pass
 
 In every passing chain the latency equalled the traced length, and no partition reset was seen.
+
+On the 7.14 ns layouts of run record Grade top 1, with a retiming flop at each end of every partition chain, both levels pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flops per chain
+     - Retiming flops
+     - Result
+   * - ``rx_channel`` (routed)
+     - 0 to 3
+     - 662, 662, 662, 663
+     - none
+     - pass
+   * - ``slowtime`` (routed)
+     - 0 to 15
+     - 664, 664, 664, 665 for each partition
+     - 2 on each chain
+     - pass
+   * - ``slowtime`` (routed)
+     - 16 to 18, 19
+     - 1,392 each, 79
+     - none
+     - pass
+
+The top's latency on chains 0 to 15 is the partition's chain plus the two retiming cycles, and the top's run takes 1,400 shift cycles.
 The top has 15,210 scan flops in all, 4,242 of its own.
 The partition run takes 694 shift cycles and about 15 s, the top 1,396 cycles and about 75 s, on one thread each.
 
@@ -150,6 +178,9 @@ Each run below failed as shown.
    * - ``scan-enable``: ``SCE`` of flop ``u_ingress.big_flags[40]`` tied to 0
      - ``rx_channel``
      - chain 1 fails, no known value at ``scan_out[1]`` in 694 cycles, 9 output mismatches, 96 flops wrong, the other three chains pass
+   * - ``retiming-bypass``: ``u_channel0``'s ``scan_in`` pins wired to the top's ``scan_in[3:0]`` past their retiming flops
+     - ``slowtime``
+     - trace fails, ``chain 0 holds 1 retiming flops, not 2``, and the same for chains 1 to 3
    * - ``reset-from-chain``: ``u_channel0`` reset taken from a scan flop of the combiner, as in DR-10
      - ``slowtime``
      - chains 0 to 3 fail with 355 or 356 output mismatches and 72 to 740 wrong flops each, and the bench reports 43 of 1,800 watched reset pins not at 1 from 4,000 ns on (1,224 reset events), while the other 16 chains pass
@@ -159,7 +190,7 @@ Not covered
 
 * Capture is not simulated. ``scan_en`` stays 1, so the ``D`` paths and the test-mode reset bypass in capture are left to ATPG.
 * There is no timing. Shift hold and setup are judged by sign-off in the ``shift`` mode.
-* The flops excluded from the chains (the reset synchronizer stages) are not checked, and SRAM contents are not touched.
+* The flops excluded from the chains (the reset synchronizer stages) are not checked, and SRAM contents are not touched. The retiming flops are checked as chain positions only, not where they stand.
 * The two clocks run in phase, so the host chain is not shifted against a shifted core clock.
 * Only one reset pin per reset net is watched continuously, and every flop's pin only at the two final reads.
 
