@@ -146,59 +146,61 @@ about 50,000 um2 of cells at P = 2.
 
 A pass reads a beat (the words of one block on all ports) in every second
 cycle and writes each word back, in the same order, D cycles after it was
-read. The read data of a block's last beat goes straight into the butterfly
-sums, and the cells then pass one per cycle through the output select, the
-multipliers and a combined complex sum and round stage.
+read. The word from the store's bank select goes into a read register of the
+FFT, so the butterfly sums start from flops. From that register the words of a
+block go into the block slots, and its last beat goes straight into the
+butterfly sums. The cells then pass one per cycle through the output select,
+the multipliers and a combined complex sum and round stage.
 
 ==============================  ==============  ==============
 Stage                           P = 2 (cycle)   P = 4 (cycle)
 ==============================  ==============  ==============
 reads requested                 0, 2, 4, 6      0, 2
-read data into the block slots  2, 4, 6         2
-butterfly sums A, B, C, D       8               4
-output select and twiddle       9 to 16         5 to 8
-products                        10 to 17        6 to 9
-complex sums, round, saturate   11 to 18        7 to 10
-writes requested                13, 15, 17, 19  9, 11
+read data into read register    2, 4, 6, 8      2, 4
+read register into the slots    3, 5, 7         3
+butterfly sums A, B, C, D       9               5
+output select and twiddle       10 to 17        6 to 9
+products                        11 to 18        7 to 10
+complex sums, round, saturate   12 to 19        8 to 11
+writes requested                14, 16, 18, 20  10, 12
 ==============================  ==============  ==============
 
 The table follows the first block of a pass, and every later block starts
-8 / NPORT cycles after the one before. The write delay is D = 5 + 8 / NPORT,
-which gives D = 13 at P = 2 and D = 9 at P = 4.
+8 / NPORT cycles after the one before. The write delay is D = 6 + 8 / NPORT,
+which gives D = 14 at P = 2 and D = 10 at P = 4.
 
-Reads take the even cycles of a pass (counted from its first read) and, since
-D is odd, writes take the odd cycles. No cycle of a pass both reads and
-writes, so the bank rule holds in every pass without depending on the bank
-order. The bank order still matters at P = 4, where the two words of a beat
-must lie in different banks. The rows below show the first cycles in which a
-pass writes. Strides 4 and 1 follow the same pattern with the words of their
-own block tables.
+Reads take the even cycles of a pass (counted from its first read), and since
+D is even, so do the writes. A cycle 2n reads beat n and writes beat n - D / 2,
+which is beat n - 7 at P = 2 and n - 5 at P = 4. Every block lists its words
+in bank order and the blocks follow one another without a gap, so beat n lies
+in bank n mod 4 at P = 2 and in bank pair n mod 2 at P = 4. The write of a
+cycle then lies in the bank after the one that is read at P = 2, and in the
+other bank pair at P = 4, so the bank rule holds in every pass without a
+second register. It would fail for D a multiple of 8 at P = 2 or of 4 at
+P = 4. The rows below show the first cycles in which each pass writes (read
+and written words with their banks, S the stride). Odd cycles neither read
+nor write.
 
-Stride 16, P = 2 (D = 13):
+P = 2 (D = 14):
 
-=====  =================  ====================
-Cycle  Read words (bank)  Written words (bank)
-=====  =================  ====================
-12     25 (2)             none
-13     none               0 (0)
-14     9 (3)              none
-15     none               16 (1)
-16     18 (0)             none
-17     none               8 (2)
-=====  =================  ====================
+=====  ===========  ============  ==========  ===========  ==========  ===========
+Cycle  S = 16 read  S = 16 write  S = 4 read  S = 4 write  S = 1 read  S = 1 write
+=====  ===========  ============  ==========  ===========  ==========  ===========
+12     25 (2)       none          7 (2)       none         4 (2)       none
+14     9 (3)        0 (0)         5 (3)       0 (0)        5 (3)       0 (0)
+16     18 (0)       16 (1)        12 (0)      2 (1)        3 (0)       1 (1)
+18     2 (1)        8 (2)         14 (1)      4 (2)        2 (1)       11 (2)
+=====  ===========  ============  ==========  ===========  ==========  ===========
 
-Stride 16, P = 4 (D = 9):
+P = 4 (D = 10):
 
-=====  =================  ====================
-Cycle  Read words (bank)  Written words (bank)
-=====  =================  ====================
-8      18 (0), 2 (1)      none
-9      none               0 (0), 16 (1)
-10     26 (2), 10 (3)     none
-11     none               8 (2), 24 (3)
-12     3 (0), 19 (1)      none
-13     none               17 (0), 1 (1)
-=====  =================  ====================
+=====  ==============  =============  ==============  ============  ==============  ==============
+Cycle  S = 16 read     S = 16 write   S = 4 read      S = 4 write   S = 1 read      S = 1 write
+=====  ==============  =============  ==============  ============  ==============  ==============
+8      18 (0), 2 (1)   none           12 (0), 14 (1)  none          3 (0), 2 (1)    none
+10     26 (2), 10 (3)  0 (0), 16 (1)  8 (2), 10 (3)   0 (0), 2 (1)  8 (2), 9 (3)    0 (0), 1 (1)
+12     3 (0), 19 (1)   8 (2), 24 (3)  15 (0), 13 (1)  4 (2), 6 (3)  12 (0), 13 (1)  11 (2), 10 (3)
+=====  ==============  =============  ==============  ============  ==============  ==============
 
 Boundary between FFT passes
 ---------------------------
@@ -208,44 +210,40 @@ previous pass, so the two passes never overlap. This is needed anyway, because
 the shift of pass p + 1 is decided by the largest I or Q magnitude that pass p
 wrote, and the first block of pass p + 1 may need a word that pass p writes
 last. The last read of a pass is in cycle 64 / NPORT - 2 and its last write D
-cycles later, so a pass takes 64 / NPORT + D - 1 cycles: 76 at P = 2 and 40 at
-P = 4. The rows show the end of pass 1 and the start of pass 2, with cycles
-counted from the first read of pass 1.
+cycles later, so a pass takes 64 / NPORT + D - 1 cycles: 77 at P = 2 and 41 at
+P = 4. The rows show the end of pass 1 and the start of pass 2, and the end of
+pass 2 and the start of pass 3, with cycles counted from the first read of the
+earlier pass.
 
 P = 2:
 
-=====  =================  ====================
-Cycle  Read words (bank)  Written words (bank)
-=====  =================  ====================
-60     7 (2)              none
-61     none               30 (0)
-62     23 (3)             none
-63     none               14 (1)
-73     none               7 (2)
-75     none               23 (3)
-76     0 (0)              none
-78     2 (1)              none
-=====  =================  ====================
+=====  ===========  ============  ===========  ============
+Cycle  1 to 2 read  1 to 2 write  2 to 3 read  2 to 3 write
+=====  ===========  ============  ===========  ============
+60     7 (2)        5 (3)         25 (2)       23 (3)
+62     23 (3)       30 (0)        27 (3)       30 (0)
+74     none         7 (2)         none         25 (2)
+76     none         23 (3)        none         27 (3)
+77     0 (0)        none          0 (0)        none
+79     2 (1)        none          1 (1)        none
+=====  ===========  ============  ===========  ============
 
 P = 4:
 
-=====  =================  ====================
-Cycle  Read words (bank)  Written words (bank)
-=====  =================  ====================
-28     15 (0), 31 (1)     none
-29     none               29 (0), 13 (1)
-30     7 (2), 23 (3)      none
-31     none               21 (2), 5 (3)
-37     none               15 (0), 31 (1)
-39     none               7 (2), 23 (3)
-40     0 (0), 2 (1)       none
-42     4 (2), 6 (3)       none
-=====  =================  ====================
+=====  ==============  ==============  ==============  ==============
+Cycle  1 to 2 read     1 to 2 write    2 to 3 read     2 to 3 write
+=====  ==============  ==============  ==============  ==============
+28     15 (0), 31 (1)  4 (2), 20 (3)   29 (0), 31 (1)  22 (2), 20 (3)
+30     7 (2), 23 (3)   29 (0), 13 (1)  25 (2), 27 (3)  17 (0), 19 (1)
+38     none            15 (0), 31 (1)  none            29 (0), 31 (1)
+40     none            7 (2), 23 (3)   none            25 (2), 27 (3)
+41     0 (0), 2 (1)    none            0 (0), 1 (1)    none
+43     4 (2), 6 (3)    none            11 (2), 10 (3)  none
+=====  ==============  ==============  ==============  ==============
 
 Since no read of pass p + 1 comes before the last write of pass p, no cell is
 read before the previous pass has written it. The FFT of a range bin takes
-3 x (64 / NPORT + D - 1) cycles: 228 at P = 2 and 120 at P = 4, against 129
-and 75 with two rotations per port.
+3 x (64 / NPORT + D - 1) cycles: 231 at P = 2 and 123 at P = 4.
 
 FFT budget
 ----------
@@ -257,19 +255,19 @@ most the following number of cycles from the start of its FFT.
 ====================  ======  ======
 Phase                 P = 2   P = 4
 ====================  ======  ======
-FFT, three passes     228     120
+FFT, three passes     231     123
 floor and CLEAN       777     457
 hand-over             5       5
-range bin             1,010   582
-frame (64 bins)       64,640  37,248
+range bin             1,013   585
+frame (64 bins)       64,832  37,440
 specification limit   72,000  36,000
 ====================  ======  ======
 
 The testbench's workload records 16 peaks in every range bin at P = 2, and
-the sign-off bench runs of both periods give it 64,809 cycles from the last
+the sign-off bench runs of both periods give it 65,002 cycles from the last
 accepted cell to the trailer (``FIGURE frame_cycles``), against 62,761 before
-the CLEAN engine's read and write registers. P = 4 now misses the limit by
-about 3%, and the instances stay at P = 2.
+the read registers of the FFT and the CLEAN lanes and the CLEAN write register.
+P = 4 now misses the limit by about 4%, and the instances stay at P = 2.
 
 Sweep
 -----

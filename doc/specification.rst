@@ -297,6 +297,7 @@ The partition then waits for a new (0,0) tag, no trailer is written and the sequ
 A word of the store holds two cells of one range bin, and a read-modify-write pass reads and writes P cells per cycle in different banks.
 The bank map and conflict table are in the corner-store section (:doc:`corner_store`).
 Every read of the store is registered at the SRAM's A_DOUT before any multiplexer, and read data is valid two cycles after the read request.
+The FFT and the CLEAN lanes register the selected word once more before any arithmetic.
 
 The floor is found by radix select on the magnitudes, four bits per pass from the top of 20 bits.
 The lanes keep 16 bits of a magnitude, since the largest is 45,056, so the first pass always selects bucket 0.
@@ -326,25 +327,25 @@ An FFT pass takes 64/P + D - 1 cycles, with its write-back distance D from :doc:
      - per frame (64 range bins)
      - limit 144,000/P
    * - 2
-     - 3 x 76 = 228
+     - 3 x 77 = 231
      - 777
      - 5
-     - 1,010
-     - 64,640
+     - 1,013
+     - 64,832
      - 72,000
    * - 4
-     - 3 x 40 = 120
+     - 3 x 41 = 123
      - 457
      - 5
-     - 582
-     - 37,248
+     - 585
+     - 37,440
      - 36,000
 
 Floor and CLEAN take 5W + 17 + 15 (W + 8) cycles with W = 64/P (:doc:`clean_engine`, Cycles per range bin).
 The frame's processing time runs from the cycle in which a partition accepts the frame's last cell to the cycle in which the trailer is written into the record buffer.
 It adds to the per-frame figure the start of range bin 0, the last range bin's records, the combiner, the detector's sweep of 64 Doppler bins and the trailer write, about 170 cycles, of which the frame tail below counts the end exactly.
-At P = 2 the worst case is about 64,810 cycles, 10% under the limit, and it fits the reset frame gap of 75,000 cycles.
-At P = 4 the worst case exceeds the limit by about 1,400 cycles, so the instances use LANES = 2.
+At P = 2 the worst case is about 65,000 cycles, 10% under the limit, and it fits the reset frame gap of 75,000 cycles.
+At P = 4 the worst case exceeds the limit by about 1,600 cycles, so the instances use LANES = 2.
 The testbench prints ``FIGURE frame_cycles N`` and ``FIGURE lanes P``, and the product must not exceed 144,000.
 
 The frame tail covers the end of this time and the first DMA word, as the ports show them.
@@ -659,6 +660,11 @@ The routed figures below come from run records Grade trial 1 and rx_channel area
 
 The reserve is four times the upsizing that closing at 7.14 ns took on the unchanged RTL (about 4,000 um2), and about 5,000 um2 stays unspent.
 Change 6 of rx_channel area 5 (about 11,000 um2) is held back for a review of the FFT's read order and is not counted.
+
+With the removals and both stages in the RTL the partition synthesizes to 295,605 um2 with 2,813 flops, against 297,887 um2 and 2,649 flops in the trial.
+The removals leave 2,601 flops (run record rx_channel area 6), and the stages add 212 (64 in the FFT, 128 in the CLEAN lanes and 20 in the CLEAN engine's word pipeline).
+Placed at 7.14 ns (``make rx_channel-place``) it holds 354,751 um2 of movable cells at 63.6%, where the trial's placement of release 1.4's RTL held 355,635 um2 at 63.7%.
+The routed figure against the table waits for the grade's layout.
 
 Power grid
 ----------

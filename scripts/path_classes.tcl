@@ -57,7 +57,9 @@ if {$design eq "rx_channel"} {
     lappend classes \
         store_read [list -through [pins_of $banks/A_DOUT* output]] \
         bank_inputs [list -to [lsearch -all -inline -not [pins_of $banks/A_* input] */A_CLK]] \
-        fft_select_to_butterfly [list -from [get_cells u_store.read_bank_q*] -to [pins_of u_fft.sum_*/D]] \
+        fft_select [list -from [get_cells u_store.read_bank_q*] -to [pins_of u_fft.read_data*/D]] \
+        fft_read_to_butterfly [list -from [get_cells u_fft.read_data*] -to [pins_of u_fft.sum_*/D]] \
+        clean_select [list -from [get_cells u_store.read_bank_q*] -to [pins_of u_clean.g_lane*.u_lane.held_cell*/D]] \
         fft [list -to [pins_of u_fft.*/D]] \
         clean [list -to [pins_of u_clean.*/D]] \
         noise_floor_and_search [list -to [pins_of u_output.*/D]] \
