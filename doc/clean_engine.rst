@@ -210,8 +210,10 @@ has its own clock gate.
 The port has a fixed ready latency of 3. ``peak_ready`` is registered at the pin. In a cycle in which
 that register is 1 and a record is waiting, the output registers are loaded, so ``peak_valid`` is high
 in the next cycle for exactly one cycle with that record. Peak records leave in the order found, then
-the end record. One record can leave every cycle while ``peak_ready`` stays high. ``peak_valid`` is
-high in cycle c only if ``peak_ready`` was high at the pin in cycle c - 2.
+the end record. A record never leaves in the cycle after another, so one record can leave every second
+cycle while ``peak_ready`` stays high, and the top can keep ``peak_ready`` high while its buffer is
+empty (see :doc:`interface`, Peak records). ``peak_valid`` is high in cycle c only if ``peak_ready``
+was high at the pin in cycle c - 2 and ``peak_valid`` was low in cycle c - 1.
 
 =====================  =========  ================================================================
 Port                   Direction  Meaning

@@ -264,7 +264,7 @@ specification limit   72,000  36,000
 ====================  ======  ======
 
 The testbench's workload records 16 peaks in every range bin at P = 2, and
-the sign-off bench runs of both periods give it 65,002 cycles from the last
+the sign-off bench runs of both periods give it 65,001 cycles from the last
 accepted cell to the trailer (``FIGURE frame_cycles``), against 62,761 before
 the read registers of the FFT and the CLEAN lanes and the CLEAN write register.
 P = 4 now misses the limit by about 4%, and the instances stay at P = 2.

@@ -320,13 +320,15 @@ The receiver takes every record that arrives, and the sender limits itself by th
 The loop between the combiner and a partition holds four registers: the combiner's ready register, a strip register, the partition's pin register (``ready_q``) and the partition's output register, followed by a strip register on the way back.
 
 * At the partition pins, ``peak_valid`` can be 1 in cycle t only if ``peak_ready`` was 1 at the pin in cycle t - 2.
+* ``peak_valid`` is never 1 in two cycles in a row.
 * At the combiner, a record can arrive in cycle a only if the combiner's ready register was 1 in cycle a - 4.
 
 If the ready register is first low in cycle c, records can still arrive in cycle c and in the three cycles after it.
 The combiner therefore keeps a skid buffer of L = 3 records per channel and drives ready by credit.
-Its ready register is 1 in a cycle only if the records held, plus every record that the last four ready cycles still allow, fit in the buffer.
-The four ready cycles count against three entries, so even with the buffer empty the ready register is 1 in at most three cycles of five (1, 1, 1, 0, 0 while no record arrives).
-A record can therefore wait up to two cycles at the partition before it finds ``peak_ready`` high.
+Its ready register is 1 in a cycle if the buffer is empty after that cycle's arrival and departure, or if the records held, plus every record that the last four ready cycles still allow, fit in the buffer.
+An empty buffer is enough because a record never follows another in the next cycle, so at most three records arrive in any five cycles.
+While its buffer holds nothing, a channel's ``peak_ready`` therefore stays 1, and a record waits at the partition only while the combiner holds records of that channel.
+A frame whose cells arrive in the same cycles from its start, with the same settings and no ``det_ready`` stall, then takes the same cycles from its start to its trailer, whatever came before it.
 A record arriving in the cycle in which ready falls is taken on the normal path.
 As a result ``peak_ready`` can fall in the middle of a range bin whenever the combiner is slower than the partition, and the partition must accept that at any record.
 The combiner also lowers a channel's ready once that channel's end record for the current range bin has arrived and raises it when it moves on to the next range bin.

@@ -351,7 +351,8 @@ The testbench prints ``FIGURE frame_cycles N`` and ``FIGURE lanes P``, and the p
 The frame tail covers the end of this time and the first DMA word, as the ports show them.
 It runs from the first cycle in which the last partition shows ``rfft_ready`` again to the frame's first ``det_valid``, with the DMA idle when the frame's buffer is handed over.
 The processing time and the tail count only the partitions of receivers whose CHANNEL_ENABLE snapshot bit is 1, and with every bit 0 neither is defined.
-The worst case has all four channels record the N-th peak of range bin 63 in the same cycle, and that peak finds ``peak_ready`` low at its partition.
+The worst case has all four channels record the N-th peak of range bin 63 in the same cycle.
+That peak finds ``peak_ready`` high at its partition, because its channel's buffer in the combiner is empty by then (see :doc:`interface`, Peak records).
 Channel 3's peak then leaves its buffer last, and the table counts the cycles of that case from the rise of ``rfft_ready`` (cycle 0).
 
 .. list-table:: Frame tail, worst case
@@ -369,50 +370,46 @@ Channel 3's peak then leaves its buffer last, and the table counts the cycles of
      - 2
      - -2
      - :doc:`clean_engine` (Peak output)
-   * - ``peak_ready`` low at the partition under the credit rule
-     - 2
-     - 0
-     - :doc:`interface` (Peak records)
    * - strip register into the channel's record buffer
      - 1
-     - 1
+     - -1
      - :doc:`top_units` (Strip registers)
    * - record at the head of its buffer
      - 1
-     - 2
+     - 0
      - :doc:`top_units` (Combiner)
    * - peaks of channels 0 to 2 leave first, one a cycle
      - 3
-     - 5
+     - 3
      - :doc:`top_units` (Combiner)
    * - divider
      - 17
-     - 22
+     - 20
      - :doc:`top_units` (Combiner)
    * - sum written into the array
      - 1
-     - 23
+     - 21
      - :doc:`top_units` (Combiner)
    * - scan decided once no write is pending, entry 0 read
      - 2
-     - 25
+     - 23
      - :doc:`top_units` (Combiner)
    * - scan of 64 entries, entry 63 at the detector
      - 64
-     - 89
+     - 87
      - :doc:`top_units` (Combiner)
    * - trailer one cycle after entry 63, through the detector and SRAM pin registers, buffer handed over
      - 3
-     - 92
+     - 90
      - :doc:`top_units` (Threshold detector, Record buffer and DMA)
    * - first ``det_valid``
      - 5
-     - 97
+     - 95
      - :doc:`top_units` (Record buffer and DMA)
 
-The tail is therefore at most 97 cycles, and the testbench fails a frame whose tail is longer.
-Without the wait for ``peak_ready`` it is 95 cycles.
-When every peak of range bin 63 has left earlier, the end records set the tail, which is then 75 cycles with ``peak_ready`` high.
+The tail is therefore at most 95 cycles.
+The limit on the tail is 97 cycles, and the testbench fails a frame whose tail is longer.
+When every peak of range bin 63 has left earlier, the end records set the tail, which is then 75 cycles.
 None of these steps depends on P.
 
 Top units

@@ -87,10 +87,11 @@ Combiner
 Every channel has a three-record buffer in front of the combiner (``record_skid``). Its ``peak_ready``
 register reaches the partition through the strip register and the partition's own input register. A record
 sent on that ready arrives in the buffer four cycles after the cycle in which the ready register was high.
-The buffer keeps ready high only while its free entries cover every record that can still arrive, so it
-never overflows, whatever the partition sends. Ready also goes low once the channel's end record for the
-current range bin has arrived or been taken, and rises again when the combiner moves on to the next range
-bin.
+The buffer keeps ready high while it is empty, or while its free entries cover every record that can
+still arrive. An empty buffer is enough because the partition never sends two records in consecutive
+cycles, so at most three arrive in any five cycles and the buffer never overflows. A record therefore
+waits for ready only while the buffer holds records of its channel. Ready also goes low once the channel's end record for the current range bin has arrived or been taken, and
+rises again when the combiner moves on to the next range bin.
 
 A record can leave its buffer in the cycle after it arrives.
 End records leave the buffers in parallel. Peak records leave one per cycle, channel 0 first, into a

@@ -38,7 +38,7 @@ The simulator may run a bench process before or after the design's flops at a sh
      - ``rfft{k}_ready``, ``det_valid`` and ``tx_*`` are 0 during core reset, ``reg_ack`` is 0 during host reset, and ``reg_ack`` rises only while ``reg_req`` is 1 and falls only after it.
        After a reset, ``rfft{k}_ready`` rises exactly at the fourth core edge and ``reg_ack`` no earlier than the interface's first-cycle rules allow.
    * - frame tail monitor
-     - Measures every frame whose words find the DMA idle, from the first cycle in which the last partition shows ``rfft_ready`` again to the frame's first ``det_valid``, and fails a tail over 97 cycles, the worst case of the Frame tail table in :doc:`specification` (Cycle budget).
+     - Measures every frame whose words find the DMA idle, from the first cycle in which the last partition shows ``rfft_ready`` again to the frame's first ``det_valid``, and fails a tail over 97 cycles, the limit in :doc:`specification` (Cycle budget).
        Prints ``FIGURE frame_tail_cycles`` with the worst tail of the run.
    * - watchdog
      - Ends a run after 24 ms (3,000,000 core cycles at 8 ns), and a register access after 64 host cycles without an acknowledge.
@@ -1369,7 +1369,7 @@ Limits
   Every other setting is checked after each trial.
 * At 8 ns the host clock runs at exactly 2.5 core periods, so the sweep sees only two phase relations between the clocks. At 7.14 ns (2.8 periods) it sees many more.
 * The bench's frames reach a tail of 92 cycles at most, so a fault that slows the tail of those frames by up to 5 cycles passes.
-  The worst case of 97 cycles needs all four channels' last peaks in one cycle and a wait for ``peak_ready``, which only the frame tail sweep reaches.
+  The worst case of 95 cycles needs all four channels' last peaks in one cycle, which only the frame tail sweep reaches.
 * Gate-level runs from a random start state are made by the sign-off command, not by the bench itself.
 * Apart from ``cfg_floor_min`` at 0 in the partition bench, the partition is tested only through the top, so its own clamps of ``cfg_floor_rank`` and ``cfg_clean_iterations`` are not tested.
   A frame of zeros can't show them, and their out-of-range arms are among the partition's unreached branches.
