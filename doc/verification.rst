@@ -306,7 +306,7 @@ The bound was then set back to 97.
 No bench frame has all four channels' last peaks in one cycle, so the bench does not reach the worst case.
 ``make check-tail`` runs a sweep for it (``scripts/frame_tail/``), in which a model of the four CLEAN engines sends records into the RTL of the peak output, strip, combiner, detector and record buffer.
 Range bins 0 to 62 send only end records, and range bin 63 sends N peaks 38 cycles apart (one subtract pass at P = 2) with the N-th two cycles before ``done``.
-Each channel's ``done`` takes an offset of 0 to 3 cycles from a base that moves over ten cycles, which covers every phase of the credit ready against the last ``done``.
+Each channel's ``done`` takes an offset of 0 to 3 cycles from a base that moves over ten cycles, which covers every order of the four last peaks and every phase of the credit ready against the last ``done``.
 The three settings of N took about 6 minutes together.
 
 .. list-table::
@@ -317,7 +317,7 @@ The three settings of N took about 6 minutes together.
      - Worst tail (cycles)
    * - 1
      - 2,560
-     - 97
+     - 95
    * - 2
      - 2,560
      - 95
@@ -325,10 +325,10 @@ The three settings of N took about 6 minutes together.
      - 2,560
      - 95
 
-With N = 1 the last peak can meet the two cycles of low ``peak_ready`` and the sweep reaches the bound of 97.
-With more peaks the spacing of 38 cycles fixes the phase of the credit ready at the last peak, and no trial went past 95.
+Every setting reaches the 95 cycles of the Frame tail table and no more (run record Peak spacing 1), because the last peak finds its channel's buffer empty and ``peak_ready`` high.
+Before the peak records were spaced, N = 1 reached 97 cycles, where the last peak met the two low cycles of the credit ready.
 The sweep takes the partition's ``rfft_ready`` rise as two cycles after ``done`` and does not run the partitions themselves.
-With its limit set to 96 cycles in a local copy, the sweep failed for N = 1 (worst tail 97 cycles over 2,560 trials) and exited with 1.
+With its limit set to 96 cycles in a local copy, the sweep of that earlier RTL failed for N = 1 (worst tail 97 cycles over 2,560 trials) and exited with 1.
 
 Mutants
 -------
@@ -982,7 +982,7 @@ The bench now holds 20 frames instead of 16.
      - one read in the cycle of a drop, then reads back to back until the trailer, and once more
      - release 1.3: every read 0xFFFF. Release 1.4: the first read 0xFFFF, the second exactly the core cycles since the first, and the later ones add up to the rest of the frame's drops
 
-Every copy takes the same core cycles from its start to its trailer (68,134), so frame 0's reads show where the drops of frame 19 fall.
+Every copy takes the same core cycles from its start to its trailer (68,134 on release 1.4, 70,374 in run record Peak spacing 1), because a frame's timing does not depend on the frames before it (see :doc:`interface`, Peak records), so frame 0's reads show where the drops of frame 19 fall.
 The read at saturation goes out 12 cycles before the middle one of three reads of frame 0 in a row, of which the last two found a drop in every cycle since the read before.
 Requests rise only at even ``host_clk`` edges, every 5 core cycles, so the read is taken 8 to 12 cycles into those 40 cycles of drops, and the read after it is taken 20 cycles later, still inside them.
 The bench checks afterwards that both requests lay inside that stretch.
