@@ -62,9 +62,14 @@ dict for {pin entry} $table {
         set cell [odb::dbInst_create $block $master port_cell_$inserted]
         set behind [odb::dbNet_create $block port_cell_${inserted}_net]
         $net setDoNotTouch 0
+        # A load under dont_touch (a reset synchronizer's bypass) moves with the rest
         foreach iterm $iterms {
+            set load [$iterm getInst]
+            set kept [$load isDoNotTouch]
+            $load setDoNotTouch 0
             $iterm disconnect
             $iterm connect $behind
+            $load setDoNotTouch $kept
         }
         [$cell findITerm $cell_pin] connect $net
         [$cell findITerm [expr {$cell_pin eq "A" ? "X" : "A"}]] connect $behind
