@@ -191,6 +191,7 @@ The partition's sign-off run passed both checks (``PASS drc 3 of 3 items passed,
 ``signoff run signoff/slowtime_140.toml --only drc -j 4`` on the top, with the partition a black box on the strength of that run, ran the main deck, the extra rules and the density rules (``ran 862 KLayout rules, density``) with no marker, and its density figures are those above.
 Its one failed item was ``pending/rule/M2.j: nothing fails under the pending row slowtime_140:drc:rule/M2.j: remove the row``, so the rows of both grades for M2.j are taken out of ``signoff/pending``.
 The 125 MHz configuration reads the same GDS with the same decks and was not run.
+Run again with the rows out, the top's drc passed: ``PASS drc 3 of 3 items passed, 2048 s``.
 
 Fill timing
 -----------
