@@ -35,10 +35,13 @@ set_output_delay {*}$core -max 3.8 $north_outputs
 set_output_delay {*}$core -min 0.0 $north_outputs
 
 # NORTH EDGE, TEST AND SCAN
-set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
+# scan_in and scan_out meet the top's retiming flops, so their budgets are the strip wire alone.
+set test_inputs [get_ports {test_mode scan_en}]
 set_input_delay {*}$core -max 5.9 $test_inputs
 set_input_delay {*}$core -min 0.0 $test_inputs
-set_output_delay {*}$core -max 5.8 [get_ports {scan_out[*]}]
+set_input_delay {*}$core -max 3.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 2.5 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
 # RESET

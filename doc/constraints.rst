@@ -148,7 +148,8 @@ delays to each pin group on the 7.14 ns layouts, and are the same at both grades
 * south inputs (``rfft_*``): 4.5 ns, and ``rfft_ready``: 4.4 ns
 * north inputs (``seq_*``, ``cfg_*``, ``peak_ready``): 3.3 ns, and north outputs (``peak_*``,
   ``stat_*``): 3.7 ns
-* ``test_mode``, ``scan_en`` and ``scan_in``: 5.8 ns, and ``scan_out``: 5.7 ns
+* ``test_mode`` and ``scan_en``: 5.9 ns, ``scan_in``: 3.0 ns and ``scan_out``: 2.5 ns. The scan pins
+  meet the top's retiming flops, so their budgets cover the strip wire from or to those flops only
 * ``core_rst_n``: 3.0 ns. It is driven by the top's third reset stage, which is placed at the pin,
   so the partition's reset tree gets the rest of the cycle for recovery
 * shift mode, every port: 12.0 ns, which is the top's 10.0 ns plus up to 2.0 ns for the top's

@@ -570,16 +570,21 @@ The budgets are the same at both grades, since they are delays of one layout, an
      - 3.8 ns
      - 3.10 ns
      - 3.96 ns
-   * - ``test_mode``, ``scan_en``, ``scan_in``
+   * - ``test_mode``, ``scan_en``
      - 5.45 ns
      - 5.9 ns
      - 1.00 ns
      - 1.86 ns
+   * - ``scan_in``
+     - 2.61 ns (one layout, retimed)
+     - 3.0 ns
+     - 3.90 ns
+     - 4.76 ns
    * - ``scan_out``
-     - 5.44 ns
-     - 5.8 ns
-     - 1.10 ns
-     - 1.96 ns
+     - 2.11 ns (one layout, retimed)
+     - 2.5 ns
+     - 4.40 ns
+     - 5.26 ns
    * - ``core_rst_n``
      - 1.11 ns
      - 3.0 ns
@@ -587,7 +592,9 @@ The budgets are the same at both grades, since they are delays of one layout, an
      - 4.76 ns
 
 Releases up to 1.4 gave the south pins 3.6 ns and every north pin 5.0 ns, which the top's delays to ``rfft_*``, ``rfft_ready`` and the scan pins had outgrown while flat timing still passed on the partition's short pin paths.
-The scan pins leave the partition 1.0 ns, which its chain heads and tails next to the pins need almost whole (the partition misses by 0.015 ns on ``scan_in[0]`` at 7.14 ns), so the grade retimes each chain beside the top's scan ports and derives the scan budgets again.
+Before the retiming the scan pins left the partition 1.0 ns, which its chain heads and tails next to the pins needed almost whole (it missed by 0.015 ns on ``scan_in[0]`` at 7.14 ns).
+Each chain now meets a retiming flop beside the top's scan ports, so the ``scan_in`` and ``scan_out`` budgets are the top's flop and strip wire alone, measured on the first layout with the retiming flops (run record Grade top 1) plus 0.4 ns.
+``test_mode`` and ``scan_en`` still come straight from the top's ports and keep 5.9 ns, although ``func`` holds both low.
 ``peak_range`` and ``stat_busy`` are read by no top register, so they have no delay to measure, and they keep the north output budget.
 ``make port-delays`` repeats the measurement against the budgets in the partition's SDC, and flat timing at both grades checks the sums (:doc:`checks`).
 

@@ -37,10 +37,23 @@ driver = "sg13g2_buf_2"
 load_ff = 20
 
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.5]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_en"
 modes = ["func"]
 input_ns = [0.0, 5.9]
-output_ns = [0.0, 5.8]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
