@@ -82,3 +82,4 @@ bench_grades_1,2026-12-24,both,function,,,,,,,,bench at 8.0 and 7.14 ns on the f
 rx_channel_area_6,2026-12-24,rx_channel,route,0.229,0.000,0.215,0,0,370845,,trial copy with changes 1-5 7 8 of rx_channel_area_5 at 7.14 ns; 63.57% routed; 37073 um2 to 66%
 grade_trial_1,2026-12-24,rx_channel,route,-0.015,-0.015,0.097,0,0,384861,25649,7.14 ns; sign-off slack -0.015 on scan_in[0] under the 5.9 ns scan budget (pending); 64.49% routed; 125 MHz grade +0.845
 grade_trial_1,2026-12-24,slowtime,route,0.230,0.000,0.078,0,0,,,7.14 ns; routability-driven placement after 15 gcells over capacity; flat +0.020 at 140 MHz and +0.880 at 125 MHz; fill estimate +0.190
+grade_top_1,2026-12-24,slowtime,route,0.535,0.000,0.078,0,0,,,7.14 ns; ring DMA queue (det_ready +0.548 sign-off extraction); third reset stage per region (worst recovery +1.102); scan retiming flops (ports +1.260 and +1.476); flat +0.020 at 140 MHz
