@@ -85,3 +85,4 @@ grade_trial_1,2026-12-24,slowtime,route,0.230,0.000,0.078,0,0,,,7.14 ns; routabi
 handoff_trial_1,2026-12-24,slowtime,handoff,,,,,,,,7.14 ns trial copy; views of both grades; check-handoff passes (inputs within 0.0008 ns); abstract: 239 of 346 pins with other antenna figures than release 1.3 and 120 worse; 9 and 6 with release 1.3's port cells and pin wiring kept
 port_cells_1,2026-12-24,slowtime,route,0.294,0.000,0.079,0,0,,,7.14 ns trial copy from the new port cell stage; abstract is release 1.3's byte for byte (0 of 346 pins differ); sign-off +0.298 setup and +0.079 hold at 140 MHz
 fill_2,2026-12-24,both,gds,,,,,,,,trial layouts of grade_trial_1 with fill boxes sized to the free area; merged top Metal2 35.86% (was 34.83) and partition Activ 35.55% (was 35.28) against 35; kit density rules pass; fill estimate at 7.14 ns partition -0.070 (FFT) top +0.218; at 8.0 ns +0.790 and +1.078
+grade_top_1,2026-12-24,slowtime,route,0.535,0.000,0.078,0,0,,,7.14 ns; ring DMA queue (det_ready +0.548 sign-off extraction); third reset stage per region (worst recovery +1.102); scan retiming flops (ports +1.260 and +1.476); flat +0.020 at 140 MHz
