@@ -325,7 +325,7 @@ The loop between the combiner and a partition holds four registers: the combiner
 
 If the ready register is first low in cycle c, records can still arrive in cycle c and in the three cycles after it.
 The combiner therefore keeps a skid buffer of L = 3 records per channel and drives ready by credit.
-Its ready register is 1 in a cycle if the buffer is empty after that cycle's arrival and departure, or if the records held, plus every record that the last four ready cycles still allow, fit in the buffer.
+Its ready register is loaded with 1 when the buffer will hold no record in the next cycle, or when the records it will hold, plus every record that the last four ready cycles still allow, fit in the buffer.
 An empty buffer is enough because a record never follows another in the next cycle, so at most three records arrive in any five cycles.
 While its buffer holds nothing, a channel's ``peak_ready`` therefore stays 1, and a record waits at the partition only while the combiner holds records of that channel.
 A frame whose cells arrive in the same cycles from its start, with the same settings and no ``det_ready`` stall, then takes the same cycles from its start to its trailer, whatever came before it.
