@@ -178,6 +178,17 @@ Both levels were synthesized with ``make synth-rx_channel`` and ``make synth-slo
      - 4,294
      - 283,693
      - met with 0.06 ns to spare
-     - see below
+     - undecided (exit 2)
 
 The partition keeps its 2,813 flops, the count that the specification gives for the RTL with both stages, so the spacing added no register.
+
+``make equiv-slowtime`` ended undecided with exit 2 at its budget of 3,600 s, and two copies of its job, one without the synthesis hints (2,400 s) and one with ``unset_registers: chosen_after_reset`` (1,800 s), ended the same way.
+Each found no run in which the designs part and no relation between the registers, with 128 registers of the reference left unknown and the open points in the divider's first stage (``u_combiner.u_divider.stage_valid[0]``), which is the outcome that run record Equivalence trial 1 reports for synthesized tops of release 1.4.
+The top's change is therefore not proved by equivalence in this record, and the partition's is.
+
+Not run
+-------
+
+* Layouts of either level with the change, gate-level runs, and any sign-off check beyond lock, design, bench, coverage, mutants and faults.
+* Coverage and mutants of the partition configurations.
+* ``make equiv-slowtime`` on the commit before the change, which would show whether the undecided end comes with the change or before it.
