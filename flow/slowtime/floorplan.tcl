@@ -143,8 +143,8 @@ foreach name $north_ports {
 puts "pins: [llength $north_ports] north at $north_pitch um"
 
 # SCAN RETIMING FLOPS
-# Each partition chain's two retiming flops stand in the top rows right under
-# their scan pins, so that the func paths from and to those pins stay short.
+# Each partition chain's two retiming flops stand under their scan pins, so
+# that the func paths from and to those pins stay short.
 # They are fixed before placement, a few rows deep because the pins are closer
 # together than a flop is wide.
 proc flop_behind {net direction} {
@@ -185,8 +185,22 @@ proc port_place_free {boxes left bottom right top} {
     return 1
 }
 
-set retiming_rows 12
-set top_row_y [expr {$die_height - $row_height}]
+# They stand in the rows just below the lowest port cell, because the port
+# cells' held pin wiring leaves the router no access to a flop among them.
+set scan_pin_xs {}
+foreach name $north_ports {
+    if {[regexp {^scan_(in|out)\[(\d+)\]$} $name]} {
+        set box [[$block findBTerm $name] getBBox]
+        lappend scan_pin_xs [$box xMin]
+    }
+}
+set scan_left [expr {[tcl::mathfunc::min {*}$scan_pin_xs] - [dbu 20.0]}]
+set scan_right [expr {[tcl::mathfunc::max {*}$scan_pin_xs] + [dbu 20.0]}]
+set lowest_port_y [tcl::mathfunc::min {*}[lmap box $port_reservations {
+    expr {[lindex $box 2] > $scan_left && [lindex $box 0] < $scan_right ? [microns [lindex $box 1]] : $die_height}
+}]]
+set retiming_rows 6
+set top_row_y [expr {$lowest_port_y - $row_height}]
 set row_ends [lrepeat $retiming_rows 0.0]
 set retimed 0
 foreach name $north_ports {
