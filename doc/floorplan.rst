@@ -363,7 +363,9 @@ The strip has three ``core_clk`` chains (``scan_in[18:16]``) and one ``host_clk`
 The reset synchronizer stages (``u_core_reset``, ``u_host_reset``, each ``u_strip{k}.u_reset`` and ``u_strip{k}.u_strip_reset``, and the third stages ``u_sequencer_reset``, ``u_combiner_reset``, ``u_detector_reset`` and ``u_record_reset``) are left as plain flops, and no chain ends on a synchronizer's first stage.
 
 The 32 retiming flops of the partition chains (``scan_in_retimed``, ``scan_out_retimed``) are also left as plain flops.
-The floorplan fixes each one in the top four rows right under its scan pin, because the north pins stand closer together than a flop is wide.
+The floorplan fixes each one right under its scan pin, in the six rows below the lowest of release 1.3's port cells near the scan pins, because the north pins stand closer together than a flop is wide.
+Placed among the port cells, the flops' pins could not be reached past the held pin wiring, and the router ended with three violations it could not clear.
+The floorplan check requires each of the 16 partition chains to pass exactly one retiming flop at either end.
 Both ends of every chain are retimed, not ``scan_in`` alone.
 In run record Grade trial 1 the partition's ``scan_out`` met 7.14 ns by 0.036 ns (0.026 ns with the fill estimate) behind 5.26 ns of the top's strip, which is less than one layout of the top moved from the next.
 

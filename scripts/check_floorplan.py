@@ -35,11 +35,9 @@ def check(condition, message):
 def settings(level, script="setup"):
     """The literal `set name value` lines of one of a level's scripts."""
     values = {}
-    for line in open(f"flow/{level}/{script}.tcl"):
-        match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
-        if match:
-            name, value = match.groups()
-            values[name] = value.strip("{}")
+    text = open(f"flow/{level}/{script}.tcl").read()
+    for name, value in re.findall(r"^[ \t]*set[ \t]+(\w+)[ \t]+(\{[^}]*\}|\S+)", text, re.M):
+        values[name] = " ".join(value.strip("{}").split())
     return values
 
 
@@ -255,6 +253,15 @@ def sinks(design, net, depth=0):
     return found
 
 
+def retimed(design, net, flop):
+    """The Q net of the named retiming flop when the net reaches its D pin and nothing else, else None."""
+    found = [(inst, pin) for inst, pin in sinks(design, net)
+             if inst != "PIN" and not inst.startswith("u_channel") and pin not in ("X", "Y", "Q")]
+    if len(found) != 1 or found[0][1] != "D" or not found[0][0].startswith(flop):
+        return None
+    return design.inst_pins[found[0][0]].get("Q")
+
+
 def scan_loads(design, net, depth=0):
     """SCD pins and ports that a net reaches, through the buffers and inverters that repair added."""
     loads = []
@@ -453,15 +460,19 @@ def check_slowtime(path):
     check_supply_pins(design, "TopMetal2")
     check_routing_layers(design, setup)
 
-    # Chains 0 to 15 run through the partitions, 16 to 19 through the strip.
+    # Chains 0 to 15 run through the partitions, each through one retiming flop
+    # at either end, and 16 to 19 through the strip.
     for k in range(16):
         partition, bit = divmod(k, PARTITION_SCAN_WIDTH)
-        net = port_net(design, f"scan_in[{k}]")
-        check((f"u_channel{partition}", f"scan_in[{bit}]") in sinks(design, net),
-              f"scan_in[{k}] does not reach u_channel{partition}")
-        net = design.inst_pins[f"u_channel{partition}"].get(f"scan_out[{bit}]")
-        check(("PIN", f"scan_out[{k}]") in sinks(design, net),
-              f"scan_out[{k}] does not come from u_channel{partition}")
+        net = retimed(design, port_net(design, f"scan_in[{k}]"), f"scan_in_retimed[{k}]")
+        check(net is not None, f"scan_in[{k}] does not reach its retiming flop")
+        check(net is not None and (f"u_channel{partition}", f"scan_in[{bit}]") in sinks(design, net),
+              f"scan_in[{k}] does not reach u_channel{partition} through its retiming flop")
+        net = retimed(design, design.inst_pins[f"u_channel{partition}"].get(f"scan_out[{bit}]"),
+                      f"scan_out_retimed[{k}]")
+        check(net is not None, f"u_channel{partition} scan_out[{bit}] does not reach its retiming flop")
+        check(net is not None and ("PIN", f"scan_out[{k}]") in sinks(design, net),
+              f"scan_out[{k}] does not come from u_channel{partition} through its retiming flop")
     starts = [(f"scan_in[{k}]", f"scan_out[{k}]") for k in range(16, 20)]
     check_scan(design, setup, starts, None)
 
