@@ -669,10 +669,9 @@ The routed figures below come from run records Grade trial 1 and rx_channel area
 The reserve is four times the upsizing that closing at 7.14 ns took on the unchanged RTL (about 4,000 um2), and about 5,000 um2 stays unspent.
 Change 6 of rx_channel area 5 (about 11,000 um2) is held back for a review of the FFT's read order and is not counted.
 
-With the removals and both stages in the RTL the partition synthesizes to 295,605 um2 with 2,813 flops, against 297,887 um2 and 2,649 flops in the trial.
+With the removals and both stages in the RTL, and the peak spacing of run record Peak spacing 1, the partition synthesizes to 299,606 um2 with 2,813 flops, against 297,887 um2 and 2,649 flops in the trial.
 The removals leave 2,601 flops (run record rx_channel area 6), and the stages add 212 (64 in the FFT, 128 in the CLEAN lanes and 20 in the CLEAN engine's word pipeline).
-Placed at 7.14 ns (``make rx_channel-place``) it holds 354,751 um2 of movable cells at 63.6%, where the trial's placement of release 1.4's RTL held 355,635 um2 at 63.7%.
-The routed figure against the table waits for the grade's layout.
+Routed at 7.14 ns with the scan budgets of the retimed top, spares in, it holds 388,719 um2 at 64.74% (run record Grade base 1), 19,200 um2 under the limit and 2,896 um2 over the table's sum before its reserve (385,823 um2), so about 14,100 um2 of the reserve stay unspent.
 
 Power grid
 ----------
