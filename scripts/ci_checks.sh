@@ -140,7 +140,7 @@ done
 # PARTITION PORT BUDGETS
 # The top's delays to each partition pin group, flat on the same extractions,
 # against the budgets of the partition's SDC.
-step port_delays make port-delays PORT_SIGNOFF=build/ci/flat_inputs FLAT_ROOT=build/ci/flat_timing
+step port_delays listed port_delays '^port delays: FAIL' make port-delays PORT_SIGNOFF=build/ci/flat_inputs FLAT_ROOT=build/ci/flat_timing
 
 # EQUIVALENCE
 # The synthesized partition, then the routed netlists of both levels, each

@@ -10,7 +10,7 @@ GROUPS = [
     ("rfft_ready", r"rfft_ready$", "output", "[get_ports rfft_ready]"),
     ("north inputs", r"(seq_code|cfg_|peak_ready)", "input", "$north_inputs"),
     ("north outputs", r"(peak_|stat_)", "output", "$north_outputs"),
-    ("scan_in", r"scan_in", "input", "$test_inputs"),
+    ("scan_in", r"scan_in", "input", "[get_ports {scan_in[*]}]"),
     ("scan_out", r"scan_out", "output", "[get_ports {scan_out[*]}]"),
     ("core_rst_n", r"core_rst_n$", "input", "[get_ports core_rst_n]"),
 ]
