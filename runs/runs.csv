@@ -86,3 +86,5 @@ handoff_trial_1,2026-12-24,slowtime,handoff,,,,,,,,7.14 ns trial copy; views of 
 port_cells_1,2026-12-24,slowtime,route,0.294,0.000,0.079,0,0,,,7.14 ns trial copy from the new port cell stage; abstract is release 1.3's byte for byte (0 of 346 pins differ); sign-off +0.298 setup and +0.079 hold at 140 MHz
 fill_2,2026-12-24,both,gds,,,,,,,,trial layouts of grade_trial_1 with fill boxes sized to the free area; merged top Metal2 35.86% (was 34.83) and partition Activ 35.55% (was 35.28) against 35; kit density rules pass; fill estimate at 7.14 ns partition -0.070 (FFT) top +0.218; at 8.0 ns +0.790 and +1.078
 grade_top_1,2026-12-24,slowtime,route,0.535,0.000,0.078,0,0,,,7.14 ns; ring DMA queue (det_ready +0.548 sign-off extraction); third reset stage per region (worst recovery +1.102); scan retiming flops (ports +1.260 and +1.476); flat +0.020 at 140 MHz
+grade_base_1,2026-12-25,rx_channel,signoff,0.174,0.000,0.113,0,0,388719,25131,release 2.0 candidate at 7.14 ns from commit 6d57660; rx_channel_140 and rx_channel SIGNOFF PASS with --record (125 MHz +1.034); 64.74% routed; fill estimate +0.148
+grade_base_1,2026-12-25,slowtime,signoff,0.268,0.000,0.088,0,0,413025,18875,release 2.0 candidate; slowtime_140 and slowtime SIGNOFF PASS with --record (125 MHz +1.128); flat +0.172 and +1.032; port delays miss on two pins (pending); abstract is release 1.3's byte for byte

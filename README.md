@@ -8,54 +8,51 @@ Release 1.4 (commit 9cea832) is the signed-off release: one `make signoff SIGNOF
 Its figures are in the section on release 1.4 below.
 
 A second speed grade, release 2.0, is in progress: the same block closed at 140 MHz (7.14 ns at the slow corner) on a new base, with one layout at each level signed off against both the specification's 125 MHz limits and the grade's (`signoff/rx_channel_140.toml`, `signoff/slowtime_140.toml`).
-This commit holds its first step: release 1.4's function folded into `rtl/`, the testbench running whole at both periods, and both levels laid out at 7.14 ns in a trial that measures every class of path.
-The grade is not signed off, and `signoff/pending` lists what the trial misses.
+This commit holds its second step: the grade's RTL, constraints and flow, and both levels laid out from them as the candidate base, on which the sign-off command passes whole at all four configurations.
+The release run from a clean checkout has not been made, and `signoff/pending` lists the one project check that still misses (the partition's port budgets against two of the top's delays).
 
-![The top laid out and routed at 7.14 ns in grade trial 1: the strip along the north edge above the four partitions](doc/slowtime_routed_140.png)
+![The top laid out and routed at 7.14 ns, the release 2.0 candidate: the strip along the north edge above the four partitions](doc/slowtime_routed_140.png)
 
 ## Release 2.0 at this commit
 
-All figures come from the commits named here and from the runs of the last column, made on this machine at the flow of commit deaf534 (the layouts of run record Grade trial 1).
+The figures come from the layouts of commit 6d57660, which this commit builds unchanged, and from the runs of the last column, made on this machine (run record Grade base 1 unless another is named).
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Fold of release 1.4 | `rtl/` equal to release 1.4's patched copy | all 32 files identical (`scripts/compare_fold.py`, seen failing on eight bad inputs) | runs/fold_comparison_2.rst |
-| Testbench at both periods | every run passes at 8.0 and 7.14 ns | 13 of 13 items (partition) and 16 of 16 (top) in each of `rx_channel`, `rx_channel_140`, `slowtime`, `slowtime_140`; the saturation run passes at both periods | runs/bench_grades_1.rst |
-| Coverage, lines and branches | 90% | 95.2% and 90.9% (partition), 96.9% and 93.7% (top), the same at both periods | runs/bench_grades_1.rst |
-| Mutants, all and control | 85% and 70% | partition 29 of 30 and 20 of 20, top 27 of 30 and 19 of 20, at both periods | runs/bench_grades_1.rst |
-| Faults | each fails the bench | the four faults of the clear, three reset faults and a bank collision: 8 of 8 at both periods | runs/bench_grades_1.rst |
-| Core reset minimum (GRADE-4) | derived for both grades | 8 core cycles at both grades (the reset state stays visible two core periods after the pin rises, 71.4 ns at 7.14 ns against the 60 ns the host needs); each region's release edge in the interface, and the bench resets at 8 cycles | runs/bench_grades_1.rst |
-| Partition at 7.14 ns | setup and hold met | setup -0.015 ns on `scan_in[0]` only (listed in `signoff/pending`), hold +0.097 ns; FFT +0.020 ns; 125 MHz grade +0.845 ns | runs/grade_trial_1.rst |
-| Top at 7.14 ns | setup and hold met | setup +0.230 ns, hold +0.078 ns; 125 MHz grade +1.090 ns | runs/grade_trial_1.rst |
-| Flat timing | both grades | +0.020 ns at 140 MHz, +0.880 ns at 125 MHz, hold +0.078 ns | runs/grade_trial_1.rst |
-| Fill estimate at 7.14 ns | positive at both levels | partition -0.070 ns (FFT), top +0.190 ns | runs/grade_trial_1.rst |
-| Banks' early clock | 0.9 to 1.1 ns | 1.01 and 1.06 ns; store read +0.135 ns, bank inputs +0.831 ns against the macro's 0.56 ns setup | runs/grade_trial_1.rst |
-| Partition port budgets (GRADE-3) | derived from the top's delays | 0.44 to 0.87 ns over the top's delay to each pin group on the final layout (1.9 ns on `core_rst_n`), derived in the specification | runs/grade_trial_1.rst |
-| DRC, LVS, IR drop, power | clean; 2% and 1% drop | partition DRC and LVS clean, top LVS clean and DRC failing only the global Metal2 density (34.83%); IR 0.13% and 0.35%; 90.06 mW on the workload at 140 MHz | runs/grade_trial_1.rst (whole sign-off runs of `rx_channel_140`, `slowtime_140`) |
-| Partition utilization (GRADE-5) | 66% | 64.49% at 7.14 ns (23,057 um2 left); 63.57% with the register removals on a trial copy; the specification's area budget of the grade leaves about 5,000 um2 | runs/grade_trial_1.rst, runs/rx_channel_area_6.rst |
+| Sign-off, 140 MHz grade | SIGNOFF PASS at 7.14 ns | `rx_channel_140` PASS (30 checks), setup +0.174 ns, hold +0.113 ns; `slowtime_140` PASS (31 checks, `levels` included), setup +0.268 ns, hold +0.088 ns | whole runs with `--record` |
+| Sign-off, 125 MHz | SIGNOFF PASS at 8.0 ns | `rx_channel` PASS (30 checks), setup +1.034 ns, hold +0.113 ns; `slowtime` PASS (31 checks), setup +1.128 ns, hold +0.088 ns | whole runs with `--record` |
+| Flat timing | both grades, both modes, slow and fast corners | 140 MHz: setup +0.172 ns, hold +0.088 ns (func), +2.320 ns and +0.088 ns (shift); 125 MHz: +1.032 ns and +0.088 ns (func), +3.180 ns and +0.088 ns (shift) | `make check-flat` |
+| Fill estimate | positive at both levels at both periods | 7.14 ns: partition +0.148 ns, top +0.208 ns; 8.0 ns: +1.008 ns and +1.068 ns; hold within 0.03 ns | `make fill-timing` |
+| Frame time x lanes, frame tail | at most 144,000 and 97 cycles | 65,001 x 2 = 130,002; tail 92 in the bench and 95 in the sweep (97 before the peak spacing) | bench, `make check-tail`, runs/peak_spacing_1.rst |
+| CLEAN turnaround | at most 10 cycles, compare-and-select in one | 9 cycles (D from 3 to 5), one cycle | specification, Cycle budget |
+| Bank collisions | none | none in the specification's tables for the three FFT strides, the CLEAN sweep and every pass boundary; no bank assertion fires; the collision fault fails the bench | bench |
+| Paths of the grade's plan at 7.14 ns | positive | FFT select +0.930 ns, FFT read to butterfly +1.660 ns, CLEAN +0.172 ns, store read +0.349 ns (banks clocked 1.0 ns early), bank inputs +0.686 ns, `det_ready` +0.268 ns, skid buffer to divider +0.867 ns, core reset recovery +1.907 ns | `make path-classes` |
+| Partition utilization | 66% | 64.74% routed, spares in (388,719 um2) | floorplan check |
+| Density | the kit's rules, with margin on the partition's Activ and the top's Metal2 | every rule passes at both levels with no waiver; partition Activ 35.58%, merged top Metal2 35.83%, lowest the merged top's Metal3 35.38% | sign-off drc |
+| Power, IR drop, current density (140 MHz workload) | 2% and 1% drop | 18.56 mW a partition, 91.30 mW in all; IR 0.07% and 0.35%; worst current density 0.139 (partition) and 0.319 (top) of the technology LEF's limit | sign-off, `make check-current-density` |
+| Coverage and mutants | 90%, 90%, 85%, 70% | lines and branches 95.3% and 90.9% (partition), 96.96% and 93.85% (top); mutants 28 of 30 and 20 of 20 (partition), 28 of 30 and 19 of 20 (top), at both grades | sign-off |
+| Hand-off of both grades, top's abstract | every hand-off check; release 1.3's abstract byte for byte | `make handoff` wrote the views of both grades from these layouts and `make check-handoff` passes (inputs within 0.0008 ns of the block); the layout's own abstract is release 1.3's byte for byte, 0 of 346 pins with other antenna figures | `make check-handoff`, `make check-handoff-lef` on the candidate build |
+| Partition port budgets | the top's delays within them | two pins over: `u_channel0/cfg_floor_min[10]` 4.371 ns against 3.6 ns, `u_channel3/scan_in[3]` 3.413 ns against 3.0 ns (`signoff/pending`) | `make port-delays` |
 
 Closed at this commit:
 
-- Release 1.4's function is part of `rtl/`, the model, the specification and the interface; the four faults of the clear apply to `rtl/` and each fails the bench.
-- The testbench, which the lock holds from here on, runs at both periods and holds the design to the reset minimum, the regions' release edges, the frame tail, the `peak_*` ready latency and single-access banks (GRADE-2's check, an assertion at the store's bank interface that netlist runs cannot see).
-- Sign-off configurations of both grades; the two grades' SDC differ only in the core period and the crossing bound (`constraints/grade_125.sdc`, `constraints/grade_140.sdc`).
-- The flow closes both levels at 7.14 ns at full size, in CI too, and `signoff run --early` passes on both placed designs at both grades.
-- The fill gives the merged top 35.86% of Metal2 and the partition 35.55% of Activ on the trial layouts, against the kit's 35% (runs/fill_2.rst).
+- The grade's RTL: the partition's FFT read register, CLEAN subtract stage with its second write-delay register and the register removals of run record rx_channel area 6; the top's `det_ready` select, distributed core reset (every region's release edge as the interface states it) and a retiming flop at each end of every partition chain; one record at most every second cycle from a partition, so that a record's wait no longer depends on the frames before it (runs/peak_spacing_1.rst).
+- The locked testbench passes every run at both periods, the saturation run included, and mutants and coverage meet the release bars at both grades.
+- The top keeps release 1.3's port cells and pin wiring, so that its abstract's antenna figures are release 1.3's (runs/port_cells_1.rst).
+- The fill reaches the kit's density limits with the margins above (runs/fill_2.rst), and `make fill-timing` times both grades.
+- The hand-off writes the views and SDC of both grades (runs/handoff_trial_1.rst), and a release run writes the base record `eco/base_2.0/`.
 
-Open, for the second step of the grade (doc/design_review.rst, GRADE-1 to GRADE-5, and run record Grade trial 1 name the change for each):
+Open:
 
-- The partition misses by 0.015 ns on `scan_in[0]` under the derived 5.9 ns scan budget (`signoff/pending`); the top's scan ports get a retiming flop per chain.
-- The partition's FFT (+0.020 ns, -0.070 ns with the fill estimate) and CLEAN (+0.095 ns) paths closed only after timing repair of 111 and 37 failing endpoints; the FFT's select stage and a CLEAN stage with a second write-delay register (D from 3 to 5) are planned within the specification's area budget.
-- The top's distributed reset, the skid buffers' head register (GRADE-1) and `det_ready` (GRADE-3) are planned for margin; on the trial layout those paths have +0.74 to +0.84 ns and +0.23 ns.
-- Whole sign-off runs of `rx_channel_140` and `slowtime_140` on the trial layouts passed every check but the partition's `scan_in[0]` slack, the top's global Metal2 density (34.83% against the kit's 35%, since raised by the fill), the top's `levels` check that follows the partition's verdict, and the record rows, which wait for the release run of the new base (runs/grade_trial_1.rst).
-- Not run on the trial layouts: whole sign-off runs of the 125 MHz configurations, the current-density check at the 140 MHz workload, and a hand-off of the grade.
+- The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, and `make handoff` from its build, have not been made; the hand-off above was written from the candidate build, whose work tree held the new sign-off records not yet committed.
+- `make port-delays` misses on two pins (table above). Both meet their paths in sign-off and in flat timing; the budgets are to be derived again from this layout, or the strip registers placed at their partition's pins, before the release run.
 
-Weaknesses of this step:
+Weaknesses:
 
-- The partition's port budgets rest on three layouts of the top that moved by up to 0.42 ns from one to the next (a 0.85 ns hold delay cell of the top's on an `rfft` input in one of them), so a budget can be outgrown again by a new layout; `make port-delays` checks it.
-- The top needed routability-driven placement after one column of the strip, under a TopMetal1 strap's via stacks, ended 15 gcells over capacity in one trial layout.
-- With the grounded fill, the partition's FFT path is at -0.070 ns at 7.14 ns on the trial layouts, so `make fill-timing-140` fails until the FFT's select stage is in (runs/fill_2.rst).
-- The area removals were measured on a trial copy with sign-off's bench, gate-level, coverage and mutant checks not run on it (runs/rx_channel_area_6.rst).
+- The merged top's Metal3 density has 0.38 points of margin, since only Activ and Metal2 have the fitted fill.
+- The partition sends one record at most every second cycle, which the interface now states; the top's buffers were sized for that and an exhaustive search over the buffer's states found no overflow, but no formal proof of the skid buffer is kept in the project.
+- The synthesized top's equivalence with its RTL ends undecided at its budget, as it did for release 1.4's synthesized top (runs/equivalence_trial_1.rst); the routed netlists of both levels are proven equal to their RTL.
+- The top's `det_ready` path has +0.268 ns behind two hold cells on the pin's net (0.37 ns at the slow corner), and the port cell that release 1.3 placed there is an `sg13g2_buf_1`, so another layout of the top can lose much of that margin.
 - Release 2.0's base reads revision 0x34 like release 1.4, and a metal-only change on either base would read 0x35, so ID does not tell the two bases apart; the chip's part number does.
 
 ## Release 1.4: targets and measured results
@@ -138,11 +135,11 @@ Test command (CI runs it through `.ci/run`):
 It runs the model's self-checks and the case check, then `signoff run --only lock,design,bench,coverage,mutants` on both levels at both grades (`rx_channel`, `rx_channel_140`, `slowtime`, `slowtime_140`), with the planted faults added on `rx_channel` and `slowtime`.
 These four runs are the longest steps, so they start first and go on beside the flow.
 The flow lays out both levels at full size, closing at 7.14 ns, to the final database and the filled GDS.
-Then come the flow report check, `signoff run --early` on both placed designs with each grade's configuration, flat timing at each grade, the top's delays to the partition pins against the partition's budgets, equivalence of the synthesized partition and of both routed netlists (each with a broken copy that must fail), the floorplan, spare, scan shift, four-state, frame tail and trunk checks, the saturation run at 8.0 and 7.14 ns, and the sign-off IR runs with the current-density check.
+Then come the flow report check, `signoff run --early` on both placed designs with each grade's configuration, flat timing at each grade, the top's delays to the partition pins against the partition's budgets, equivalence of the synthesized partition and of both routed netlists (each with a broken copy that must fail), the floorplan, spare, scan shift, four-state, frame tail and trunk checks, the saturation run at 8.0 and 7.14 ns, and the sign-off IR runs of the 140 MHz grade with the current-density check.
 It ends with one line of passes and failures.
 
 The flow report check fails on any negative slack, router marker or gcell over capacity that `signoff/pending` does not list.
-The flat timing steps and the trunk report pass while the misses listed under `flat_timing_125`, `flat_timing_140` and `trunk_report` in `signoff/pending` remain, and with no row they must pass outright.
+The flat timing steps, the trunk report and the port delays pass while the misses listed under `flat_timing_125`, `flat_timing_140`, `trunk_report` and `port_delays` in `signoff/pending` remain, and with no row they must pass outright.
 
 Other targets: `make` (both layouts to filled GDS), `make signoff` (the layouts, the sign-off command on `rx_channel` and `rx_channel_140`, then on `slowtime` and `slowtime_140`, one whole run at a time, and every project check; a release run with `SIGNOFF_FLAGS=--release` also writes the base record `eco/base_2.0/`), `make handoff`, `make check-handoff`, `make check-handoff-lef`, `make rx_channel-gds slowtime-gds`, `make pictures`, `make check-floorplan`, `make check-spares`, `make check-current-density`, `make check-scan`, `make check-fourstate`, `make check-tail`, `make check-saturation`, `make trunk-report`, `make check-flat` (both grades, or one with `FLAT_GRADE=125` or `FLAT_GRADE=140`), `make equiv-final-rx_channel equiv-final-slowtime`, `make fill-timing` (both grades, or one with `make fill-timing-125` or `make fill-timing-140`), `make path-classes`, `make port-delays`, `make base-digests` (the layout digests and spare tables of the build into `eco/base_2.0/`), `make check-base` (a build against that record).
 Both grades judge the same layouts, `build/rx_channel` and `build/slowtime`, and the top's checks read `build/slowtime` and its sign-off run `slowtime`.
