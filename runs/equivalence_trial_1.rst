@@ -120,7 +120,7 @@ Its routed netlist was proved against the patched copy of the RTL by the routed 
 .. code-block:: text
 
     Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0, test_mode=0
-    eqcheck exit 0 after 20 s, expected 0
+    exit 0 after 20 s, expected 0
 
 Sign-off's own equivalence of the same layout with the patched synthesis decided in 38 s (runs/metal_change_1.rst).
 
