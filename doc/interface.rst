@@ -438,7 +438,7 @@ CHANNEL_ENABLE is the one exception, since a write can only clear its bits (see 
      - RO, W1C
      - [0] frame in progress, [1] start_delayed, [2] overflow
      - 0
-     - [1] is sticky and cleared by writing 1, [2] is the overflow bit of the last trailer
+     - [1] is set in the cycle of a frame start that waited for the previous trailer after FRAME_GAP expired in a cycle with CONTROL.enable 1, and is sticky and cleared by writing 1, [2] is the overflow bit of the last trailer
    * - 0x11
      - FRAME_COUNT
      - RO
@@ -606,7 +606,7 @@ Requests that meet
    * - a cell before the first chirp-0 broadcast after reset or after a frame
      - discarded with a ``stat_tag_error`` pulse
    * - gap expired while the previous trailer is outstanding
-     - the start waits for the trailer and STATUS.start_delayed is set
+     - the start waits for the trailer, and STATUS.start_delayed is set in the cycle of that start
 
 Resets
 ------

@@ -444,7 +444,7 @@ Top units
      - configuration and status registers in the core domain, ID with its revision ties
 
 The sequencer starts a frame when CONTROL.enable is 1, FRAME_GAP cycles have passed since the previous frame's last chirp start, and the previous frame's trailer has been written (or no frame is outstanding).
-If the gap has expired but the trailer is still outstanding, the start waits and STATUS.start_delayed is set.
+If the gap has expired but the trailer is still outstanding, the start waits for the trailer, and STATUS.start_delayed is set in the cycle of that start.
 ``tx_frame_start`` pulses for one cycle at frame start together with the first ``tx_chirp_start``.
 ``tx_chirp_start`` then pulses every CHIRP_PERIOD cycles (values below 80 act as 80), 64 times per frame.
 ``tx_code`` holds the chirp's code from its chirp start until the next chirp start.
