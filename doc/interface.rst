@@ -296,7 +296,7 @@ Range-FFT cells
 
 A cell transfers at a rising edge of ``core_clk`` when ``rfft{k}_valid`` and ``rfft{k}_ready`` are both 1.
 ``rfft_ready`` is driven from a register and never depends on ``rfft_valid`` in the same cycle.
-The partition places no rule on ``rfft_valid``, which may rise and fall in any cycle.
+The handshake places no rule on ``rfft_valid``, which may rise and fall in any cycle, and the earliest cycle for the cells of a chirp is given under `Code broadcast`_.
 Since the partition sees its inputs one cycle late, it keeps a registered copy of the ready it showed and takes every cell that transferred while that copy was 1.
 
 While ingress waits for a frame, ``rfft_ready`` is 1 and every cell is discarded with a ``stat_tag_error`` pulse.
@@ -311,6 +311,13 @@ Code broadcast
 ``seq_code_valid`` is a one-cycle pulse carrying ``seq_code_chirp`` and ``seq_code``.
 The sequencer sends it in the same cycle as ``tx_chirp_start``, and it is registered once in the strip and again at the partition pin.
 A partition stores the code for that chirp number, and a broadcast for chirp 0 ends the waiting state.
+
+The partition writes the code and leaves the waiting state at the edge after its pin register, while a cell passes only its pin register before it is checked and decoded.
+The cells of chirp n may therefore transfer from the second ``core_clk`` cycle after that chirp's ``tx_chirp_start``, and earlier cells are forbidden.
+At the partition's own pins this is the cycle after ``seq_code_valid``.
+A cell of chirp 0 that transfers in the first cycle after the pulse is discarded as a tag error, and so is every later cell of that frame, which then never completes.
+A cell of a later chirp that transfers in that cycle is decoded with the code still stored for that chirp, which is the previous frame's, or undefined in the first frame after a reset because the code table has no reset.
+The range FFT of a chirp can only follow the chirp, so the rule costs the front end nothing.
 
 Peak records
 ~~~~~~~~~~~~
