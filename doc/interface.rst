@@ -589,7 +589,7 @@ Requests that meet
    * - CHANNEL_ENABLE write of 1 to a bit that is 0
      - the bit stays 0 until a core reset, and bits written as 1 that are 1 stay 1
    * - core reset while a CHANNEL_ENABLE write is in flight
-     - as for every register (see `Core reset alone`_): a write that the core had not yet taken waits and is performed once after the reset, so the register holds 0xF AND the written bits, and a write that the core had taken is cleared by the reset, so it holds 0xF, even when ``reg_ack`` had not yet risen
+     - as for every register (see `Core reset alone`_): a write that the core had not yet taken waits and is performed once after the reset, so the register holds 0xF AND the written bits, and a write that the core had taken leaves 0xF or 0xF AND the written bits, order free
    * - CODE_SEED write in the core cycle of a frame start
      - counts as after that frame start, so the LFSR loads the new seed at the next frame start
    * - CONTROL.enable cleared in the core cycle of a frame start

@@ -177,10 +177,12 @@ A reset of one domain alone has this effect on an access in flight:
 - Host reset. ``reg_ack`` is 0 at once and stays 0 until the reset ends. An access whose request level has
   reached the core's synchronizer is still performed with the held address and data. Otherwise it is lost.
   After the reset the port waits until the core's acknowledge level is back at 0.
-- Core reset. An access that has not yet been performed waits and is performed once after the reset. An
-  access that was performed before the reset is acknowledged as normal, with the read data captured before
-  the reset, and a write that was performed is cleared by the reset, even when its acknowledge had not yet
-  reached the host.
+- Core reset. An access that has not yet been performed waits and is performed once after the reset. For
+  an access that was performed, the host side holds its request level until the acknowledge level has come
+  back, so when the reset clears the acknowledge before the host side samples it, the core sees the request
+  again after the reset and performs the access a second time. ``reg_ack`` rises once either way. A read
+  returns the value read before the reset or the reset value, and a write leaves the register at its reset
+  value or at what the write makes of it, order free (0xF or 0xF AND the written bits for CHANNEL_ENABLE).
 
 Register file
 -------------
