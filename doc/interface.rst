@@ -397,7 +397,7 @@ CHANNEL_ENABLE is the one exception, since a write can only clear its bits (see 
      - RW
      - [23:0]
      - 75000
-     - cycles from a frame's last chirp start to the next frame start
+     - cycles from a frame's last chirp start to the next frame start, and the gap after a frame is the value in that frame's snapshot
    * - 0x04
      - CODE_SEED
      - RW
