@@ -606,7 +606,7 @@ Requests that meet
      - each channel's count increments, and the counts are independent
    * - peak records from several channels in one cycle
      - all are taken, and the order in which the combiner adds them is free because the sum is the same
-   * - a frame's detections begin while the other record buffer is still being drained
+   * - a frame's detections begin before the DMA's queue holds the last word of the buffer that the frame writes into
      - the detector waits and back-pressure reaches the partitions through ``peak_ready``, no record is lost
    * - a (0,0) tag in the middle of an ingest phase
      - the frame restarts at that cell

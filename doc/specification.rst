@@ -457,7 +457,12 @@ The records are dropped at the strip rather than at the combiner's skid buffer, 
 The receiver enable came in release 1.2 as a change of the routed top, which added nine registers and changed the next-state function of 13 (see :doc:`top_units`, Receiver enable).
 From release 1.3 it is part of the RTL, the model, the testbench and the cases, with no change of function.
 The detector writes into one record buffer while the DMA drains the other.
-If the other buffer is still being drained when a frame's detections begin, the detector waits, and the back-pressure reaches the partitions through ``peak_ready`` and then the front end through ``rfft_ready``.
+A buffer is free again once the DMA's four-word queue holds its last word.
+If the buffer that a frame writes into is not yet free when the frame's detections begin, the detector waits, and the back-pressure reaches the partitions through ``peak_ready`` and then the front end through ``rfft_ready``.
+Frames therefore go on starting against a held DMA until a frame finds both buffers full.
+When every frame is its trailer alone (for example with every CHANNEL_ENABLE bit 0), up to seven frames start.
+Four of their trailers then wait in the queue and two in the buffers, the seventh frame waits for a buffer, and the transmitter chirps for all seven.
+Every trailer comes out in order once ``det_ready`` rises.
 No frame is dropped for lack of a buffer.
 A ``det_ready`` stall of about two frame periods keeps ``rfft_ready`` low into the next frame, which is intended.
 ``det_data`` comes from a register, never straight from an SRAM's A_DOUT.
