@@ -164,7 +164,7 @@ Partition ports
 ---------------
 
 Every partition port except ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` is registered at its pin with no logic between pin and flop.
-The partition's own budgets are 5.0 ns outside delay on the north edge and 3.6 ns on the south edge (the top's 3.2 ns plus the top's port buffer and wire).
+The budget of each pin group is given and derived in :doc:`specification`, Partition port budgets.
 
 .. list-table::
    :header-rows: 1
@@ -173,115 +173,96 @@ The partition's own budgets are 5.0 ns outside delay on the north edge and 3.6 n
      - Direction
      - Width
      - Edge
-     - Budget
      - Meaning
    * - ``core_clk``, ``core_rst_n``
      - in
      - 1 each
      - north
-     -
      - clock, reset from the partition's own synchronizer stage
    * - ``test_mode``, ``scan_en``
      - in
      - 1 each
      - north
-     -
      - test controls
    * - ``scan_in``, ``scan_out``
      - in, out
      - 4 each
      - north
-     -
      - scan chains (``scan_out`` tied to 0 in the RTL)
    * - ``rfft_valid``, ``rfft_ready``
      - in, out
      - 1 each
      - south
-     - 3.6
      - cell handshake
    * - ``rfft_i``, ``rfft_q``
      - in
      - 16 each
      - south
-     - 3.6
      - cell
    * - ``rfft_chirp``, ``rfft_bin``
      - in
      - 6 each
      - south
-     - 3.6
      - cell tag
    * - ``seq_code_valid``
      - in
      - 1
      - north
-     - 5.0
      - one-cycle code broadcast
    * - ``seq_code_chirp``, ``seq_code``
      - in
      - 6, 2
      - north
-     - 5.0
      - chirp number and its code
    * - ``cfg_floor_rank``
      - in
      - 7
      - north
-     - 5.0
      - FLOOR_RANK from the snapshot
    * - ``cfg_floor_min``
      - in
      - 17
      - north
-     - 5.0
      - FLOOR_MIN from the snapshot
    * - ``cfg_clean_mult``
      - in
      - 8
      - north
-     - 5.0
      - CLEAN_MULT from the snapshot
    * - ``cfg_clean_iterations``
      - in
      - 5
      - north
-     - 5.0
      - CLEAN_ITER from the snapshot
    * - ``peak_valid``, ``peak_ready``
      - out, in
      - 1 each
      - north
-     - 5.0
      - record handshake
    * - ``peak_end``
      - out
      - 1
      - north
-     - 5.0
      - end record
    * - ``peak_range``, ``peak_doppler``
      - out
      - 6 each
      - north
-     - 5.0
      - range bin, Doppler bin
    * - ``peak_mag``, ``peak_floor``
      - out
      - 17 each
      - north
-     - 5.0
      - magnitude, floor
    * - ``stat_tag_error``
      - out
      - 1
      - north
-     - 5.0
      - one-cycle pulse per discarded cell
    * - ``stat_busy``
      - out
      - 1
      - north
-     - 5.0
      - high during the process phase
 
 The frame sequencer clamps the ``cfg_*`` values when it takes the snapshot (rank to 1..64, floor_min from 0 to 1, iterations to 1..16), so the partition ports never carry a value outside those ranges.
