@@ -11,8 +11,10 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # ALL PORTS
-# The top gives its own scan ports 10.0 ns, and its buffers and wires to this partition take up
-# to 2.0 ns more, so every pin here gets 12.0 ns. core_rst_n is the raw pin while test_mode is high.
+# Every pin gets 12.0 ns of the 40 ns period. On scan_in and scan_out this covers the path from the
+# top's retiming flops over the strip to the pins and back. Pins wired to the top's own ports (rfft_*,
+# test_mode, scan_en, and core_rst_n, the raw pin while test_mode is high) take the top's 10.0 ns and
+# up to 2.0 ns for its buffers and wires to this partition.
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$core -max 12.0 $inputs
 set_input_delay {*}$core -min 0.0 $inputs

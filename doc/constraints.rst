@@ -142,18 +142,17 @@ reach the registers directly.
 Partition
 ~~~~~~~~~
 
-The partition's budgets are derived in the specification (Partition port budgets) from the top's
-delays to each pin group on the 7.14 ns layouts, and are the same at both grades:
+The partition's ``func`` budgets are given and derived in the specification (Partition port
+budgets) from the top's delays to each pin group on the 7.14 ns layouts, and are the same at both
+grades. The scan pins meet the top's retiming flops, so their budgets cover the strip wire from or
+to those flops only. ``core_rst_n`` is driven by the top's third reset stage, which is placed at the
+pin, so the partition's reset tree gets the rest of the cycle for recovery.
 
-* south inputs (``rfft_*``): 4.5 ns, and ``rfft_ready``: 4.4 ns
-* north inputs (``seq_*``, ``cfg_*``, ``peak_ready``): 3.3 ns, and north outputs (``peak_*``,
-  ``stat_*``): 3.7 ns
-* ``test_mode`` and ``scan_en``: 5.9 ns, ``scan_in``: 3.0 ns and ``scan_out``: 2.5 ns. The scan pins
-  meet the top's retiming flops, so their budgets cover the strip wire from or to those flops only
-* ``core_rst_n``: 3.0 ns. It is driven by the top's third reset stage, which is placed at the pin,
-  so the partition's reset tree gets the rest of the cycle for recovery
-* shift mode, every port: 12.0 ns, which is the top's 10.0 ns plus up to 2.0 ns for the top's
-  buffers and wires to the partition
+In ``shift`` mode every port gets 12.0 ns of the 40 ns period. On ``scan_in`` and ``scan_out`` it
+covers the path from the top's retiming flops over the strip to the pins and back. The pins that
+come straight from the top's ports (``rfft_*``, ``test_mode``, ``scan_en``, and ``core_rst_n``,
+which is the raw pin while ``test_mode`` is high) take the top's 10.0 ns and up to 2.0 ns for its
+buffers and wires to the partition.
 
 The sign-off configuration of the partition states these budgets as its own port limits. The sums
 across the boundary are checked by the flat timing of both levels.
@@ -225,4 +224,5 @@ checked with the partitions' timing views from an early placement of the partiti
 checks passed again on the placed layouts of both levels, before clock tree synthesis. The scan
 ports drive nothing before the chains are stitched, so their budgets were read but not timed.
 Slack, clock latencies and the reference pins that ``at_mean_arrival`` picks after the tree are
-only judged by a full sign-off run on a routed layout, which has not been made yet.
+judged by the whole sign-off runs on the routed layouts of both levels (run records Whole sign-off 1
+to 7 and Grade base 1).
