@@ -95,7 +95,7 @@ SRAM branches
 
 The four SRAM clock pins hang directly on two sg13g2_buf_4 branch buffers, ``banks_low`` in the lower pin channel (banks 0 and 1) and ``banks_high`` in the upper one (banks 2 and 3).
 They skip the leaf trees, so they come about 1.1 ns ahead of the registers.
-The flow then puts delay cells ahead of each branch buffer until the branch leads the registers' mean arrival at the slow corner by 0.5 to 0.8 ns.
+The flow then puts delay cells ahead of each branch buffer until the branch leads the registers' mean arrival at the slow corner by 0.9 to 1.1 ns.
 That early clock gives the read data more of the cycle before its capture register, and moves the SRAM input hold away from the launching registers.
 
 Leaf trees and balance
