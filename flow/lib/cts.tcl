@@ -142,6 +142,65 @@ detailed_placement
 # "pin", for the clock's port pin, in the nearest row inside the core.
 source flow/$::env(LEVEL)/clock.tcl
 
+# GATE CLONES
+# A clock gate whose registers lie under several nodes gets a clone for each
+# further node with at least clone_minimum of them, at their centroid, with
+# the same enables. Each gated tree then stays under one node and its gate
+# hangs on that node like a register. With the trunk rule down to the last
+# buffer level, trees that ran from gates in the east region into both pin
+# channels took the channels' Metal5 at double width, and the global route
+# overflowed at the channel edges.
+set clone_minimum 8
+set gate_clones 0
+foreach clock [dict keys $clock_trunks] {
+    set port_net [[$block findBTerm $clock] getNet]
+    foreach gate_pin [$port_net getITerms] {
+        set gate [$gate_pin getInst]
+        if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]] || [[$gate_pin getMTerm] getName] ne "CLK"} {
+            continue
+        }
+        lassign [$gate_pin getAvgXY] found x y
+        set home [sink_node $clock $gate_pin [microns $x] [microns $y]]
+        set gated [[$gate findITerm GCLK] getNet]
+        set groups [dict create]
+        foreach iterm [$gated getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                dict lappend groups [sink_node $clock $iterm [microns $x] [microns $y]] $iterm
+            }
+        }
+        dict for {node members} $groups {
+            if {$node eq $home || [llength $members] < $clone_minimum} {
+                continue
+            }
+            set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$node"]
+            foreach pin {GATE SCE} {
+                [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            [$clone findITerm CLK] connect $port_net
+            set net [odb::dbNet_create $block "[$gated getName]_$node"]
+            $net setSigType [$gated getSigType]
+            [$clone findITerm GCLK] connect $net
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach iterm $members {
+                lassign [$iterm getAvgXY] found px py
+                set sum_x [expr {$sum_x + [microns $px]}]
+                set sum_y [expr {$sum_y + [microns $py]}]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            place_cell $clone [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+            $clone setDoNotTouch [$gate isDoNotTouch]
+            incr gate_clones
+            puts "clock gate [$gate getName]: clone for $node with [llength $members] registers"
+        }
+    }
+}
+global_connect
+detailed_placement
+puts "clock gates: $gate_clones clones"
+
 
 set trunk_nets {}
 set tap_nets {}
@@ -435,6 +494,69 @@ foreach inst $trunk_cells {
     $inst setPlacementStatus FIRM
     $inst setDoNotTouch 1
 }
+
+# TREE NETS
+# The trunk rule goes down to the last buffer level. Every clock net that
+# feeds another tree cell (buffer, inverter, delay cell, clock gate) or a
+# partition's clock pin takes it, on the trunk layers. Leaf nets, which drive
+# only registers and SRAMs, keep the default rule.
+set tree_masters {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate* sg13g2_slgcp_*}
+set tree_nets {}
+set visited [dict create]
+set pending {}
+foreach {clock nodes} $clock_trunks {
+    lappend pending [[$block findBTerm $clock] getNet]
+}
+while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $visited [$net getName]]} {
+        continue
+    }
+    dict set visited [$net getName] 1
+    set below {}
+    set feeds_block 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            if {[lsearch -exact $macro_masters [$master getName]] < 0} {
+                set feeds_block 1
+            }
+            continue
+        }
+        set tree_cell 0
+        foreach pattern $tree_masters {
+            if {[string match $pattern [$master getName]]} {
+                set tree_cell 1
+            }
+        }
+        if {!$tree_cell || ([string match sg13g2_slgcp_* [$master getName]] && [[$iterm getMTerm] getName] ne "CLK")} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend below [$output getNet]
+            }
+        }
+    }
+    if {[llength $below] > 0 || $feeds_block} {
+        lappend tree_nets [$net getName]
+        lappend pending {*}$below
+    }
+}
+set added 0
+foreach name $tree_nets {
+    if {[[$block findNet $name] getNonDefaultRule] eq "NULL"} {
+        assign_ndr -ndr $grade1_trunk_rule -net $name
+        incr added
+    }
+}
+route_nets_on_layers [join $grade1_trunk_layers -] [get_nets $tree_nets]
+puts "tree nets: [llength $tree_nets] on the trunk rule, $added of them below the taps"
 
 # PIN LANDINGS
 # The router reached the pins of short trunk nets through up to 1.5 um of
