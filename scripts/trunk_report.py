@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Report every clock trunk net of routed DEFs by layer and rule, and fail on any trunk wire off the trunk rule."""
+"""Report the clock trunk nets of routed DEFs, down to the last buffer level, and fail on any trunk wire off the trunk rule."""
 import argparse
 import os
 import re
@@ -13,7 +13,6 @@ CLOCK_PORTS = ("core_clk", "host_clk")
 # A trunk net leaves Metal4 and Metal5 only in the via stacks down to its cell
 # pins, whose landings take a few tenths of a micron on the lower layers.
 ACCESS_PER_PIN = 0.5
-BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
 
 
 def sections(text, name):
@@ -55,68 +54,57 @@ def wire_lengths(item, dbu):
     return lengths
 
 
-def trunk_clock(name, rule):
-    """The clock of a trunk net: a clock port's own net, a net named as a trunk, or any net with the trunk rule,
-    such as the nets between delay cells ahead of a tap."""
-    if name in CLOCK_PORTS:
-        return name
-    match = re.match(r"^(\w+?)_trunk_", name)
-    if match:
-        return match.group(1)
-    if rule == TRUNK_RULE:
-        return next((clock for clock in CLOCK_PORTS if name.startswith(clock + "_")), "other")
-    return None
+TREE_CELL = re.compile(r"^sg13g2_(buf|inv|dlygate|slgcp)")
+TREE_INPUTS = {"A", "CLK"}
+TREE_OUTPUTS = {"X", "Y", "GCLK"}
+SRAM = re.compile(r"^RM_IHPSG13_")
 
 
-def chain_nets(items, masters):
-    """Nets that join two trunk nets through a chain of one-load buffers and delay cells, whatever their rule,
-    so that a delay net that lost the trunk rule is still reported."""
-    drivers = {}
+def tree_nets(items, masters):
+    """Trunk nets of each clock: from the clock's port through every buffer, inverter, delay cell and clock gate,
+    each net that feeds another such cell or a hardened block's pin. Leaf nets, which drive only registers and
+    SRAMs, are left out."""
     loads = defaultdict(list)
-    net_of = defaultdict(dict)
-    named = set()
+    outputs = defaultdict(dict)
+    ports = {}
     for item in items:
         name = item.split()[1].replace("\\", "")
-        rule = re.search(r"\+ NONDEFAULTRULE (\S+)", item)
-        if trunk_clock(name, rule.group(1) if rule else "default") is not None:
-            named.add(name)
         for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", re.split(r"\s\+\s", item)[0]):
             inst = inst.replace("\\", "")
             if inst == "PIN":
+                if pin in CLOCK_PORTS:
+                    ports[pin] = name
                 continue
-            net_of[inst][pin] = name
-            if pin in ("X", "Y"):
-                drivers[name] = inst
+            master = masters.get(inst, "")
+            if TREE_CELL.match(master) and pin in TREE_OUTPUTS:
+                outputs[inst][pin] = name
             else:
-                loads[name].append(inst)
-
-    def through(inst):
-        return BUFFER.match(masters.get(inst, "")) is not None
-
-    def reaches_trunk(net, step):
-        seen = set()
-        while net not in seen:
-            seen.add(net)
-            if net in named:
-                return True
-            if step == "back":
-                inst = drivers.get(net)
-                if inst is None or not through(inst):
-                    return False
-                net = net_of[inst].get("A")
-            else:
-                if len(loads[net]) != 1 or not through(loads[net][0]):
-                    return False
-                net = net_of[loads[net][0]].get("X")
-            if net is None:
-                return False
-        return False
-
-    return {net for net in drivers if net not in named and len(loads[net]) == 1 and through(loads[net][0])
-            and through(drivers[net]) and reaches_trunk(net, "back") and reaches_trunk(net, "forward")}
+                loads[name].append((inst, pin, master))
+    trunks = {}
+    for clock, port_net in ports.items():
+        pending = [port_net]
+        while pending:
+            net = pending.pop()
+            if net in trunks:
+                continue
+            below = []
+            feeds_block = False
+            for inst, pin, master in loads[net]:
+                if TREE_CELL.match(master) and pin in TREE_INPUTS:
+                    below += outputs[inst].values()
+                elif master and not master.startswith("sg13g2_") and not SRAM.match(master):
+                    feeds_block = True
+            if below or feeds_block:
+                trunks[net] = clock
+                pending += below
+    return trunks
 
 
-def report(path):
+def miss(misses, design, net, off, text):
+    misses.append(f"{design}/{net} {off:.2f} {text}")
+
+
+def report(path, every_net):
     text = open(path).read()
     dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     design = re.search(r"^DESIGN (\S+) ;", text, re.M).group(1)
@@ -124,62 +112,78 @@ def report(path):
     masters = {inst.replace("\\", ""): master for inst, master in
                re.findall(r"^\s*-\s+(\S+)\s+(\S+)", "\n".join(sections(text, "COMPONENTS")), re.M)}
     nets = sections(text, "NETS")
-    chained = chain_nets(nets, masters)
+    trunks = tree_nets(nets, masters)
     misses = []
+    unrouted = []
     by_clock = defaultdict(list)
     for item in nets:
         name = item.split()[1].replace("\\", "")
+        if name not in trunks:
+            continue
         rule = re.search(r"\+ NONDEFAULTRULE (\S+)", item)
         rule = rule.group(1) if rule else "default"
-        clock = trunk_clock(name, rule)
-        if clock is None and name in chained:
-            clock = next((clock for clock in CLOCK_PORTS if name.startswith(clock + "_")), "other")
-        if clock is None:
-            continue
         lengths = wire_lengths(item, dbu)
         pins = len(re.findall(r"\(\s*\S+\s+\S+\s*\)", re.split(r"\s\+\s", item)[0]))
-        by_clock[clock].append((name, rule, lengths))
+        by_clock[trunks[name]].append((name, rule, lengths))
+        total = sum(lengths.values())
+        if not lengths:
+            unrouted.append(name)
+            continue
 
         if rule != TRUNK_RULE:
-            misses.append(f"{design} {name}: rule {rule}, not {TRUNK_RULE}")
-        else:
-            for layer in TRUNK_LAYERS:
-                width = rules.get(rule, {}).get(layer, 0.0)
-                if width < 2 * MINIMUM_WIDTH[layer] - 1e-6:
-                    misses.append(f"{design} {name}: {rule} gives {layer} {width:.2f} um, under double width")
+            miss(misses, design, name, total, f"rule {rule}, not {TRUNK_RULE}")
+            continue
+        narrow = [layer for layer in TRUNK_LAYERS
+                  if rules.get(rule, {}).get(layer, 0.0) < 2 * MINIMUM_WIDTH[layer] - 1e-6]
+        if narrow:
+            miss(misses, design, name, total, f"{rule} under double width on {', '.join(narrow)}")
+            continue
         other = {layer: length for layer, length in lengths.items() if layer not in TRUNK_LAYERS and length > 0}
         if sum(other.values()) > ACCESS_PER_PIN * pins:
-            misses.append(f"{design} {name}: " + ", ".join(f"{length:.2f} um on {layer}" for layer, length in other.items())
-                          + f", over the pin access of {ACCESS_PER_PIN * pins:.1f} um for {pins} pins")
-        if not lengths:
-            misses.append(f"{design} {name}: no routed wire")
+            miss(misses, design, name, sum(other.values()),
+                 ", ".join(f"{length:.2f} um on {layer}" for layer, length in other.items())
+                 + f", over the pin access of {ACCESS_PER_PIN * pins:.1f} um for {pins} pins")
 
     print(f"{design} ({path})")
     if not by_clock:
-        misses.append(f"{design}: no trunk nets")
+        unrouted.append("no trunk nets")
+    header = f"    {'clock':10s} {'nets':>6s} {'off rule':>9s} " + " ".join(f"{layer:>9s}" for layer in ("access",) + TRUNK_LAYERS)
+    print(header + "   (um)")
     for clock in sorted(by_clock):
-        print(f"  {clock}")
-        print(f"    {'net':40s} {'rule':14s} " + " ".join(f"{layer:>9s}" for layer in ("access",) + TRUNK_LAYERS))
-        for name, rule, lengths in sorted(by_clock[clock]):
-            other = sum(length for layer, length in lengths.items() if layer not in TRUNK_LAYERS)
-            columns = [other] + [lengths.get(layer, 0.0) for layer in TRUNK_LAYERS]
-            print(f"    {name:40s} {rule:14s} " + " ".join(f"{value:9.2f}" for value in columns))
-    return misses
+        rows = by_clock[clock]
+        off = sum(sum(lengths.values()) for name, rule, lengths in rows if rule != TRUNK_RULE)
+        on = [lengths for name, rule, lengths in rows if rule == TRUNK_RULE]
+        access = sum(length for lengths in on for layer, length in lengths.items() if layer not in TRUNK_LAYERS)
+        columns = [off, access] + [sum(lengths.get(layer, 0.0) for lengths in on) for layer in TRUNK_LAYERS]
+        print(f"    {clock:10s} {len(rows):6d} " + " ".join(f"{value:9.2f}" for value in columns))
+        if every_net:
+            for name, rule, lengths in sorted(rows):
+                other = sum(length for layer, length in lengths.items() if layer not in TRUNK_LAYERS)
+                columns = [other] + [lengths.get(layer, 0.0) for layer in TRUNK_LAYERS]
+                print(f"      {name:48s} {rule:14s} " + " ".join(f"{value:9.2f}" for value in columns))
+    return misses, [f"{design}: {name}" for name in unrouted]
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("defs", nargs="+", help="routed DEF of each level")
+    parser.add_argument("--nets", action="store_true", help="list every trunk net")
     args = parser.parse_args()
-    # A missing DEF ends the run before the summary line, so that it never reads as a listed miss.
+    # A DEF that is missing or a trunk net that is not routed ends the run before the summary line, so that it
+    # never reads as a listed miss.
     missing = [path for path in args.defs if not os.path.isfile(path)]
     if missing:
         sys.exit(f"trunk report: no routed DEF {' '.join(missing)}")
     misses = []
+    unread = []
     for path in args.defs:
-        misses += report(path)
-    for miss in misses:
-        print(f"MISS {miss}")
+        found, unrouted = report(path, args.nets)
+        misses += found
+        unread += unrouted
+    if unread:
+        sys.exit("trunk report: cannot judge " + "; ".join(unread))
+    for line in misses:
+        print(f"MISS {line}")
     print(f"trunk report: {'PASS' if not misses else 'FAIL'} ({len(misses)} misses)")
     return 1 if misses else 0
 
