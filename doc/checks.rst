@@ -295,6 +295,10 @@ Trunk report
 The trunk report reads the routed DEF of both levels and lists every trunk net of each clock by rule and by its length on Metal4, on Metal5 and on the layers below.
 It runs with ``make trunk-report`` after both levels are finished, writes nothing, and exits 1 on any miss.
 Which nets count as trunk nets and what makes a miss are given in the Trunk report section of Clock tree and routing.
+Each miss is printed as ``MISS LEVEL/NET LENGTH REASON``, with the length in um of the net's wire that lies off the trunk rule or layers.
+That is all of the net's wire for another rule or a rule under double width, and its wire off Metal4 and Metal5 for landings over the pin allowance.
+The report ends with ``trunk report: PASS`` or ``FAIL`` and the count of misses.
+A missing DEF, a level with no trunk net and a trunk net with no routed wire have no length to judge, so the report ends with ``trunk report: not judged`` in place of its summary and exits 2.
 In CI the step passes only while the misses listed under ``trunk_report`` in ``signoff/pending`` remain, and with no row there it must pass outright.
 
 Results
@@ -341,6 +345,7 @@ The report takes about 2 s for both levels.
 Seen to fail
 ~~~~~~~~~~~~
 
+The runs in this section were made before the miss lines carried their length.
 A copy of the routed partition DEF of trunk report 3 with the rule taken off one trunk net fails:
 
 .. code-block:: text

@@ -272,8 +272,9 @@ A trunk net is a clock port's own net, a net named ``CLOCK_trunk_*``, or any net
 It fails (exit 1) on a trunk net that
 
 * has no rule or another rule than ``grade1_trunk``, or a rule under twice the minimum width on Metal4 or Metal5,
-* has no routed wire,
 * has more wire off Metal4 and Metal5 than 0.5 um for each pin on the net. This allows the landings of the via stacks down to the Metal1 pins of the trunk cells, and nothing else.
+
+A trunk net with no routed wire, a level with no trunk net and a missing DEF leave the report unjudged, and it exits 2.
 
 Spare cells
 -----------

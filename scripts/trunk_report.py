@@ -141,22 +141,24 @@ def report(path):
         by_clock[clock].append((name, rule, lengths))
 
         if rule != TRUNK_RULE:
-            misses.append(f"{design} {name}: rule {rule}, not {TRUNK_RULE}")
+            misses.append((design, name, sum(lengths.values()), f"rule {rule}, not {TRUNK_RULE}"))
         else:
             for layer in TRUNK_LAYERS:
                 width = rules.get(rule, {}).get(layer, 0.0)
                 if width < 2 * MINIMUM_WIDTH[layer] - 1e-6:
-                    misses.append(f"{design} {name}: {rule} gives {layer} {width:.2f} um, under double width")
+                    misses.append((design, name, sum(lengths.values()),
+                                   f"{rule} gives {layer} {width:.2f} um, under double width"))
         other = {layer: length for layer, length in lengths.items() if layer not in TRUNK_LAYERS and length > 0}
         if sum(other.values()) > ACCESS_PER_PIN * pins:
-            misses.append(f"{design} {name}: " + ", ".join(f"{length:.2f} um on {layer}" for layer, length in other.items())
-                          + f", over the pin access of {ACCESS_PER_PIN * pins:.1f} um for {pins} pins")
+            misses.append((design, name, sum(other.values()),
+                           ", ".join(f"{length:.2f} um on {layer}" for layer, length in other.items())
+                           + f", over the pin access of {ACCESS_PER_PIN * pins:.1f} um for {pins} pins"))
         if not lengths:
-            misses.append(f"{design} {name}: no routed wire")
+            misses.append((design, name, None, "no routed wire"))
 
     print(f"{design} ({path})")
     if not by_clock:
-        misses.append(f"{design}: no trunk nets")
+        misses.append((design, None, None, "no trunk nets"))
     for clock in sorted(by_clock):
         print(f"  {clock}")
         print(f"    {'net':40s} {'rule':14s} " + " ".join(f"{layer:>9s}" for layer in ("access",) + TRUNK_LAYERS))
@@ -167,6 +169,24 @@ def report(path):
     return misses
 
 
+def print_misses(misses):
+    """Print each miss with its length in um off the trunk rule or layers, then the summary, and return the status."""
+    # A miss without a length can't be held to a listed figure, so it ends the report before its summary
+    # line with exit status 2, as a missing DEF does.
+    unmeasured = [f"{design}{'/' + name if name else ''}: {reason}" for design, name, length, reason in misses
+                  if length is None]
+    for design, name, length, reason in misses:
+        if length is not None:
+            print(f"MISS {design}/{name} {length:.2f} {reason}")
+    if unmeasured:
+        for line in unmeasured:
+            print(line)
+        print("trunk report: not judged")
+        return 2
+    print(f"trunk report: {'PASS' if not misses else 'FAIL'} ({len(misses)} misses)")
+    return 1 if misses else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("defs", nargs="+", help="routed DEF of each level")
@@ -174,14 +194,12 @@ def main():
     # A missing DEF ends the run before the summary line, so that it never reads as a listed miss.
     missing = [path for path in args.defs if not os.path.isfile(path)]
     if missing:
-        sys.exit(f"trunk report: no routed DEF {' '.join(missing)}")
+        print(f"trunk report: no routed DEF {' '.join(missing)}", file=sys.stderr)
+        return 2
     misses = []
     for path in args.defs:
         misses += report(path)
-    for miss in misses:
-        print(f"MISS {miss}")
-    print(f"trunk report: {'PASS' if not misses else 'FAIL'} ({len(misses)} misses)")
-    return 1 if misses else 0
+    return print_misses(misses)
 
 
 if __name__ == "__main__":
