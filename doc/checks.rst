@@ -532,8 +532,11 @@ Partition port delays
 ``make port-delays`` measures, in a flat session at the slow corner on the sign-off extractions of both levels, the top's own delay to every partition pin.
 An input's delay is its latest data arrival, and an output's is the time that the top needs between the pin and its capture edge, both counted from the mean clock arrival at that partition's registers, as the partition's constraints count them.
 The top's port budgets count from the register that check-flat's session of the top alone chose at 140 MHz, so ``make check-flat`` runs first.
-``scripts/port_delay_summary.py`` takes the worst pin of each group against the budget that ``constraints/rx_channel_func.sdc`` gives the group and fails when a group exceeds it, when a group has no measured pin, or when the SDC has no budget for a group.
+``scripts/port_delay_summary.py`` prints the worst pin of each group against the budget that ``constraints/rx_channel_func.sdc`` gives the group.
+It prints a line ``MISS PARTITION/PORT DELAY`` for every pin over its group's budget, with the delay in ns, and ends with ``port delays: PASS`` or ``port delays: FAIL`` and the count of misses.
 Outputs that no top register reads (``peak_range``, ``stat_busy``) are listed by name.
+The summary can't judge the budgets when the table is missing, empty or holds a row that it can't read, when a group has no measured pin, when a measured pin lies in no group, or when the SDC has no budget for a group.
+It then prints the reason and ``port delays: not judged`` in place of its summary, and exits 2.
 CI runs it after flat timing.
 
 Seen to fail
