@@ -477,7 +477,11 @@ Ports count as outside, so a port timed straight into a partition register is a 
 For each instance and direction the worst setup and hold path is recorded.
 Unconstrained endpoints are counted from ``check_setup -unconstrained_endpoints``, and any one fails the run.
 ``scripts/flat_summary.py`` prints, for one grade, the grade and core period, one table of all four runs, the reason of each failed run and the worst crossings, and ends with ``grade GRADE: PASS`` or ``FAIL``.
-It fails a run that recorded another grade or none, and a grade whose runs read more than one core period.
+Only negative slack is a miss.
+For each run and check with negative slack it prints two lines, ``MISS MODE/CORNER/CHECK WORST`` and ``MISS MODE/CORNER/CHECK_tns TOTAL``, with the worst and the total negative slack in ns, as ``MISS func/slow/setup -0.015``.
+A missing run, a run with no status line, a run that stopped with its own reason, a figure that it can't read and an unconstrained endpoint are not misses.
+Neither is a run that recorded another grade or none, nor a grade whose runs read more than one core period.
+For any of these the summary prints the reason, ends with ``grade GRADE: not judged`` and exits 2.
 
 Seen to fail
 ~~~~~~~~~~~~
