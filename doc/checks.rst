@@ -299,7 +299,7 @@ Each miss is printed as ``MISS LEVEL/NET LENGTH REASON``, with the length in um 
 That is all of the net's wire for another rule or a rule under double width, and its wire off Metal4 and Metal5 for landings over the pin allowance.
 The report ends with ``trunk report: PASS`` or ``FAIL`` and the count of misses.
 A missing DEF, a level with no trunk net and a trunk net with no routed wire have no length to judge, so the report ends with ``trunk report: not judged`` in place of its summary and exits 2.
-In CI the step passes only while the misses listed under ``trunk_report`` in ``signoff/pending`` remain, and with no row there it must pass outright.
+CI holds its misses to the row under ``trunk_report`` in ``signoff/pending``, as the section Listed misses in CI describes.
 
 Results
 ~~~~~~~
@@ -482,6 +482,7 @@ For each run and check with negative slack it prints two lines, ``MISS MODE/CORN
 A missing run, a run with no status line, a run that stopped with its own reason, a figure that it can't read and an unconstrained endpoint are not misses.
 Neither is a run that recorded another grade or none, nor a grade whose runs read more than one core period.
 For any of these the summary prints the reason, ends with ``grade GRADE: not judged`` and exits 2.
+CI runs each grade as a step of its own and holds its misses to the row under ``flat_timing_125`` or ``flat_timing_140`` in ``signoff/pending``, as the section Listed misses in CI describes.
 
 Seen to fail
 ~~~~~~~~~~~~
@@ -541,7 +542,7 @@ It prints a line ``MISS PARTITION/PORT DELAY`` for every pin over its group's bu
 Outputs that no top register reads (``peak_range``, ``stat_busy``) are listed by name.
 The summary can't judge the budgets when the table is missing, empty or holds a row that it can't read, when a group has no measured pin, when a measured pin lies in no group, or when the SDC has no budget for a group.
 It then prints the reason and ``port delays: not judged`` in place of its summary, and exits 2.
-CI runs it after flat timing.
+CI runs it after flat timing and holds its misses to the row under ``port_delays`` in ``signoff/pending``, as the section Listed misses in CI describes.
 
 Seen to fail
 ~~~~~~~~~~~~
@@ -887,3 +888,48 @@ Not covered
 * Widths are conservative where the grid model merged shapes, and so are cut counts where it merged or split vias.
 * The top's run takes each partition's power from the partition's own sign-off run, so the partition's sign-off must run first. The check can't tell a missing partition power from a quiet partition.
 * No derating for the Grade 1 temperatures or the 15-year life is applied.
+
+Listed misses in CI
+-------------------
+
+A project check that misses in CI can stand in ``signoff/pending`` under its key, and the step then passes only while the check misses exactly what the row lists.
+Each of these checks prints one line per missed item, ``MISS ITEM FIGURE``, where the item is one word and the figure a plain decimal number, and free text may follow after a space.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Command
+     - Item
+     - Figure
+     - Worse
+   * - ``flat_timing_125``, ``flat_timing_140``
+     - ``make check-flat`` at the grade
+     - ``MODE/CORNER/setup``, ``MODE/CORNER/setup_tns`` and the same for hold
+     - worst and total negative slack in ns
+     - lower
+   * - ``port_delays``
+     - ``make port-delays``
+     - ``PARTITION/PORT``
+     - the top's delay to the pin in ns
+     - higher
+   * - ``trunk_report``
+     - ``make trunk-report``
+     - ``LEVEL/NET``
+     - the net's wire off the trunk rule or layers in um
+     - higher
+
+A row is the key, spaces and a reason in plain sentences.
+The reason ends with one sentence that starts with ``Listed:`` and gives every missed item with its figure, the entries separated by a comma and a space:
+
+.. code-block:: text
+
+   port_delays   the top's delays exceed ... before the release run. Listed: u_channel0/cfg_floor_min[10] 4.371, u_channel3/scan_in[3] 3.413.
+
+``scripts/listed_misses.py`` reads the step's output and the row of its key.
+With no row, the step passes when the check passes.
+With a row, the step passes only if the check ended with its summary line, every item that it printed as a miss is listed, every listed item is printed as a miss, and no figure is worse than the listed one.
+A figure equal to the listed one passes.
+A row under which the check passes fails the step and has to be removed.
+A row without its ``Listed:`` sentence, a second row for the key and a miss line that can't be read fail the step too.
+A check that could not judge every item ends with ``not judged`` in place of its summary line, and the step then fails whether the key is listed or not.

@@ -35,30 +35,23 @@ signoff_only() {
     signoff run "signoff/$level.toml" --only "$checks" -j "$jobs" --out "$out" "$@"
 }
 
-# A check whose misses stand in signoff/pending under KEY passes only while it
-# still misses, and only if it printed the line that ends a complete run
-# (SUMMARY, a pattern), since a crash is never a listed miss. With no row it
-# must pass outright.
+# A check with a row under KEY in signoff/pending passes only while it ran to
+# its summary line (SUMMARY, a pattern) and misses exactly the listed items,
+# none at a figure worse than listed (WORSE is higher or lower). It prints each
+# miss as "MISS ITEM FIGURE text", and the row's reason ends with a sentence
+# such as "Listed: u_channel0/cfg_floor_min[10] 4.371, u_channel3/scan_in[3] 3.413."
+# With no row it must pass outright.
 listed() {
     local key=$1
-    local summary=$2
-    shift 2
-    local output
-    output=$("$@" 2>&1)
+    local worse=$2
+    local summary=$3
+    shift 3
+    local output="$log_dir/$key.output"
+    "$@" >"$output" 2>&1
     local status=$?
-    echo "$output"
-    if ! grep -q "^$key " signoff/pending; then
-        return $status
-    fi
-    if [ $status -eq 0 ]; then
-        echo "listed in signoff/pending as $key but nothing misses: remove the row"
-        return 1
-    fi
-    if ! echo "$output" | grep -q "$summary" || echo "$output" | grep -q "no run"; then
-        echo "the check did not run to its summary"
-        return 1
-    fi
-    echo "misses listed in signoff/pending as $key"
+    cat "$output"
+    python3 scripts/listed_misses.py "$key" signoff/pending "$output" \
+        --status "$status" --worse "$worse" --summary "$summary"
 }
 
 # MODEL AND GENERATED FILES
@@ -133,14 +126,14 @@ done
 step rx_channel_parasitics signoff_only rx_channel parasitics build/ci/flat_inputs/rx_channel
 step slowtime_parasitics signoff_only slowtime parasitics build/ci/flat_inputs/slowtime
 for grade in 125 140; do
-    step "flat_timing_$grade" listed "flat_timing_$grade" '^mode   corner' \
+    step "flat_timing_$grade" listed "flat_timing_$grade" lower "^grade $grade: FAIL\$" \
         env FLAT_SIGNOFF=build/ci/flat_inputs make check-flat FLAT_GRADE=$grade FLAT_ROOT=build/ci/flat_timing
 done
 
 # PARTITION PORT BUDGETS
 # The top's delays to each partition pin group, flat on the same extractions,
 # against the budgets of the partition's SDC.
-step port_delays listed port_delays '^port delays: FAIL' make port-delays PORT_SIGNOFF=build/ci/flat_inputs FLAT_ROOT=build/ci/flat_timing
+step port_delays listed port_delays higher '^port delays: FAIL' make port-delays PORT_SIGNOFF=build/ci/flat_inputs FLAT_ROOT=build/ci/flat_timing
 
 # EQUIVALENCE
 # The synthesized partition, then the routed netlists of both levels, each
@@ -154,7 +147,7 @@ step floorplan make check-floorplan
 step spare_cells make check-spares
 step scan_shift make check-scan
 step four_state make check-fourstate
-step trunk_report listed trunk_report '^trunk report: FAIL' make trunk-report
+step trunk_report listed trunk_report higher '^trunk report: FAIL' make trunk-report
 
 # JOIN
 for entry in "${background[@]}"; do
