@@ -918,6 +918,16 @@ Each of these checks prints one line per missed item, ``MISS ITEM FIGURE``, wher
      - ``LEVEL/NET``
      - the net's wire off the trunk rule or layers in um
      - higher
+   * - ``flow_LEVEL_setup``, ``flow_LEVEL_hold``
+     - the flow report check
+     - ``setup_slow``, ``setup_fast``, ``hold_slow``, ``hold_fast``
+     - worst slack of the routed reports in ns
+     - lower
+   * - ``flow_LEVEL_drc``, ``flow_LEVEL_overflow``
+     - the flow report check
+     - ``drc``, ``overflow``
+     - router markers and gcells over capacity
+     - higher
 
 A row is the key, spaces and a reason in plain sentences.
 The reason ends with one sentence that starts with ``Listed:`` and gives every missed item with its figure, the entries separated by a comma and a space:
@@ -933,3 +943,4 @@ A figure equal to the listed one passes.
 A row under which the check passes fails the step and has to be removed.
 A row without its ``Listed:`` sentence, a second row for the key and a miss line that can't be read fail the step too.
 A check that could not judge every item ends with ``not judged`` in place of its summary line, and the step then fails whether the key is listed or not.
+The flow report check reads the routed reports itself and prints no ``MISS`` lines, but holds its rows to their items and figures in the same way.

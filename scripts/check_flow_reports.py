@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the flow's routed reports to zero misses, except those listed in signoff/pending.
+"""Hold the flow's routed reports to zero misses, except those listed with their figures in signoff/pending.
 
 Usage: check_flow_reports.py LEVEL [LEVEL ...]
        check_flow_reports.py --self-test
@@ -12,9 +12,13 @@ measured, and the line says so.
 import re
 import sys
 import tempfile
+from decimal import Decimal
 from pathlib import Path
 
+from listed_misses import judge, listed_items, read_rows
+
 SLACK = re.compile(r"^\s*(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)", re.M)
+WORSE = {"setup": "lower", "hold": "lower", "drc": "higher", "overflow": "higher"}
 
 
 def worst_slack(path):
@@ -42,29 +46,16 @@ def measure(build, level, incremental=False):
 
 
 def misses(figures):
-    found = {}
-    for name, value in figures.items():
-        if name in ("drc", "overflow"):
-            if value > 0:
-                found[name] = f"{value} markers"
-        elif value < 0:
-            found[name] = f"{value:.3f} ns"
-    return found
-
-
-def pending_keys(path):
-    keys = set()
-    if not path.exists():
-        return keys
-    for line in path.read_text().splitlines():
-        words = line.split()
-        if words and not words[0].startswith("#"):
-            keys.add(words[0])
-    return keys
+    return {name: value for name, value in figures.items()
+            if (value > 0 if name in ("drc", "overflow") else value < 0)}
 
 
 def check(root, levels):
-    listed = pending_keys(root / "signoff" / "pending")
+    try:
+        rows = read_rows(root / "signoff" / "pending")
+    except (OSError, ValueError) as error:
+        print(f"FAIL  signoff/pending: {error}")
+        return 1
     failures = 0
     for entry in levels:
         level, _, kind = entry.partition(":")
@@ -87,13 +78,23 @@ def check(root, levels):
             if name == "overflow" and kind == "incremental":
                 continue
             key = f"flow_{level}_{name}"
-            items = {item: text for item, text in found.items() if item.startswith(name)}
-            if items and key not in listed:
-                print(f"FAIL  {key}: {items} and no row in signoff/pending")
+            items = [(item, Decimal(str(value))) for item, value in found.items() if item.startswith(name)]
+            shown = ", ".join(f"{item} {value}" for item, value in items)
+            if items and key not in rows:
+                print(f"FAIL  {key}: {shown} and no row in signoff/pending")
                 failures += 1
             elif items:
-                print(f"OPEN  {key}: {items} (listed)")
-            elif key in listed:
+                # A listed key holds the items and figures of its row, as CI's listed steps do.
+                try:
+                    problems = judge(items, listed_items(rows[key]), WORSE[name])
+                except ValueError as error:
+                    problems = [f"its row in signoff/pending can't be read: {error}"]
+                for problem in problems:
+                    print(f"FAIL  {key}: {problem}")
+                failures += bool(problems)
+                if not problems:
+                    print(f"OPEN  {key}: {shown} (listed)")
+            elif key in rows:
                 print(f"FAIL  {key}: listed in signoff/pending but nothing misses; remove the row")
                 failures += 1
             else:

@@ -138,7 +138,7 @@ The flow lays out both levels at full size, closing at 7.14 ns, to the final dat
 Then come the flow report check, `signoff run --early` on both placed designs with each grade's configuration, flat timing at each grade, the top's delays to the partition pins against the partition's budgets, equivalence of the synthesized partition and of both routed netlists (each with a broken copy that must fail), the floorplan, spare, scan shift, four-state, frame tail and trunk checks, the saturation run at 8.0 and 7.14 ns, and the sign-off IR runs of the 140 MHz grade with the current-density check.
 It ends with one line of passes and failures.
 
-The flow report check fails on any negative slack, router marker or gcell over capacity that `signoff/pending` does not list.
+The flow report check fails on any negative slack, router marker or gcell over capacity that `signoff/pending` does not list with its figure, and on a row under which nothing misses.
 The flat timing steps, the trunk report and the port delays may stand in `signoff/pending` under `flat_timing_125`, `flat_timing_140`, `trunk_report` and `port_delays`. With a row, the step passes only while the check misses exactly the items that the row lists, none at a figure worse than listed, and with no row the check must pass outright. The section Listed misses in CI of Scan and four-state checks gives the form of the row.
 
 Other targets: `make` (both layouts to filled GDS), `make signoff` (the layouts, the sign-off command on `rx_channel` and `rx_channel_140`, then on `slowtime` and `slowtime_140`, one whole run at a time, and every project check; a release run with `SIGNOFF_FLAGS=--release` also writes the base record `eco/base_2.0/`), `make handoff`, `make check-handoff`, `make check-handoff-lef`, `make rx_channel-gds slowtime-gds`, `make pictures`, `make check-floorplan`, `make check-spares`, `make check-current-density`, `make check-scan`, `make check-fourstate`, `make check-tail`, `make check-saturation`, `make trunk-report`, `make check-flat` (both grades, or one with `FLAT_GRADE=125` or `FLAT_GRADE=140`), `make equiv-final-rx_channel equiv-final-slowtime`, `make fill-timing` (both grades, or one with `make fill-timing-125` or `make fill-timing-140`), `make path-classes`, `make port-delays`, `make base-digests` (the layout digests and spare tables of the build into `eco/base_2.0/`), `make check-base` (a build against that record).
