@@ -944,3 +944,5 @@ A row under which the check passes fails the step and has to be removed.
 A row without its ``Listed:`` sentence, a second row for the key and a miss line that can't be read fail the step too.
 A check that could not judge every item ends with ``not judged`` in place of its summary line, and the step then fails whether the key is listed or not.
 The flow report check reads the routed reports itself and prints no ``MISS`` lines, but holds its rows to their items and figures in the same way.
+
+The wrapper, the three checks and the flow report check were seen to fail on hand-made inputs for a new miss, a worse figure, a listed item that no longer misses, a check that could not judge, a truncated output and a row that can't be read, and to pass on the exact listed output (run record Listed misses 1).
