@@ -295,7 +295,11 @@ Trunk report
 The trunk report reads the routed DEF of both levels and lists every trunk net of each clock by rule and by its length on Metal4, on Metal5 and on the layers below.
 It runs with ``make trunk-report`` after both levels are finished, writes nothing, and exits 1 on any miss.
 Which nets count as trunk nets and what makes a miss are given in the Trunk report section of Clock tree and routing.
-In CI the step passes only while the misses listed under ``trunk_report`` in ``signoff/pending`` remain, and with no row there it must pass outright.
+Each miss is printed as ``MISS LEVEL/NET LENGTH REASON``, with the length in um of the net's wire that lies off the trunk rule or layers.
+That is all of the net's wire for another rule or a rule under double width, and its wire off Metal4 and Metal5 for landings over the pin allowance.
+The report ends with ``trunk report: PASS`` or ``FAIL`` and the count of misses.
+A missing DEF, a level with no trunk net and a trunk net with no routed wire have no length to judge, so the report ends with ``trunk report: not judged`` in place of its summary and exits 2.
+CI holds its misses to the row under ``trunk_report`` in ``signoff/pending``, as the section Listed misses in CI describes.
 
 Results
 ~~~~~~~
@@ -341,6 +345,7 @@ The report takes about 2 s for both levels.
 Seen to fail
 ~~~~~~~~~~~~
 
+The runs in this section were made before the miss lines carried their length.
 A copy of the routed partition DEF of trunk report 3 with the rule taken off one trunk net fails:
 
 .. code-block:: text
@@ -472,7 +477,12 @@ Ports count as outside, so a port timed straight into a partition register is a 
 For each instance and direction the worst setup and hold path is recorded.
 Unconstrained endpoints are counted from ``check_setup -unconstrained_endpoints``, and any one fails the run.
 ``scripts/flat_summary.py`` prints, for one grade, the grade and core period, one table of all four runs, the reason of each failed run and the worst crossings, and ends with ``grade GRADE: PASS`` or ``FAIL``.
-It fails a run that recorded another grade or none, and a grade whose runs read more than one core period.
+Only negative slack is a miss.
+For each run and check with negative slack it prints two lines, ``MISS MODE/CORNER/CHECK WORST`` and ``MISS MODE/CORNER/CHECK_tns TOTAL``, with the worst and the total negative slack in ns, as ``MISS func/slow/setup -0.015``.
+A missing run, a run with no status line, a run that stopped with its own reason, a figure that it can't read and an unconstrained endpoint are not misses.
+Neither is a run that recorded another grade or none, nor a grade whose runs read more than one core period.
+For any of these the summary prints the reason, ends with ``grade GRADE: not judged`` and exits 2.
+CI runs each grade as a step of its own and holds its misses to the row under ``flat_timing_125`` or ``flat_timing_140`` in ``signoff/pending``, as the section Listed misses in CI describes.
 
 Seen to fail
 ~~~~~~~~~~~~
@@ -527,9 +537,12 @@ Partition port delays
 ``make port-delays`` measures, in a flat session at the slow corner on the sign-off extractions of both levels, the top's own delay to every partition pin.
 An input's delay is its latest data arrival, and an output's is the time that the top needs between the pin and its capture edge, both counted from the mean clock arrival at that partition's registers, as the partition's constraints count them.
 The top's port budgets count from the register that check-flat's session of the top alone chose at 140 MHz, so ``make check-flat`` runs first.
-``scripts/port_delay_summary.py`` takes the worst pin of each group against the budget that ``constraints/rx_channel_func.sdc`` gives the group and fails when a group exceeds it, when a group has no measured pin, or when the SDC has no budget for a group.
+``scripts/port_delay_summary.py`` prints the worst pin of each group against the budget that ``constraints/rx_channel_func.sdc`` gives the group.
+It prints a line ``MISS PARTITION/PORT DELAY`` for every pin over its group's budget, with the delay in ns, and ends with ``port delays: PASS`` or ``port delays: FAIL`` and the count of misses.
 Outputs that no top register reads (``peak_range``, ``stat_busy``) are listed by name.
-CI runs it after flat timing.
+The summary can't judge the budgets when the table is missing, empty or holds a row that it can't read, when a group has no measured pin, when a measured pin lies in no group, or when the SDC has no budget for a group.
+It then prints the reason and ``port delays: not judged`` in place of its summary, and exits 2.
+CI runs it after flat timing and holds its misses to the row under ``port_delays`` in ``signoff/pending``, as the section Listed misses in CI describes.
 
 Seen to fail
 ~~~~~~~~~~~~
@@ -875,3 +888,61 @@ Not covered
 * Widths are conservative where the grid model merged shapes, and so are cut counts where it merged or split vias.
 * The top's run takes each partition's power from the partition's own sign-off run, so the partition's sign-off must run first. The check can't tell a missing partition power from a quiet partition.
 * No derating for the Grade 1 temperatures or the 15-year life is applied.
+
+Listed misses in CI
+-------------------
+
+A project check that misses in CI can stand in ``signoff/pending`` under its key, and the step then passes only while the check misses exactly what the row lists.
+Each of these checks prints one line per missed item, ``MISS ITEM FIGURE``, where the item is one word and the figure a plain decimal number, and free text may follow after a space.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Command
+     - Item
+     - Figure
+     - Worse
+   * - ``flat_timing_125``, ``flat_timing_140``
+     - ``make check-flat`` at the grade
+     - ``MODE/CORNER/setup``, ``MODE/CORNER/setup_tns`` and the same for hold
+     - worst and total negative slack in ns
+     - lower
+   * - ``port_delays``
+     - ``make port-delays``
+     - ``PARTITION/PORT``
+     - the top's delay to the pin in ns
+     - higher
+   * - ``trunk_report``
+     - ``make trunk-report``
+     - ``LEVEL/NET``
+     - the net's wire off the trunk rule or layers in um
+     - higher
+   * - ``flow_LEVEL_setup``, ``flow_LEVEL_hold``
+     - the flow report check
+     - ``setup_slow``, ``setup_fast``, ``hold_slow``, ``hold_fast``
+     - worst slack of the routed reports in ns
+     - lower
+   * - ``flow_LEVEL_drc``, ``flow_LEVEL_overflow``
+     - the flow report check
+     - ``drc``, ``overflow``
+     - router markers and gcells over capacity
+     - higher
+
+A row is the key, spaces and a reason in plain sentences.
+The reason ends with one sentence that starts with ``Listed:`` and gives every missed item with its figure, the entries separated by a comma and a space:
+
+.. code-block:: text
+
+   port_delays   the top's delays exceed ... before the release run. Listed: u_channel0/cfg_floor_min[10] 4.371, u_channel3/scan_in[3] 3.413.
+
+``scripts/listed_misses.py`` reads the step's output and the row of its key.
+With no row, the step passes when the check passes.
+With a row, the step passes only if the check ended with its summary line, every item that it printed as a miss is listed, every listed item is printed as a miss, and no figure is worse than the listed one.
+A figure equal to the listed one passes.
+A row under which the check passes fails the step and has to be removed.
+A row without its ``Listed:`` sentence, a second row for the key and a miss line that can't be read fail the step too.
+A check that could not judge every item ends with ``not judged`` in place of its summary line, and the step then fails whether the key is listed or not.
+The flow report check reads the routed reports itself and prints no ``MISS`` lines, but holds its rows to their items and figures in the same way.
+
+The wrapper, the three checks and the flow report check were seen to fail on hand-made inputs for a new miss, a worse figure, a listed item that no longer misses, a check that could not judge, a truncated output and a row that can't be read, and to pass on the exact listed output (run record Listed misses 1).

@@ -173,7 +173,8 @@ def main():
     # never reads as a listed miss.
     missing = [path for path in args.defs if not os.path.isfile(path)]
     if missing:
-        sys.exit(f"trunk report: no routed DEF {' '.join(missing)}")
+        print(f"trunk report: no routed DEF {' '.join(missing)}", file=sys.stderr)
+        return 2
     misses = []
     unread = []
     for path in args.defs:
@@ -181,7 +182,8 @@ def main():
         misses += found
         unread += unrouted
     if unread:
-        sys.exit("trunk report: cannot judge " + "; ".join(unread))
+        print("trunk report: not judged, " + "; ".join(unread), file=sys.stderr)
+        return 2
     for line in misses:
         print(f"MISS {line}")
     print(f"trunk report: {'PASS' if not misses else 'FAIL'} ({len(misses)} misses)")
