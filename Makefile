@@ -43,10 +43,10 @@ inputs_slowtime_floorplan = build/slowtime/synth.v constraints/grade_140.sdc $(w
 inputs_slowtime_place = build/slowtime/floorplan.odb $(FLOW_LIB) flow/lib/place.tcl flow/lib/spares.tcl flow/slowtime/setup.tcl
 inputs_rx_channel_cts = build/rx_channel/placed.odb flow/lib/common.tcl tools/pnr_hooks.tcl flow/lib/cts.tcl flow/rx_channel/setup.tcl flow/rx_channel/clock.tcl
 inputs_slowtime_cts = build/slowtime/placed.odb flow/lib/common.tcl tools/pnr_hooks.tcl flow/lib/cts.tcl flow/slowtime/setup.tcl flow/slowtime/clock.tcl
-inputs_rx_channel_route = build/rx_channel/cts.odb flow/lib/common.tcl tools/pnr_hooks.tcl flow/lib/route.tcl flow/rx_channel/setup.tcl flow/rx_channel/eco.tcl
+inputs_rx_channel_route = build/rx_channel/cts.odb flow/lib/common.tcl tools/pnr_hooks.tcl flow/lib/route.tcl scripts/trunk_report.py flow/rx_channel/setup.tcl flow/rx_channel/eco.tcl
 inputs_slowtime_ports = build/slowtime/cts.odb flow/lib/common.tcl tools/pnr_hooks.tcl flow/lib/port_cells.tcl flow/lib/port_wiring.tcl \
     flow/slowtime/setup.tcl flow/slowtime/port_cells.tcl flow/slowtime/port_cells_1.3.tsv
-inputs_slowtime_route = build/slowtime/ports.odb flow/lib/common.tcl tools/pnr_hooks.tcl flow/lib/route.tcl flow/lib/port_wiring.tcl \
+inputs_slowtime_route = build/slowtime/ports.odb flow/lib/common.tcl tools/pnr_hooks.tcl flow/lib/route.tcl scripts/trunk_report.py flow/lib/port_wiring.tcl \
     flow/slowtime/setup.tcl flow/slowtime/eco.tcl flow/slowtime/port_cells.tcl flow/slowtime/port_cells_1.3.tsv
 inputs_rx_channel_finish = build/rx_channel/route.odb flow/lib/common.tcl tools/pnr_hooks.tcl flow/lib/finish.tcl flow/rx_channel/setup.tcl
 inputs_slowtime_finish = build/slowtime/route.odb flow/lib/common.tcl tools/pnr_hooks.tcl flow/lib/finish.tcl flow/slowtime/setup.tcl
@@ -449,7 +449,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_PARTITION := rx_channel rx_channel_140
 SIGNOFF_TOP := slowtime slowtime_140
 SIGNOFF_CHECKS := check-floorplan check-spares check-current-density check-scan check-fourstate check-tail \
-    trunk-report check-flat port-delays equiv-final-rx_channel equiv-final-slowtime check-saturation
+    trunk-report check-flat check-flat-kit port-delays equiv-final-rx_channel equiv-final-slowtime check-saturation
 .PHONY: signoff layouts
 signoff: build/grade1/grade1.tcl
 	$(MAKE) rx_channel-gds rx_channel-views
@@ -496,6 +496,17 @@ path-classes:
 	    cat build/$$level/reports/path_classes_$(PATH_STAGE)$${spef:+_spef}.tsv || status=1; \
 	done; \
 	exit $$status
+
+# FLAT TIMING ON THE KIT'S CELL LIBERTY
+# The flow, sign-off and check-flat read the platform's cell Liberty (revision
+# 0.1.3). The kit's own copy (revision 0.1.4), which synthesis reads, gives
+# every input pin a capacitance range whose top loads late arrivals. This runs
+# the flat check again at both grades on that copy, in a folder of its own.
+KIT_CELL_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+FLAT_KIT_ROOT ?= build/flat_kit
+.PHONY: check-flat-kit
+check-flat-kit:
+	FLAT_CELL_LIB_DIR=$(KIT_CELL_LIB_DIR) $(MAKE) check-flat FLAT_ROOT=$(FLAT_KIT_ROOT)
 
 # PARTITION PORT DELAYS
 # The top's delays to each partition pin, flat at the slow corner from the

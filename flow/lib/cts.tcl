@@ -560,12 +560,13 @@ puts "tree nets: [llength $tree_nets] on the trunk rule, $added of them below th
 
 # PIN LANDINGS
 # The router reached the pins of short trunk nets through up to 1.5 um of
-# Metal2 and Metal3, with its Metal4 beside the pin. These nets (a delay cell
-# to the next cell, a drop to a block pin) are routed here instead, on one
-# Metal4 column with a via stack on each pin. Each delay cell moves to a row
-# next to its load with its output under the load's input, and a drop slides
-# along its row until its output is over the pin, so that a wire the router
-# replaces still goes straight up from both pins.
+# Metal2 and Metal3, with its Metal4 beside the pin, and joined abutting
+# cells on Metal1. These nets (a delay cell, tree cell or clock gate to the
+# next cell, a drop to a block pin) are routed here instead, on one Metal4
+# column with a via stack on each pin. Each driver other than a trunk node
+# moves to a row next to its load with its output under the load's input, and
+# a drop slides along its row until its output is over the pin, so that a
+# wire the router replaces still goes straight up from both pins.
 set landing_vias {Via1_YY Via1_XY}
 set landing_masters [lmap choice $delay_cells {lindex $choice 1}]
 set landing_spacing [dbu 0.42]
@@ -651,9 +652,17 @@ foreach net [$block getNets] {
         continue
     }
     set driver_master [[$driver getInst] getMaster]
+    set movable [lsearch -exact $landing_masters [$driver_master getName]]
+    if {[[$driver getInst] getPlacementStatus] eq "PLACED"} {
+        foreach pattern $tree_masters {
+            if {[string match $pattern [$driver_master getName]]} {
+                set movable 1
+            }
+        }
+    }
     if {[[[$load getInst] getMaster] isBlock]} {
         lappend hops [list $net $driver $load slide]
-    } elseif {[lsearch -exact $landing_masters [$driver_master getName]] >= 0} {
+    } elseif {$movable >= 0} {
         lappend hops [list $net $driver $load stack]
     }
 }

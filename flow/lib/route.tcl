@@ -325,6 +325,63 @@ set eco_hold_margin 0.05
 
 source flow/$::env(LEVEL)/eco.tcl
 
+# TRUNK REPAIR
+# The detailed router can leave a trunk net with a Metal2 or Metal3 jog beside
+# a pin whose Metal4 track it gave to another net, or with a marker against a
+# held pin net. Those trunk nets are routed again alone, with every other wire
+# in place, until neither the trunk report nor the router finds one, in up to
+# three rounds. Routed again this way, every such net of both levels came back
+# on Metal4 and Metal5.
+proc trunk_repair_nets {} {
+    set block [ord::get_db_block]
+    set def $::build_dir/trunk_check.def
+    write_def $def
+    set failed [catch {exec python3 scripts/trunk_report.py $def} output]
+    if {$failed && ![regexp -line {^trunk report: FAIL} $output]} {
+        error "trunk report did not judge $def: $output"
+    }
+    set names {}
+    foreach line [split $output "\n"] {
+        if {[regexp {^MISS [^/ ]+/(\S+) } $line -> name]} {
+            lappend names $name
+        }
+    }
+    set report $::build_dir/reports/route_drc.rpt
+    if {[file exists $report]} {
+        set file [open $report]
+        foreach {- name} [regexp -all -inline {net:(\S+)} [read $file]] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+                lappend names $name
+            }
+        }
+        close $file
+    }
+    return [lsort -unique $names]
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+    set names [trunk_repair_nets]
+    puts "trunk repair round $round: [llength $names] trunk nets to route again"
+    if {[llength $names] == 0} {
+        break
+    }
+    global_route -start_incremental
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "trunk repair: no net $name"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer Metal1 \
+        -top_routing_layer Metal5 -verbose 1
+}
+file delete $build_dir/trunk_check.def
+
 if {$port_cells} {
     release_port_wiring [read_port_table $port_cell_table]
 }
