@@ -130,6 +130,13 @@ for grade in 125 140; do
         env FLAT_SIGNOFF=build/ci/flat_inputs make check-flat FLAT_GRADE=$grade FLAT_ROOT=build/ci/flat_timing
 done
 
+# The same on the kit's own cell Liberty, whose input pin capacitance ranges
+# slow late arrivals.
+for grade in 125 140; do
+    step "flat_timing_kit_$grade" listed "flat_timing_kit_$grade" lower "^grade $grade: FAIL\$" \
+        env FLAT_SIGNOFF=build/ci/flat_inputs make check-flat-kit FLAT_GRADE=$grade FLAT_KIT_ROOT=build/ci/flat_timing_kit
+done
+
 # PARTITION PORT BUDGETS
 # The top's delays to each partition pin group, flat on the same extractions,
 # against the budgets of the partition's SDC.

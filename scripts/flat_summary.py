@@ -15,6 +15,7 @@ crossings = []
 reasons = []
 misses = []
 tops = set()
+libraries = set()
 periods = set()
 
 
@@ -68,6 +69,8 @@ for mode in ("func", "shift"):
                     reasons.append(f"{run}, top alone: {values[1]}")
         if "top" in fields:
             tops.add(fields["top"])
+        if path.exists():
+            libraries.add(fields.get("cell_liberty", "platform"))
         rows.append((mode, corner, fields.get("setup_wns", "-"), fields.get("setup_tns", "-"),
                      fields.get("hold_wns", "-"), fields.get("hold_tns", "-"),
                      fields.get("unconstrained", "-"),
@@ -101,6 +104,9 @@ if len(periods) != 1:
     reasons.append(f"core periods read: {', '.join(sorted(periods)) or 'none'}, not one")
 for top in sorted(tops):
     print(f"top: {top}")
+print(f"cell Liberty: {', '.join(sorted(libraries)) or 'not recorded'}")
+if len(libraries) > 1:
+    reasons.append(f"cell Liberty folders read: {', '.join(sorted(libraries))}, not one")
 print(f"{'mode':6} {'corner':6} {'setup':>8} {'tns':>8} {'hold':>8} {'tns':>8} {'uncons':>6}  status")
 for row in rows:
     print(f"{row[0]:6} {row[1]:6} {row[2]:>8} {row[3]:>8} {row[4]:>8} {row[5]:>8} {row[6]:>6}  {row[7]}")
