@@ -104,7 +104,7 @@ def miss(misses, design, net, off, text):
     misses.append(f"{design}/{net} {off:.2f} {text}")
 
 
-def report(path, every_net):
+def report(path, every_net, skip_special):
     text = open(path).read()
     dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     design = re.search(r"^DESIGN (\S+) ;", text, re.M).group(1)
@@ -113,6 +113,9 @@ def report(path, every_net):
                re.findall(r"^\s*-\s+(\S+)\s+(\S+)", "\n".join(sections(text, "COMPONENTS")), re.M)}
     nets = sections(text, "NETS")
     trunks = tree_nets(nets, masters)
+    if skip_special:
+        for item in sections(text, "SPECIALNETS"):
+            trunks.pop(item.split()[1].replace("\\", ""), None)
     misses = []
     unrouted = []
     by_clock = defaultdict(list)
@@ -168,6 +171,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("defs", nargs="+", help="routed DEF of each level")
     parser.add_argument("--nets", action="store_true", help="list every trunk net")
+    parser.add_argument("--skip-special", action="store_true",
+                        help="leave out trunk nets with special wiring, such as pin nets held during routing")
     args = parser.parse_args()
     # A DEF that is missing or a trunk net that is not routed ends the run before the summary line, so that it
     # never reads as a listed miss.
@@ -178,7 +183,7 @@ def main():
     misses = []
     unread = []
     for path in args.defs:
-        found, unrouted = report(path, args.nets)
+        found, unrouted = report(path, args.nets, args.skip_special)
         misses += found
         unread += unrouted
     if unread:

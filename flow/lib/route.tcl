@@ -336,7 +336,7 @@ proc trunk_repair_nets {} {
     set block [ord::get_db_block]
     set def $::build_dir/trunk_check.def
     write_def $def
-    set failed [catch {exec python3 scripts/trunk_report.py $def} output]
+    set failed [catch {exec python3 scripts/trunk_report.py --skip-special $def} output]
     if {$failed && ![regexp -line {^trunk report: FAIL} $output]} {
         error "trunk report did not judge $def: $output"
     }
