@@ -1,5 +1,5 @@
 # SLOWTIME, BOTH GRADES
-# What the sign-off configurations of both grades share: files, decks, macros, budgets and checks.
+# What the sign-off configurations of both grades share: files, decks, SRAM macros, budgets and checks.
 # signoff/slowtime.toml (125 MHz) and signoff/slowtime_140.toml (140 MHz) include it with their limits.
 [files]
 synth = "build/slowtime/synth.v"
@@ -18,11 +18,6 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
-[[macro]]
-name = "rx_channel"
-lef = "build/rx_channel/rx_channel.lef"
-gds = "build/rx_channel/final.gds"
-lib = { slow = "build/rx_channel/rx_channel_slow.lib", typical = "build/rx_channel/rx_channel_typ.lib", fast = "build/rx_channel/rx_channel_fast.lib" }
 
 # CROSSINGS
 [[crossing]]
