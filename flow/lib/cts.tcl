@@ -149,10 +149,12 @@ source flow/$::env(LEVEL)/clock.tcl
 # hangs on that node like a register. With the trunk rule down to the last
 # buffer level, trees that ran from gates in the east region into both pin
 # channels took the channels' Metal5 at double width, and the global route
-# overflowed at the channel edges.
+# overflowed at the channel edges. A level whose clock settings set
+# clone_clock_gates to 0 keeps one gate for each enable.
 set clone_minimum 8
 set gate_clones 0
-foreach clock [dict keys $clock_trunks] {
+set clone_clocks [expr {[info exists clone_clock_gates] && !$clone_clock_gates ? {} : [dict keys $clock_trunks]}]
+foreach clock $clone_clocks {
     set port_net [[$block findBTerm $clock] getNet]
     foreach gate_pin [$port_net getITerms] {
         set gate [$gate_pin getInst]

@@ -2,6 +2,9 @@
 set clock_fanout 8
 set clock_max_skew 0.25
 set clock_tap_tolerance 0.1
+# The routed top's equivalence check found no partner for clones of the
+# combiner's entry gates and ended undecided, so the top keeps its gates whole.
+set clone_clock_gates 0
 
 # H-TREE
 # The H runs on Metal5 along the lowest rows of the strip, east of the record
