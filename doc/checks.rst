@@ -304,7 +304,7 @@ CI holds its misses to the row under ``trunk_report`` in ``signoff/pending``, as
 Results
 ~~~~~~~
 
-On the layouts of trunk report 3 (both levels routed with the landings of the clock stage):
+On the layouts of this commit (run record Trunk report 4), both levels routed with the clock stage's tree nets, gate clones and landings and the route stage's trunk repair:
 
 .. list-table::
    :header-rows: 1
@@ -318,49 +318,46 @@ On the layouts of trunk report 3 (both levels routed with the landings of the cl
      - Misses
    * - ``rx_channel``
      - ``core_clk``
-     - 29
-     - 1,467
-     - 1,418
-     - 0.49
+     - 381
+     - 12,638
+     - 19,970
+     - 93.66
      - 0
    * - ``slowtime``
      - ``core_clk``
-     - 46
-     - 2,337
-     - 7,093
-     - 12.85
-     - 1
+     - 833
+     - 18,786
+     - 33,790
+     - 255.63
+     - 0
    * - ``slowtime``
      - ``host_clk``
-     - 1
-     - 16.4
-     - 249.1
-     - 0.00
+     - 5
+     - 260.8
+     - 410.9
+     - 0.90
      - 0
 
-All 65 delay and drop nets of both levels have no wire below Metal4.
-The one miss is ``core_clk_trunk_h_east`` of the top, which the router takes over the north edge of ``u_channel2`` with 11.52 um of Metal3.
-The report takes about 2 s for both levels.
+The wire below Metal4 is the pin access of the via stacks, within 0.5 um a pin on every net.
+The report takes about 3 s for both levels.
 
 Seen to fail
 ~~~~~~~~~~~~
 
-The runs in this section were made before the miss lines carried their length.
-A copy of the routed partition DEF of trunk report 3 with the rule taken off one trunk net fails:
+The partition as built from commit 7b80f83, whose clock stage gave the rule to its own trunk only, fails with 530 misses and 35,117 um of trunk wire off the rule (run record Trunk report 4).
+A copy of this commit's routed partition DEF with the rule taken off one tree net fails too:
 
 .. code-block:: text
 
-   $ sed '/^ *- core_clk_trunk_level_high /s/ + NONDEFAULTRULE grade1_trunk//' \
+   $ sed '/^ *- clknet_1_0_0__00279__east_1 /s/ + NONDEFAULTRULE grade1_trunk//' \
          build/rx_channel/final.def > build/trunk_fault/rx_channel_default_rule.def
    $ python3 scripts/trunk_report.py build/trunk_fault/rx_channel_default_rule.def
    ...
-   MISS rx_channel core_clk_trunk_level_high: rule default, not grade1_trunk
+   MISS rx_channel/clknet_1_0_0__00279__east_1 269.34 rule default, not grade1_trunk
    trunk report: FAIL (1 misses)
 
 The exit status was 1, and the same command on the unchanged DEF passes with exit status 0.
-The misses of the earlier layouts, landings over the allowance, are the report's other failure and stand in the run records of trunk reports 1 and 2.
-
-A net between buffers or delay cells that joins two trunk nets through a chain of one-load cells is a trunk net whatever its rule, so a delay net that loses the trunk rule is a miss. With the rule taken off ``core_clk_sram_banks_high_delay19413`` in a copy of the partition's routed DEF of trunk report 3, the report prints ``MISS rx_channel core_clk_sram_banks_high_delay19413: rule default, not grade1_trunk`` and ``trunk report: FAIL (1 misses)``; before this, the same copy passed.
+The misses of earlier layouts, landings over the allowance, are the report's other failure and stand in the run records of trunk reports 1, 2 and 4.
 
 Not covered
 ~~~~~~~~~~~
@@ -368,6 +365,7 @@ Not covered
 * Wire width is taken from the rule, and the report does not measure the drawn wires. A segment written as ``TAPER`` has the default width and still counts as trunk wire.
 * The allowance is counted over the whole net, so a net with many pins can hide one long landing.
 * Patches (``RECT``) and vias are not counted, only path segments.
+* The trace passes buffers, inverters, delay cells and ``sg13g2_slgcp`` gates only. A clock that went through any other cell would end there, and the nets below it would not be judged. Neither level has such a cell on a clock today.
 
 Running
 -------
@@ -423,7 +421,9 @@ Every input is read from the sign-off run folders and the partition's views, and
      - ``constraints/grade_GRADE.sdc`` for the core period, then ``constraints/slowtime_func.sdc`` or ``constraints/slowtime_shift.sdc``, which source the Grade 1 derates and the sign-off helper
 
 The cells are timed with the same Liberty as in the flow and in the sign-off of both levels.
-The PDK's own ``sg13g2_stdcell`` Liberty is a later revision (0.1.4 against 0.1.3) whose input pin capacitances are ranges rather than single values. Read in its place, it took 0.25 ns off the worst setup path on the layouts of release 1.2 (flat probe of release 1.2, revision 0.1.4), so a flat figure would no longer be comparable with the top's sign-off. ``FLAT_CELL_LIB_DIR`` selects another folder of cell Liberty for such a probe.
+The PDK's own ``sg13g2_stdcell`` Liberty, which synthesis reads, is a later revision (0.1.4 against 0.1.3) whose input pin capacitances are ranges rather than single values, so a flat figure on it is not comparable with the sign-off's.
+``FLAT_CELL_LIB_DIR`` selects another folder of cell Liberty, and ``make check-flat-kit`` runs the whole check at both grades with the PDK's folder into ``build/flat_kit``; ``make signoff`` and CI run it after ``make check-flat``.
+On the layouts of run record Grade base 2 it fails at 140 MHz in func at the slow corner by 0.100 ns, on CLEAN's magnitude path in each partition, and passes at 125 MHz; its misses stand in ``signoff/pending`` as ``flat_timing_kit_140``.
 
 Both grades time the same layouts, netlists and parasitics, because one layout serves both grades.
 They differ only in the core period that the grade's file sets and in the crossing bound that the top's SDC derives from it, as in the sign-off configurations of the two grades.
@@ -523,11 +523,13 @@ The grade's checks were seen to fail without layouts, each exiting 1:
    * - the same four as grade 140, with one run's core period changed to 8.0 ns
      - ``core periods read: 7.14, 8.0, not one``, ``grade 140: FAIL``; unchanged, they gave ``grade 140: PASS``
 
+A copy of the 140 MHz runs of Grade base 2 with the kit's Liberty folder added to one run's summary gave ``cell Liberty folders read: ..., not one`` and ``grade 140: not judged`` with exit 2; unchanged, the same runs gave ``grade 140: PASS``.
+
 Not covered
 ~~~~~~~~~~~
 
 * The top alone is timed by the router's timer, which chose other reference registers than sign-off's timer did. Their clock arrivals in the flat session differ by less than 1 ps (flat run 4).
-* With the PDK's revision of the cell Liberty in place of the platform's, the flat run reads hold -0.045 ns at the fast corner inside the top's combiner (flat run 4). Which revision the silicon follows is not settled by this check.
+* Which cell Liberty revision the silicon follows is not settled by these checks. On the layouts of run record Grade base 2 the PDK's revision gives hold +0.063 ns at the fast corner against +0.073 ns on the platform's.
 * Crosstalk, signal integrity and on-chip variation beyond the Grade 1 derates are not modelled.
 * The typical corner is not run.
 
@@ -908,6 +910,11 @@ Each of these checks prints one line per missed item, ``MISS ITEM FIGURE``, wher
      - ``MODE/CORNER/setup``, ``MODE/CORNER/setup_tns`` and the same for hold
      - worst and total negative slack in ns
      - lower
+   * - ``flat_timing_kit_125``, ``flat_timing_kit_140``
+     - ``make check-flat-kit`` at the grade
+     - as for ``flat_timing_140``
+     - as for ``flat_timing_140``
+     - lower
    * - ``port_delays``
      - ``make port-delays``
      - ``PARTITION/PORT``
@@ -934,7 +941,7 @@ The reason ends with one sentence that starts with ``Listed:`` and gives every m
 
 .. code-block:: text
 
-   port_delays   the top's delays exceed ... before the release run. Listed: u_channel0/cfg_floor_min[10] 4.371, u_channel3/scan_in[3] 3.413.
+   port_delays   the top's delays exceed ... before the release run. Listed: u_channel3/scan_in[3] 3.260, u_channel3/scan_in[0] 3.208, u_channel3/scan_in[2] 3.100.
 
 ``scripts/listed_misses.py`` reads the step's output and the row of its key.
 With no row, the step passes when the check passes.

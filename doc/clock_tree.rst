@@ -1,8 +1,9 @@
 Clock tree and routing
 ======================
 
-Both levels carry ``core_clk`` on a trunk of their own, built by the flow from a table of buffer positions, and leave the leaf trees below each tap to the tree builder.
-The trunk nets are routed on Metal4 and Metal5 with the Grade 1 trunk rule (``grade1_trunk``: 0.40 um wide and 0.42 um apart on both layers, twice the minimum), and leaf nets keep the default rules.
+Both levels carry ``core_clk`` on a trunk of their own, built by the flow from a table of buffer positions, and leave the trees below each tap and clock gate to the tree builder.
+Every clock net that feeds another tree cell or a partition's clock pin, from the clock port down to the nets that drive the last buffer level, is routed on Metal4 and Metal5 with the Grade 1 trunk rule (``grade1_trunk``: 0.40 um wide and 0.42 um apart on both layers, twice the minimum).
+Leaf nets, which drive only registers and SRAMs, keep the default rules.
 
 Stages
 ------
@@ -87,8 +88,9 @@ Each level buffer drives its taps on Metal5, into the pin channel or along the b
 Taps are sg13g2_buf_8 at the centroid of their registers, and each register goes to the tap of its region: north band, the two pin channels, or one of four slices of the east region split at y = 372, 616 and 859 um.
 A node that would drive nothing is left out, so the south band, whose registers all sit behind clock gates, has no level buffer.
 
-The trunk nets are ``core_clk`` itself, each ``core_clk_trunk_*`` net, and the short nets between the delay cells ahead of a tap or SRAM branch, which keep the rule of the net they were cut from.
+The flow's own trunk nets are ``core_clk`` itself, each ``core_clk_trunk_*`` net, and the short nets between the delay cells ahead of a tap or SRAM branch, which keep the rule of the net they were cut from.
 They carry the trunk rule and may only use Metal4 and Metal5.
+Once the leaf trees and their balance are built, the clock stage traces each clock from its port through every buffer, inverter, delay cell and clock gate, and gives the same rule and layers to every net that feeds another such cell or a partition's clock pin (``tree nets`` in the clock stage's log).
 
 SRAM branches
 ~~~~~~~~~~~~~
@@ -102,6 +104,11 @@ Leaf trees and balance
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The tree builder runs on the tap nets and on every gated clock net, with the gated nets first, at a fanout of 8 (the kit's Liberty limit, which sign-off also applies to clocks).
+
+Before the trunk is built, a clock gate whose registers lie under several nodes gets a clone for each further node that holds 8 or more of them.
+The clone has the gate's enables, stands at the centroid of its registers and hangs on that node like a register, so no gated tree runs from one region into another.
+Without the clones, the partition's trees from the gates of CLEAN, the FFT and the ingress ran from the east region into both pin channels, and with the trunk rule on them their Metal5 overflowed the global route at the channel edges in 14 gcells (run record Trunk report 4).
+The top keeps one gate for each enable (``clone_clock_gates 0`` in its clock settings), because the routed top's equivalence check paired none of the clones of the combiner's entry gates with the RTL's gates and ended undecided.
 Each net is balanced on its own, so the flow evens out what the builder leaves:
 
 * Tap balance: a tap whose registers' mean arrival is more than 0.1 ns before the latest tap's gets delay cells ahead of its buffer, up to ten rounds.
@@ -160,7 +167,7 @@ The clock stage routes the short trunk nets itself, because the router reached t
 A short trunk net has the trunk rule, one driver, one load and no port, and is found by query once the last delay cell is in place.
 Two kinds are routed here:
 
-* a delay cell driving the next delay cell or its node, which moves to the nearest free row (one to three rows above or below its load) where its output lies on the same Metal4 track as the load's input,
+* a delay cell, tree cell or clock gate driving the next cell, which moves to the nearest free row (one to six rows above or below its load) where its output lies on the same Metal4 track as the load's input; trunk nodes stay where the trunk table puts them,
 * a drop driving a partition's clock pin, which slides along its row until its output lies over the pin.
 
 Chains of delay cells are placed from the node back towards the trunk, so every load is in its final place before its driver moves.
@@ -173,6 +180,10 @@ The moved cells are FIRM and dont_touch like the other trunk cells.
 The router routes around these wires and, in trunk report 3, kept 63 of the 65 and replaced two at the top, which still have no wire below Metal4 because their pins line up.
 
 The longer trunk nets are left to the router.
+
+After the routed repair, the route stage writes a DEF, runs the trunk report on it and reads the router's markers.
+Each trunk net that the report names, or that has a marker, loses its wire and is routed again alone with every other wire in place, for up to three rounds.
+The router had left such nets with a jog of 1 to 4 um on Metal2 or Metal3 beside a pin whose Metal4 track it had given to another net, and once with a short against a held pin net at the top. Routed again, each came back on Metal4 and Metal5 (run record Trunk report 4).
 A route of the top's root net from the clock stage, with one Metal4 and one Metal5 leg along row 333, was tried and dropped, because it crowded the strip under the east record SRAM and the top then missed slew and hold in sign-off (trunk report 3).
 
 Port cells
@@ -267,8 +278,8 @@ A cell left without layout stops the script, except for the SRAMs' bit-cell wrap
 Trunk report
 ------------
 
-``scripts/trunk_report.py`` reads each level's routed DEF and lists, per level and clock, every trunk net's rule and its length on Metal4, on Metal5 and on any other layer.
-A trunk net is a clock port's own net, a net named ``CLOCK_trunk_*``, or any net with the trunk rule.
+``scripts/trunk_report.py`` reads each level's routed DEF and gives, per level and clock, the number of trunk nets, their length off the trunk rule, their wire below Metal4 and their length on Metal4 and on Metal5 (``--nets`` lists every net).
+It finds the trunk nets as the clock stage does, by tracing each clock from its port through every buffer, inverter, delay cell and clock gate: a trunk net feeds another such cell or a hardened partition's pin, whatever its name or rule, and a net that drives only registers and SRAMs is a leaf.
 It fails (exit 1) on a trunk net that
 
 * has no rule or another rule than ``grade1_trunk``, or a rule under twice the minimum width on Metal4 or Metal5,
@@ -285,5 +296,5 @@ They are set dont_touch only after the tree, since a dont_touch flop stops the t
 Open points
 -----------
 
-* At the top, the longer trunk nets around ``h_centre`` keep the router's route, which can leave the full strip under the east record SRAM and hop over the north edge of ``u_channel2`` on Metal3. In trunk report 3 ``core_clk_trunk_h_east`` does so with 11.52 um of Metal3, and the report fails on that net alone.
+* The gate clones add 30 gates to the partition, each with its own small tree. The clock stage's pin landings move a gate that drives one buffer next to it, up to 310 um at the top where the builder put the tree far from the gate, which lengthens the gate's enable net, and the move comes after the tree's balance.
 * Flat timing across the hierarchy reads the top's port paths against a mean clock arrival that takes in the partitions' registers, so its hold misses at top ports do not match the top's sign-off (``runs/flat_timing_3.rst``).
