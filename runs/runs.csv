@@ -88,3 +88,8 @@ fill_2,2026-12-24,both,gds,,,,,,,,trial layouts of grade_trial_1 with fill boxes
 grade_top_1,2026-12-24,slowtime,route,0.535,0.000,0.078,0,0,,,7.14 ns; ring DMA queue (det_ready +0.548 sign-off extraction); third reset stage per region (worst recovery +1.102); scan retiming flops (ports +1.260 and +1.476); flat +0.020 at 140 MHz
 grade_base_1,2026-12-25,rx_channel,signoff,0.174,0.000,0.113,0,0,388719,25131,release 2.0 candidate at 7.14 ns from commit 6d57660; rx_channel_140 and rx_channel SIGNOFF PASS with --record (125 MHz +1.034); 64.74% routed; fill estimate +0.148
 grade_base_1,2026-12-25,slowtime,signoff,0.268,0.000,0.088,0,0,413025,18875,release 2.0 candidate; slowtime_140 and slowtime SIGNOFF PASS with --record (125 MHz +1.128); flat +0.172 and +1.032; port delays miss on two pins (pending); abstract is release 1.3's byte for byte
+trunk_report_4,2026-12-25,rx_channel,groute,,,,14,,,,trunk rule on every tree net of the leaf trees without gate clones; Metal4 11 and Metal2 3 gcells over capacity at the pin channels' edges; stopped before detailed routing
+trunk_report_4,2026-12-25,rx_channel,route,0.236,0.000,0.080,0,0,386349,24522,trunk rule to the last buffer level with 30 gate clones and one trunk repair round of 2 nets; trunk report 381 nets 0 misses (530 misses and 35117 um off the rule before)
+trunk_report_4,2026-12-25,slowtime,route,0.548,0.000,0.073,0,0,,,trunk rule to the last buffer level without gate clones; one trunk repair round of 4 nets; trunk report 789 nets 0 misses (19 clones had left the routed equivalence undecided)
+grade_base_2,2026-12-25,rx_channel,signoff,0.236,0.000,0.095,0,0,386349,24522,release 2.0 candidate with the trunk rule to the last buffer level; rx_channel_140 and rx_channel SIGNOFF PASS with --record (125 MHz +1.096); 64.59% routed; fill estimate +0.246
+grade_base_2,2026-12-25,slowtime,signoff,0.548,0.000,0.073,0,0,419099,19332,release 2.0 candidate without gate clones; slowtime_140 and slowtime SIGNOFF PASS with --record (125 MHz +1.408); flat +0.236 and +1.096; kit Liberty flat -0.100 at 140 MHz (pending); port delays miss on four scan_in pins (pending)
