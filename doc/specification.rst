@@ -676,7 +676,7 @@ Change 6 of rx_channel area 5 (about 11,000 um2) is held back for a review of th
 
 With the removals and both stages in the RTL, and the peak spacing of run record Peak spacing 1, the partition synthesizes to 299,606 um2 with 2,813 flops, against 297,887 um2 and 2,649 flops in the trial.
 The removals leave 2,601 flops (run record rx_channel area 6), and the stages add 212 (64 in the FFT, 128 in the CLEAN lanes and 20 in the CLEAN engine's word pipeline).
-Routed at 7.14 ns with the scan budgets of the retimed top, spares in, it holds 388,719 um2 at 64.74% (run record Grade base 1), 19,200 um2 under the limit and 2,896 um2 over the table's sum before its reserve (385,823 um2), so about 14,100 um2 of the reserve stay unspent.
+Routed at 7.14 ns with the scan budgets of the retimed top and the trunk rule down to the last buffer level, spares in, it holds 386,349 um2 at 64.59% (run record Grade base 2), 21,600 um2 under the limit and 526 um2 over the table's sum before its reserve (385,823 um2), so about 16,500 um2 of the reserve stay unspent.
 
 Power grid
 ----------

@@ -8,51 +8,55 @@ Release 1.4 (commit 9cea832) is the signed-off release: one `make signoff SIGNOF
 Its figures are in the section on release 1.4 below.
 
 A second speed grade, release 2.0, is in progress: the same block closed at 140 MHz (7.14 ns at the slow corner) on a new base, with one layout at each level signed off against both the specification's 125 MHz limits and the grade's (`signoff/rx_channel_140.toml`, `signoff/slowtime_140.toml`).
-This commit holds its second step: the grade's RTL, constraints and flow, and both levels laid out from them as the candidate base, on which the sign-off command passes whole at all four configurations.
-The release run from a clean checkout has not been made, and `signoff/pending` lists the one project check that still misses (the partition's port budgets against two of the top's delays).
+This commit holds its second step, with the clock trunk rule carried down to the last buffer level: both levels laid out from the grade's RTL, constraints and flow, on which the sign-off command passes whole at all four configurations.
+The release run from a clean checkout has not been made, and `signoff/pending` lists the two project checks that still miss: the partition's `scan_in` budget against four of the top's delays, and the 140 MHz grade's flat timing on the kit's own cell Liberty (revision 0.1.4).
 
 ![The top laid out and routed at 7.14 ns, the release 2.0 candidate: the strip along the north edge above the four partitions](doc/slowtime_routed_140.png)
 
 ## Release 2.0 at this commit
 
-The figures come from the layouts of commit 6d57660, which this commit builds unchanged, and from the runs of the last column, made on this machine (run record Grade base 1 unless another is named).
+The figures come from the layouts that this commit builds (`make layouts`, 12 threads) and from the runs of the last column, made on this machine (run records Grade base 2 and Trunk report 4).
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Sign-off, 140 MHz grade | SIGNOFF PASS at 7.14 ns | `rx_channel_140` PASS (30 checks), setup +0.174 ns, hold +0.113 ns; `slowtime_140` PASS (31 checks, `levels` included), setup +0.268 ns, hold +0.088 ns | whole runs with `--record` |
-| Sign-off, 125 MHz | SIGNOFF PASS at 8.0 ns | `rx_channel` PASS (30 checks), setup +1.034 ns, hold +0.113 ns; `slowtime` PASS (31 checks), setup +1.128 ns, hold +0.088 ns | whole runs with `--record` |
-| Flat timing | both grades, both modes, slow and fast corners | 140 MHz: setup +0.172 ns, hold +0.088 ns (func), +2.320 ns and +0.088 ns (shift); 125 MHz: +1.032 ns and +0.088 ns (func), +3.180 ns and +0.088 ns (shift) | `make check-flat` |
-| Fill estimate | positive at both levels at both periods | 7.14 ns: partition +0.148 ns, top +0.208 ns; 8.0 ns: +1.008 ns and +1.068 ns; hold within 0.03 ns | `make fill-timing` |
-| Frame time x lanes, frame tail | at most 144,000 and 97 cycles | 65,001 x 2 = 130,002; tail 92 in the bench and 95 in the sweep (97 before the peak spacing) | bench, `make check-tail`, runs/peak_spacing_1.rst |
+| Sign-off, 140 MHz grade | SIGNOFF PASS at 7.14 ns | `rx_channel_140` PASS (30 checks), setup +0.236 ns, hold +0.095 ns; `slowtime_140` PASS (31 checks, `levels` included), setup +0.548 ns, hold +0.073 ns | whole runs with `--record` |
+| Sign-off, 125 MHz | SIGNOFF PASS at 8.0 ns | `rx_channel` PASS (30 checks), setup +1.096 ns, hold +0.095 ns; `slowtime` PASS (31 checks), setup +1.408 ns, hold +0.073 ns | whole runs with `--record` |
+| Flat timing, the platform's cell Liberty (0.1.3), which the flow and sign-off read | both grades, both modes, slow and fast corners | 140 MHz: setup +0.236 ns, hold +0.073 ns (func), +2.171 ns and +0.073 ns (shift); 125 MHz: +1.096 ns and +0.073 ns (func), +3.031 ns and +0.073 ns (shift) | `make check-flat` |
+| Flat timing, the kit's cell Liberty (0.1.4), which synthesis reads | the same | 140 MHz: func setup -0.100 ns at the slow corner (CLEAN's magnitude path in each partition, and the FFT product at -0.005 ns; 0.425 ns in all), +1.876 ns at the fast corner, hold +0.063 ns; shift +2.046 ns and +0.063 ns; 125 MHz: +0.760 ns and +0.063 ns (func), +2.906 ns and +0.063 ns (shift) | `make check-flat-kit` |
+| Clock trunks on Metal4 and Metal5 at double width and spacing | every trunk net, from the top's root through each partition down to the last buffer level | trunk report passes: 381 trunk nets in the partition and 789 at the top, none off the rule; the partition has 12,638 um on Metal4 and 19,970 um on Metal5, the top 18,589 and 38,624 um, and below Metal4 only the pin access of the via stacks (94 and 188 um) | `make trunk-report`, run record Trunk report 4 |
+| Fill estimate | positive at both levels at both periods | 7.14 ns: partition +0.246 ns, top +0.385 ns; 8.0 ns: partition +1.106 ns, top +1.245 ns; hold within 0.003 ns | `make fill-timing` |
+| Frame time x lanes, frame tail | at most 144,000 and 97 cycles | 65,001 x 2 = 130,002; tail 92 in the bench and 95 in the sweep | bench, `make check-tail` |
 | CLEAN turnaround | at most 10 cycles, compare-and-select in one | 9 cycles (D from 3 to 5), one cycle | specification, Cycle budget |
 | Bank collisions | none | none in the specification's tables for the three FFT strides, the CLEAN sweep and every pass boundary; no bank assertion fires; the collision fault fails the bench | bench |
-| Paths of the grade's plan at 7.14 ns | positive | FFT select +0.930 ns, FFT read to butterfly +1.660 ns, CLEAN +0.172 ns, store read +0.349 ns (banks clocked 1.0 ns early), bank inputs +0.686 ns, `det_ready` +0.268 ns, skid buffer to divider +0.867 ns, core reset recovery +1.907 ns | `make path-classes` |
-| Partition utilization | 66% | 64.74% routed, spares in (388,719 um2) | floorplan check |
-| Density | the kit's rules, with margin on the partition's Activ and the top's Metal2 | every rule passes at both levels with no waiver; partition Activ 35.58%, merged top Metal2 35.83%, lowest the merged top's Metal3 35.38% | sign-off drc |
-| Power, IR drop, current density (140 MHz workload) | 2% and 1% drop | 18.56 mW a partition, 91.30 mW in all; IR 0.07% and 0.35%; worst current density 0.139 (partition) and 0.319 (top) of the technology LEF's limit | sign-off, `make check-current-density` |
+| Paths of the grade's plan at 7.14 ns | positive | store read +0.236 ns (banks clocked early), bank inputs +0.921 ns, FFT select +1.436 ns, FFT read to butterfly +1.579 ns, FFT product +0.344 ns, CLEAN +0.314 ns, combiner +0.548 ns, `det_ready` +0.581 ns, skid buffer to divider +0.680 ns, core reset recovery +1.331 ns, in-region recovery +1.578 ns | `make path-classes PATH_STAGE=final` (the flow's extraction) |
+| Partition utilization | 66% | 64.59% routed, spares in (386,349 um2) | floorplan check |
+| Density | the kit's rules, with margin on the partition's Activ and the top's Metal2 | every rule passes at both levels with no waiver; partition Activ 35.60%, merged top Metal2 36.05%, lowest the merged top's Metal3 35.40% | sign-off drc |
+| Power, IR drop, current density (140 MHz workload) | 2% and 1% drop | 18.66 mW a partition, 92.75 mW in all; IR 0.09% and 0.31%; worst current density 0.140 (partition) and 0.290 (top) of the technology LEF's limit | sign-off, `make check-current-density` |
 | Coverage and mutants | 90%, 90%, 85%, 70% | lines and branches 95.3% and 90.9% (partition), 96.96% and 93.85% (top); mutants 28 of 30 and 20 of 20 (partition), 28 of 30 and 19 of 20 (top), at both grades | sign-off |
-| Hand-off of both grades, top's abstract | every hand-off check; release 1.3's abstract byte for byte | `make handoff` wrote the views of both grades from these layouts and `make check-handoff` passes (inputs within 0.0008 ns of the block); the layout's own abstract is release 1.3's byte for byte, 0 of 346 pins with other antenna figures | `make check-handoff`, `make check-handoff-lef` on the candidate build |
-| Partition port budgets | the top's delays within them | two pins over: `u_channel0/cfg_floor_min[10]` 4.371 ns against 3.6 ns, `u_channel3/scan_in[3]` 3.413 ns against 3.0 ns (`signoff/pending`) | `make port-delays` |
+| Hand-off of both grades, top's abstract | every hand-off check; release 1.3's abstract byte for byte | `make handoff` wrote the views of both grades from these layouts and `make check-handoff` passes (inputs within 0.0008 ns of the block); the layout's own abstract is release 1.3's byte for byte, 0 of 346 pins with other antenna figures | `make check-handoff`, `make check-handoff-lef` on this build |
+| Partition port budgets | the top's delays within them | four pins over the `scan_in` budget of 3.0 ns: `u_channel3/scan_in[0]` 3.213 ns, `scan_in[2]` 3.150 ns, `scan_in[1]` 3.094 ns, `scan_in[3]` 3.090 ns (`signoff/pending`); every other group within its budget | `make port-delays` |
 
 Closed at this commit:
 
-- The grade's RTL: the partition's FFT read register, CLEAN subtract stage with its second write-delay register and the register removals of run record rx_channel area 6; the top's `det_ready` select, distributed core reset (every region's release edge as the interface states it) and a retiming flop at each end of every partition chain; one record at most every second cycle from a partition, so that a record's wait no longer depends on the frames before it (runs/peak_spacing_1.rst).
+- The grade's RTL: the partition's FFT read register, CLEAN subtract stage with its second write-delay register and the register removals of run record rx_channel area 6; the top's `det_ready` select, distributed core reset (every region's release edge as the interface states it) and a retiming flop at each end of every partition chain; one record at most every second cycle from a partition (runs/peak_spacing_1.rst).
 - The locked testbench passes every run at both periods, the saturation run included, and mutants and coverage meet the release bars at both grades.
-- The top keeps release 1.3's port cells and pin wiring, so that its abstract's antenna figures are release 1.3's (runs/port_cells_1.rst).
-- The fill reaches the kit's density limits with the margins above (runs/fill_2.rst), and `make fill-timing` times both grades.
-- The hand-off writes the views and SDC of both grades (runs/handoff_trial_1.rst), and a release run writes the base record `eco/base_2.0/`.
+- The trunk rule reaches the last buffer level at both levels, and the trunk report traces every clock from its port, so that it judges the whole tree above the leaf nets (run record Trunk report 4). In the partition, clock gates whose registers lie in several regions are cloned per region; the top keeps its gates whole, since its routed equivalence check could not pair clones. The route stage routes again any trunk net that the report or the router's markers name.
+- CI holds a listed check to the items and figures of its row in `signoff/pending`, and a check that could not measure fails (runs/listed_misses_1.rst).
+- The 140 MHz top counts each partition with the power and verdict of the partition's 140 MHz run.
+- The top keeps release 1.3's port cells and pin wiring (runs/port_cells_1.rst), and the fill reaches the kit's density limits with the margins above (runs/fill_2.rst).
 
 Open:
 
-- The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, and `make handoff` from its build, have not been made; the hand-off above was written from the candidate build, whose work tree held the new sign-off records not yet committed.
-- `make port-delays` misses on two pins (table above). Both meet their paths in sign-off and in flat timing; the budgets are to be derived again from this layout, or the strip registers placed at their partition's pins, before the release run.
+- The 140 MHz grade misses flat timing on the kit's cell Liberty by 0.100 ns (table above; `flat_timing_kit_140` in `signoff/pending`). The flow, sign-off and `make check-flat` read the platform's revision 0.1.3, which gives each input pin one capacitance, while the kit's revision 0.1.4 gives a range whose top loads late arrivals; the cells' delay tables are the same. The 125 MHz grade passes on both. Closing it needs the flow to repair against the kit's revision.
+- `make port-delays` misses on four `scan_in` pins of `u_channel3` (table above); they meet their paths in sign-off and in flat timing, and the budgets are to be derived again from this layout before the release run.
+- The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, and `make handoff` from its build, have not been made; the hand-off above was written from this commit's build, whose layouts `.ci/run` rebuilt byte for byte from a clean clone (run record Grade base 2).
 
 Weaknesses:
 
-- The merged top's Metal3 density has 0.38 points of margin, since only Activ and Metal2 have the fitted fill.
-- The partition sends one record at most every second cycle, which the interface now states; the top's buffers were sized for that and an exhaustive search over the buffer's states found no overflow, but no formal proof of the skid buffer is kept in the project.
+- The clock stage's landings move a clock gate that drives one buffer next to that buffer after the tree has been balanced, up to 310 um at the top, so those gates' registers arrive later than the taps allowed for (doc/clock_tree.rst, Open points).
+- The merged top's Metal3 density has 0.40 points of margin, since only Activ and Metal2 have the fitted fill.
+- The partition sends one record at most every second cycle, which the interface states; an exhaustive search over the top's buffer states found no overflow, but no formal proof of the skid buffer is kept in the project.
 - The synthesized top's equivalence with its RTL ends undecided at its budget, as it did for release 1.4's synthesized top (runs/equivalence_trial_1.rst); the routed netlists of both levels are proven equal to their RTL.
-- The top's `det_ready` path has +0.268 ns behind two hold cells on the pin's net (0.37 ns at the slow corner), and the port cell that release 1.3 placed there is an `sg13g2_buf_1`, so another layout of the top can lose much of that margin.
 - Release 2.0's base reads revision 0x34 like release 1.4, and a metal-only change on either base would read 0x35, so ID does not tell the two bases apart; the chip's part number does.
 
 ## Release 1.4: targets and measured results
@@ -135,14 +139,15 @@ Test command (CI runs it through `.ci/run`):
 It runs the model's self-checks and the case check, then `signoff run --only lock,design,bench,coverage,mutants` on both levels at both grades (`rx_channel`, `rx_channel_140`, `slowtime`, `slowtime_140`), with the planted faults added on `rx_channel` and `slowtime`.
 These four runs are the longest steps, so they start first and go on beside the flow.
 The flow lays out both levels at full size, closing at 7.14 ns, to the final database and the filled GDS.
-Then come the flow report check, `signoff run --early` on both placed designs with each grade's configuration, flat timing at each grade, the top's delays to the partition pins against the partition's budgets, equivalence of the synthesized partition and of both routed netlists (each with a broken copy that must fail), the floorplan, spare, scan shift, four-state, frame tail and trunk checks, the saturation run at 8.0 and 7.14 ns, and the sign-off IR runs of the 140 MHz grade with the current-density check.
+Then come the flow report check, `signoff run --early` on both placed designs with each grade's configuration, flat timing at each grade on both cell Liberty revisions, the top's delays to the partition pins against the partition's budgets, equivalence of the synthesized partition and of both routed netlists (each with a broken copy that must fail), the floorplan, spare, scan shift, four-state, frame tail and trunk checks, the saturation run at 8.0 and 7.14 ns, and the sign-off IR runs of the 140 MHz grade with the current-density check.
 It ends with one line of passes and failures.
 
 The flow report check fails on any negative slack, router marker or gcell over capacity that `signoff/pending` does not list with its figure, and on a row under which nothing misses.
-The flat timing steps, the trunk report and the port delays may stand in `signoff/pending` under `flat_timing_125`, `flat_timing_140`, `trunk_report` and `port_delays`. With a row, the step passes only while the check misses exactly the items that the row lists, none at a figure worse than listed, and with no row the check must pass outright. The section Listed misses in CI of Scan and four-state checks gives the form of the row.
+The flat timing steps, the trunk report and the port delays may stand in `signoff/pending` under `flat_timing_125`, `flat_timing_140`, `flat_timing_kit_125`, `flat_timing_kit_140`, `trunk_report` and `port_delays`. With a row, the step passes only while the check misses exactly the items that the row lists, none at a figure worse than listed, and with no row the check must pass outright. The section Listed misses in CI of Scan and four-state checks gives the form of the row.
 
-Other targets: `make` (both layouts to filled GDS), `make signoff` (the layouts, the sign-off command on `rx_channel` and `rx_channel_140`, then on `slowtime` and `slowtime_140`, one whole run at a time, and every project check; a release run with `SIGNOFF_FLAGS=--release` also writes the base record `eco/base_2.0/`), `make handoff`, `make check-handoff`, `make check-handoff-lef`, `make rx_channel-gds slowtime-gds`, `make pictures`, `make check-floorplan`, `make check-spares`, `make check-current-density`, `make check-scan`, `make check-fourstate`, `make check-tail`, `make check-saturation`, `make trunk-report`, `make check-flat` (both grades, or one with `FLAT_GRADE=125` or `FLAT_GRADE=140`), `make equiv-final-rx_channel equiv-final-slowtime`, `make fill-timing` (both grades, or one with `make fill-timing-125` or `make fill-timing-140`), `make path-classes`, `make port-delays`, `make base-digests` (the layout digests and spare tables of the build into `eco/base_2.0/`), `make check-base` (a build against that record).
+Other targets: `make` (both layouts to filled GDS), `make signoff` (the layouts, the sign-off command on `rx_channel` and `rx_channel_140`, then on `slowtime` and `slowtime_140`, one whole run at a time, and every project check; a release run with `SIGNOFF_FLAGS=--release` also writes the base record `eco/base_2.0/`), `make handoff`, `make check-handoff`, `make check-handoff-lef`, `make rx_channel-gds slowtime-gds`, `make pictures`, `make check-floorplan`, `make check-spares`, `make check-current-density`, `make check-scan`, `make check-fourstate`, `make check-tail`, `make check-saturation`, `make trunk-report`, `make check-flat` (both grades, or one with `FLAT_GRADE=125` or `FLAT_GRADE=140`), `make check-flat-kit` (the same on the kit's cell Liberty), `make equiv-final-rx_channel equiv-final-slowtime`, `make fill-timing` (both grades, or one with `make fill-timing-125` or `make fill-timing-140`), `make path-classes`, `make port-delays`, `make base-digests` (the layout digests and spare tables of the build into `eco/base_2.0/`), `make check-base` (a build against that record).
 Both grades judge the same layouts, `build/rx_channel` and `build/slowtime`, and the top's checks read `build/slowtime` and its sign-off run `slowtime`.
+The flow, sign-off and `make check-flat` read the cell Liberty of the flow's platform (revision 0.1.3); synthesis reads the kit's own copy (revision 0.1.4), which `make check-flat-kit` times the layouts on.
 
 ## Layout of the repository
 
